@@ -1,0 +1,460 @@
+Chiton-PPD specification
+========================
+
+Chiton-PPD is the pulsed-RF detector of a vector network analyzer's receiver ASIC,
+built in IHP SG13G2 at 133.33 MHz. Four identical receiver partitions each take one
+16-bit IF sample per cycle, mix it to baseband, filter and decimate the samples inside
+the pulse window, accumulate a 256-bin pulse profile in SRAM and form a point-in-pulse
+result once per pulse period. The top holds the pulse timing generator that gates all
+four receivers, the AXI4-Lite register file, the result merger with two readout
+buffers and a 64-bit AXI4-Stream output, memory BIST with a JTAG TAP, and two pipeline
+stages of a neighbouring calibration engine's 144-bit bus.
+
+Ports, registers and the order of events at every port are specified in
+:doc:`interface`. Clocking and reset rules for the integrator are in
+:doc:`integration`. Faults found in the plan and their fixes are in
+:doc:`design_review`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - SRAMs
+   * - receiver partition
+     - ``chiton_rx``
+     - ``u_rx0`` (port 1 reference, a1), ``u_rx1`` (port 1 test, b1),
+       ``u_rx2`` (port 2 reference, a2), ``u_rx3`` (port 2 test, b2)
+     - 15,000 each
+     - ``u_accum.u_ram_even``, ``u_accum.u_ram_odd``
+   * - top
+     - ``chiton_top``
+     - one, holding the four partitions as hardened macros
+     - 14,000 of its own
+     - ``u_merge.u_buf0``, ``u_merge.u_buf1``
+
+Every SRAM is ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um, pins on one long
+edge, metal up to Metal4, 5.2 ns clock-to-output at the slow corner), always behind the
+wrapper ``sram_256x64``. The cell count of a partition is set mainly by the halfband tap
+count ``HB_TAPS``, a parameter of ``chiton_rx`` that takes 23, 27, 31, 35 or 39. Its
+value is chosen from the first synthesis so that a partition comes nearest 15,000
+cells (see `Size`_).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func, mbist, scan_capture
+     - scan_shift
+     - relation
+   * - clk
+     - ``clk``
+     - 7.5 ns
+     - 40 ns
+     - main clock
+   * - axil_clk
+     - ``axil_clk``
+     - 15.0 ns
+     - 40 ns
+     - clk divided by two outside, rising edges on clk's rising edges
+   * - jtag_tck
+     - ``jtag_tck``
+     - 50.0 ns
+     - 40 ns
+     - asynchronous to both
+
+axil_clk is synchronous to clk, so paths between the two are timed as one clock and its
+divided clock. The outside divider's offset of 0 to 0.3 ns is an integration
+assumption, modelled as source latency on axil_clk. The axil_clk tree is balanced to
+clk's insertion delay at the registers where the two meet. Every clock has 0.25 ns of
+setup and 0.05 ns of hold uncertainty in every mode. Setup and hold are closed at
+slow_1p08V_125C and fast_1p32V_m40C with 5% OCV and extracted parasitics. Power and IR
+drop are taken at typ_1p20V_25C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - what runs
+   * - func
+     - 0
+     - 0
+     - receivers, timing generator, merger and register file; SRAM BIST ports idle
+   * - mbist
+     - 0
+     - 0
+     - the MBIST engines own all ten SRAMs through their BIST ports, started and read
+       from the TAP
+   * - scan_shift
+     - 1
+     - 1
+     - all chains shift at 25 MHz on clk, axil_clk and jtag_tck
+   * - scan_capture
+     - 1
+     - 0
+     - one capture at speed (clk 7.5 ns)
+
+In the test modes the integrator drives axil_clk and jtag_tck at the scan clock's rate,
+in phase with clk, and ``test_mode`` bypasses every reset synchroniser.
+
+Resets
+~~~~~~
+
+Each clock domain has its own reset input: ``rst_n`` for clk, ``axil_rst_n`` for
+axil_clk and ``jtag_trst_n`` for the TAP. The clocks must run while a reset is held.
+
+A core reset (``rst_n`` low) returns the receivers, timing generator, merger and MBIST
+engines to idle and clears the status counters. It leaves SRAM contents as they are,
+marks both profile halves of every receiver empty, and clears ``CTRL.RUN``. It is
+applied in two steps so that no port accepts a transfer while the core is in reset:
+
+1. ``rst_n`` is synchronised into the axil_clk domain by ``cell_sync``. Two axil_clk
+   edges after ``rst_n`` falls, the AXI4-Lite slave stops accepting transfers.
+2. The core reset is then asserted at the next clk edge. Core registers therefore change
+   only at clk edges, and a read that the slave accepted before step 1 captures stable
+   values.
+
+The core reset is released through a two-flop synchroniser on clk once ``rst_n`` rises.
+The slave accepts transfers again from the first axil_clk edge after the core reset has
+been released. Inside a partition ``rst_n`` is the top's synchronised core reset and is
+a timed input.
+
+An AXI reset (``axil_rst_n`` low) is synchronised by ``cell_sync`` and applied
+synchronously on axil_clk, two edges after ``axil_rst_n`` falls. It returns the register
+file to its defaults and drops any transfer in progress without a response. The slave
+accepts no transfer from that edge until two axil_clk edges after ``axil_rst_n`` rises.
+The running core is not disturbed: receivers see settings only through shadow registers
+in the clk domain, which are loaded at the start of each averaging run. Because
+``CTRL.RUN`` returns to 0, the run in progress completes and no new run starts.
+
+A TAP reset (``jtag_trst_n`` low, or the Test-Logic-Reset state) selects IDCODE and
+clears ``MBIST_CTRL``. A memory test in progress then ends, and the SRAMs return to their
+functional ports by the same sequence as at the end of a test.
+
+Data path of a receiver
+-----------------------
+
+Each receiver processes one sample per clk cycle. Time is counted in clk cycles at the
+top's ports: the sample captured at the ADC ports at clk edge *t* is *x[t]*, and a
+trigger captured at ``adc_trigger`` at edge *t* is a trigger at *t*. The timing generator
+derives a gate *g[t]* and the period, window and run flags for every cycle *t*. Exactly
+four register stages after the ports, the receiver's gate register joins sample
+*x[t - d]* with the gate and flags of cycle *t*, where *d* is the programmed deskew
+(0 to 15). The sample passes the partition's input register, the deskew output register
+and an alignment register on the way. The trigger passes the top's trigger register,
+the timing generator's strobe register and the partition's tg input register. All
+arithmetic below is defined on this joined stream *s[t] = x[t - d]*, which every later
+pipeline stage carries with its flags, so pipeline depth never moves a sample into
+another bin, half, period or run.
+
+Deskew
+~~~~~~
+
+``rx_deskew`` delays the sample by *d* = ``cfg_deskew`` cycles. A new deskew value
+applies from the cycle after the previous run's last period, so every cycle of a run
+uses the run's own deskew.
+
+NCO
+~~~
+
+``rx_nco`` holds a 32-bit phase accumulator *phi*. For the sample of cycle *t*:
+
+* *phi[t] = 0* if *t* starts the first period of a run, or starts any period while
+  ``NCO_RELOAD`` is set for this receiver;
+* otherwise *phi[t] = (phi[t-1] + F) mod 2^32*, where *F* is ``cfg_nco_freq``.
+
+The phase word is *p = (phi[31:16] + PH) mod 2^16*, where *PH* is ``cfg_nco_phase``,
+and the table index is *i = p[15:6]* (1,024 points per turn). A quarter-wave table
+holds *Q[j] = floor(32767 sin(pi/2 (j + 0.5)/256) + 0.5)* for *j* = 0 to 255
+(``scripts/sine_table.py`` prints it). With quadrant *q = i[9:8]* and *j = i[7:0]*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin(i)
+   * - 0
+     - Q[j]
+   * - 1
+     - Q[255 - j]
+   * - 2
+     - -Q[j]
+   * - 3
+     - -Q[255 - j]
+
+and cos(i) = sin((i + 256) mod 1024). Both are signed 16-bit values within +/-32767.
+
+Mixer
+~~~~~
+
+``rx_mixer`` forms the 18-bit complex baseband sample in two pipeline stages, with
+arithmetic right shifts (rounding half up):
+
+* *I[t] = (s[t] cos(i) + 2^12) >> 13*
+* *Q[t] = (-s[t] sin(i) + 2^12) >> 13*
+
+Both lie within -131,068 and 131,068, so no saturation is needed.
+
+Halfband filter
+~~~~~~~~~~~~~~~
+
+``rx_halfband`` runs every cycle. Its input is the gated sample *u[t] = (I[t], Q[t])*
+while *g[t]* is high and zero otherwise, so the filter sees zeros outside the window and
+its delay line holds the end of the previous window only as zeros or as real
+in-window samples. With *T* = ``HB_TAPS`` taps and centre *C = (T - 1)/2*, the filter
+output centred on cycle *t* is
+
+*acc[t] = sum over k = -C..C of h[k] u[t + k]*, computed separately for I and Q,
+
+*y[t] = sat18((acc[t] + 2^14) >> 15)*, saturated to -131,072 .. 131,071.
+
+The coefficients are symmetric: *h[0] = 16384*, *h[+-2m] = 0* for *m* >= 1, and
+*h[+-(2m - 1)] = c_m* for *m* = 1 to *M = (T + 1)/4*. The odd taps of each side sum to
+8,192, so the DC gain is exactly one. ``scripts/halfband_coefficients.py`` computed
+them (Kaiser window, beta 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - T
+     - c_1 .. c_M
+   * - 23
+     - 10192, -2825, 1151, -434, 122, -14
+   * - 27
+     - 10265, -3001, 1372, -635, 260, -81, 12
+   * - 31
+     - 10303, -3113, 1527, -795, 393, -171, 58, -10
+   * - 35
+     - 10333, -3191, 1638, -919, 509, -263, 120, -44, 9
+   * - 39
+     - 10350, -3246, 1721, -1015, 606, -349, 187, -89, 35, -8
+
+The filter decimates by two. A decimated output is taken at every cycle *t* at which
+*g[t]* is high and *t - w* is even, where *w* is the first cycle of the window holding
+*t*. Its index within the window is *k = (t - w)/2*. It carries the window, period, run
+and half flags of cycle *t*, the centre tap. Decimation therefore restarts at every
+window start, and a window of *W* cycles gives ceil(*W*/2) decimated outputs.
+
+Profile accumulator
+~~~~~~~~~~~~~~~~~~~
+
+``rx_accum`` adds each decimated output with *k* < 256 into bin *k* of the half *h*
+that the run accumulates into. The first repetition (period) of a run writes the
+sign-extended sample, and later repetitions add to it, modulo 2^32, so no clear pass is
+needed. A run has at most 2^14 repetitions, so the 32-bit sums of 18-bit samples cannot
+overflow. Each half records how many bins the first repetition of its run wrote (its
+bin count). Decimated outputs with *k* >= 256 feed the boxcar alone.
+
+Bin *b* of half *h* lies in SRAM *b[0]* (``u_ram_even`` for even bins, ``u_ram_odd``
+for odd) at address *{h, b[7:1]}*, as the word *{Q sum[31:0], I sum[31:0]}*.
+
+Decimated outputs of one window arrive every second cycle, alternating between the two
+SRAMs, so each SRAM serves one bin every four cycles. The read of a bin and the write of
+its new sum are exactly three cycles apart, so with the read in cycle 0 of four, an SRAM
+is busy in cycles 0 and 3 and free in cycles 1 and 2. The odd SRAM is busy in cycles 2
+and 1 and free in cycles 3 and 0. Accumulation has priority over readout. Because a
+period is a multiple of four cycles and every period lasts at least *P* cycles, two
+accesses of one SRAM are always at least four cycles apart, also across windows,
+periods and runs. SRAM read data is registered beside the SRAM pins, because the 5.2 ns
+read leaves about 1.5 ns of the period.
+
+When the last cycle of a run's last period has passed the accumulator's write stage,
+the run is finished: the partition pulses ``prof_done`` with the finished half on
+``prof_done_half``, and from then on readout reads that half. Readout of bin *b*
+returns the stored sums when *b* is below the half's bin count and zero otherwise, so a
+short window never returns stale bins. After a core reset and after a memory test both
+halves are empty (bin count 0).
+
+Readout requests are served in their order of arrival, each in the first cycle in which
+the SRAM of its bin is free. The merger requests bins in the order 0, 2, 1, 3, 4, 6, 5,
+7 and so on. The two even bins of each group of four then fall into the even SRAM's
+two free cycles and the two odd bins into the odd SRAM's, so readout averages one bin
+per cycle while the receiver accumulates, and it realigns by itself after any stall.
+
+Boxcar
+~~~~~~
+
+``rx_boxcar`` sums every decimated output of a period (all *k*, not only the first 256)
+separately for I and Q into 40-bit signed sums, which hold a period of up to 2^20
+cycles. When the last cycle of the period has passed, it presents the sums as one
+point-in-pulse result (``pip_valid``, ``pip_i``, ``pip_q``) and starts the next period
+from zero. The boxcar is exactly one pulse period long, so its response has zeros at
+every multiple of the PRF and the PRF sidelines are rejected.
+
+A receiver whose ``ENABLE`` bit is clear for a run produces neither results nor a
+finished profile for that run, and its halfband, accumulator and boxcar clocks are
+gated off.
+
+Timing generator
+----------------
+
+``top_timing`` produces the gate and flags of all four receivers from one set of
+counters, with one output register set per partition, all at the same stage. A run
+uses the timing settings *P* (period), *D* (window delay), *W* (window width) and *N*
+(repetitions) and the receiver settings, all copied into shadow registers when the run
+starts.
+
+Period *n* of a run starts at cycle *T_n*. Its window covers cycles *T_n + D* to
+*T_n + D + W - 1*, and the period ends at cycle *T_n + P - 1*. Accepted values:
+
+* *P* from 64 to 2^20 cycles, a multiple of four;
+* *W* from 1 to *P*, and *D* + *W* at most *P* (a window equal to *P* holds the gate
+  open);
+* *N* from 1 to 2^14, with *N P* >= 1,280 + 8 *N*.
+
+The last rule gives the stream time for four 256-beat profiles, the first buffer fill
+and the run's point-in-pulse beats (see `Result merger`_).
+
+Let *E* be the edge at which ``CTRL.RUN`` becomes 1, which is the axil_clk edge that
+takes the write (and a clk edge). With the internal timer (``CTRL.TRIG_EXT`` = 0) the
+first period of the first run starts at *T_0 = E + 4*, and periods follow back to
+back: *T_(n+1) = T_n + P*, across runs too. With external triggers a trigger at cycle
+*t* (``adc_trigger`` captured high at *t* and low at *t - 1*) starts a period at
+*T = t* if no period is in progress and a run is active. A trigger that arrives while a
+period is in progress is ignored and counted in ``TRIG_IGNORED``. The first run's first
+period waits for a trigger at least four cycles after ``CTRL.RUN`` becomes 1, and a later
+run's first period waits for a trigger after the previous run's last period has ended.
+
+Runs follow each other while ``CTRL.RUN`` is 1, each loading fresh shadow copies, and the
+ping-pong half alternates from run to run, starting at 0 after a core reset. A run that
+has started always completes all *N* periods. When ``CTRL.RUN`` is cleared, the timer
+stops at the next run boundary; a run waiting for its first trigger is not started.
+
+Result merger
+-------------
+
+``top_merge`` delivers two kinds of packet on the 64-bit AXI4-Stream. A point-in-pulse
+result is a two-beat packet: I, then Q, each sign-extended to 64 bits. A profile is a
+256-beat packet: bin 0 to bin 255, each beat *{Q sum, I sum}*. ``m_axis_tuser`` names
+the receiver and the packet type, and marks a packet that follows a dropped one.
+
+Results wait in a 32-entry FIFO, which holds every result of a 256-beat packet at the
+shortest period. At each packet boundary a waiting result goes out first; otherwise the
+oldest full readout buffer streams out. When a receiver reports a finished profile, the
+merger copies it into a free readout buffer (``u_buf0`` or ``u_buf1``) by bin number,
+requesting bins in the order 0, 2, 1, 3, and so on, and streams the buffer once it is
+full. Profiles of several receivers are copied in receiver order.
+
+A profile that has not been copied when its receiver finishes the next run is dropped
+whole and counted in ``PROFILE_DROPS``; a copy in progress is abandoned. A result that
+finds the FIFO full is dropped whole and counted in ``RESULT_DROPS``. The next packet of
+the same type from the same receiver is then marked. Nothing is delivered corrupted.
+
+With ``m_axis_tready`` held high, one run delivers four profiles in 5 x 256 cycles (the
+first buffer fill and four streams, copies overlapping streams) plus two beats per
+result, which is the 1,280 + 8 *N* cycles of the run rule.
+
+Memory test
+-----------
+
+Each receiver's ``rx_mbist`` tests its two SRAMs, and the top's engine (an instance of
+the same module inside ``top_mbist``) tests the two readout buffers. Each engine runs
+March C- (up: w0; up: r0, w1; up: r1, w0; down: r0, w1; down: r1, w0; up: r0) over all
+256 words with two data backgrounds, all zeros and 0x5555_5555_5555_5555 (with their
+complements), on both of its SRAMs at once, through the BIST ports.
+
+A test is started from the TAP by writing 1 into ``MBIST_CTRL`` (see :doc:`interface`).
+The MBIST controller first clears ``CTRL.RUN`` and waits until the timing generator has
+stopped at a run boundary, every receiver has drained, and the merger has streamed every
+finished profile and stands at a packet boundary. Only then does it start the five
+engines. Writing 0 into ``MBIST_CTRL``, a TAP reset or a core reset ends a test in
+progress. After a test, passed, failed or ended early, both profile halves of every
+receiver are empty, and runs start again only when software sets ``CTRL.RUN``.
+
+The SRAM wrapper changes ``A_BIST_EN`` only with ``A_MEN`` and ``A_BIST_MEN`` low in the
+cycle before and the cycle after the change, as the SRAM datasheet requires, also when a
+test ends early and when a core reset arrives: the wrapper then holds both enables low
+for one cycle before it clears ``A_BIST_EN``. ``A_CLK`` and ``A_BIST_CLK`` share one
+clock net, ``A_DLY`` is tied to 1, and in ``test_mode`` both memory enables are held low
+so that scan patterns never reach the arrays.
+
+Test
+----
+
+Every flop at both levels is a scan flop. Flops are swapped after the floorplan and the
+chains are stitched by location after the first global placement. There are eight chains
+at each level. At the top, chain *i* runs through the top's segment *i* and then through
+chain *i* of ``u_rx0`` to ``u_rx3``, with a lockup latch wherever a chain crosses a level
+or a clock domain. No chain ends on a synchroniser's first stage. ``scan_out`` is gated
+by ``scan_en``, so it is constant outside scan_shift. The scan ports are declared in the
+RTL with their outputs tied low until the chains are stitched.
+
+Clock gates are instantiated through ``cell_clock_gate`` (``sg13g2_slgcp_1``, test enable
+on ``scan_en``) for the halfband, accumulator, boxcar, merger, readout buffers and MBIST
+engines.
+
+Floorplan
+---------
+
+The data flow is west to east, so the four partitions stand in one column against the
+west edge and the top's own logic fills a column on the east.
+
+.. code-block:: text
+
+                north: cal_in[143:0], 3 VDD and 3 VSS taps over the top column
+        +-------------------------------+---+--------------+
+        | u_rx0  SRAM even | SRAM odd   |   |              |
+  west  |        logic band             |   |  top column  |  east
+  adc*  +-------------------------------+ c |  timing gen. |  m_axis_*
+        | u_rx1                         | h |  registers   |  s_axil_*
+        +-------------------------------+ a |  merger and  |  clk, rst_n
+        | u_rx2                         | n |  buffers     |
+        +-------------------------------+ n |  bus stages  |
+        | u_rx3                         | e |  MBIST, TAP  |
+        +-------------------------------+ l +--------------+
+                south: cal_out[143:0], jtag_*, test, 3 VDD and 3 VSS taps
+
+A partition's two SRAMs lie side by side along its north edge in R0, so their pins face
+south into the logic band. The input register, deskew, NCO and mixer sit at the west,
+the halfband in the middle, and the accumulator in a band under the SRAM pins, kept free
+for its capture registers by a placement region. The boxcar and the port registers sit at
+the east. The partition outline is a rectangle at 52% starting utilization (cells and
+macros over the core), set from the first synthesis and fixed at RTL freeze.
+
+Channels between partitions, and between the partition column and the top column, are
+30 um wide and hold only routing, repeaters and power straps. ``adc_trigger`` runs from
+the west edge through the channel between ``u_rx1`` and ``u_rx2`` to the timing
+generator, which sits at mid-height on the west side of the top column. The readout
+buffers stand upright in the top column with their pins facing the merger. The passing
+bus enters above the top column, its two stages lie in the north and south thirds of the
+column, and it leaves below. The TAP and MBIST controller lie near the south edge.
+
+Power
+-----
+
+Each partition has Metal1 followpins, horizontal Metal5 straps (which also cross the
+SRAMs' upright Metal4 supply pins) and vertical TopMetal1 straps that are its VDD and
+VSS pins. Signals use Metal1 to Metal5 in a partition and up to TopMetal1 at the top.
+The top has horizontal TopMetal2 straps across the whole die, joined to the partitions'
+TopMetal1 pins, and vertical TopMetal1 straps in the top column and channel that carry
+current from the taps. TopMetal2 carries power only. Three VDD and three VSS taps lie on
+TopMetal2 over the top column at each of the north and south edges. Every ampere runs
+north and south in the top column and channel, which needs at least about 100 um of
+TopMetal1 width per rail there.
+
+The limit is 2% static drop per rail at 1.25 times the peak workload. Static drop is
+linear in current, so this is 1.6% at the workload's own power, shared as 0.6% inside a
+partition and 1.0% in the top's grid. The workload is the bench run with all receivers
+profiling, the gate held open and the passing bus toggling.
+
+Size
+----
+
+The first synthesis sets ``HB_TAPS`` and the partition outline. The counts, the chosen
+tap count and the outlines are recorded in `Measured sizes`_ once known.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+Not yet measured.
