@@ -331,8 +331,8 @@ is 0 keep their value. Bits not listed read 0 and ignore writes.
      - RO
      - 0
      - [0] ``RUNNING``: a run is in progress or waits for its first trigger;
-       [1] ``MBIST_ACTIVE``: the memory test holds the core; [2] ``HALF``: half of the
-       current or last run
+       [1] ``MBIST_ACTIVE``: the memory test holds the core; [2] ``HALF``: receiver 0's half
+       in its current or last run
    * - 0x00C
      - ``RUN_COUNT``
      - RO

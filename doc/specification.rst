@@ -326,8 +326,10 @@ period is in progress is ignored and counted in ``TRIG_IGNORED``. The first run'
 period waits for a trigger at least four cycles after ``CTRL.RUN`` becomes 1, and a later
 run's first period waits for a trigger after the previous run's last period has ended.
 
-Runs follow each other while ``CTRL.RUN`` is 1, each loading fresh shadow copies, and the
-ping-pong half alternates from run to run, starting at 0 after a core reset. A run that
+Runs follow each other while ``CTRL.RUN`` is 1, each loading fresh shadow copies. Each
+receiver's ping-pong half alternates over the runs in which that receiver takes part,
+starting at 0 after a core reset, so a run in which a receiver is disabled never hands
+it the half that the merger may still be copying. A run that
 has started always completes all *N* periods. When ``CTRL.RUN`` is cleared, the timer
 stops at the next run boundary; a run waiting for its first trigger is not started.
 

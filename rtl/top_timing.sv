@@ -64,7 +64,8 @@ module top_timing (
   logic        armed;
   logic        fresh;
   logic [14:0] remaining;
-  logic        any_run;
+  logic [3:0]  any_run;
+  logic [3:0]  rx_half;
   logic        busy;
   logic [20:0] offset;
   logic        gate_held;
@@ -93,7 +94,7 @@ module top_timing (
   logic        flag_period_end;
   logic        flag_run_first;
   logic        flag_run_last;
-  logic        flag_half;
+  logic [3:0]  flag_half;
 
   // trigger capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,7 +119,10 @@ module top_timing (
   assign flag_period_end = busy & end_held;
   assign flag_run_first = start ? fresh : (busy & period_first);
   assign flag_run_last = start ? next_last : (busy & period_last);
-  assign flag_half = (start & fresh) ? (half ^ any_run) : half;
+  // each receiver alternates its half only over the runs that it takes part in, so a
+  // disabled run never hands it the half that the merger may still be copying
+  assign flag_half = (start & fresh) ? (rx_half ^ (any_run & cfg_enable)) : rx_half;
+  assign half = rx_half[0];
 
   assign period_done = busy & end_held;
   assign run_done = period_done & period_last;
@@ -148,8 +152,8 @@ module top_timing (
       armed <= 1'b0;
       fresh <= 1'b0;
       remaining <= 15'd0;
-      any_run <= 1'b0;
-      half <= 1'b0;
+      any_run <= 4'd0;
+      rx_half <= 4'd0;
       busy <= 1'b0;
       offset <= 21'd0;
       gate_held <= 1'b0;
@@ -193,8 +197,8 @@ module top_timing (
         period_first <= fresh;
         period_last <= next_last;
         if (fresh) begin
-          half <= half ^ any_run;
-          any_run <= 1'b1;
+          rx_half <= flag_half;
+          any_run <= any_run | cfg_enable;
         end
       end
 
@@ -262,7 +266,7 @@ module top_timing (
       tg_period_end <= {4{flag_period_end}};
       tg_run_first <= {4{flag_run_first}};
       tg_run_last <= {4{flag_run_last}};
-      tg_half <= {4{flag_half}};
+      tg_half <= flag_half;
     end
   end
 

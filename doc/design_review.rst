@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements, working
+concrete cases through it and recomputing its budgets. A second reading of the plan
+against the requirements found five more cases (S1 to S5). Each row gives the failing
+case, its severity, the fix that the specification now carries, and the test or run that
+covers it. Bench runs are named as in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Partition test and reset ports registered by scan flops: in scan_shift the
+       registered ``scan_en`` loads chain data, at capture the partitions shift one edge
+       late, and a shifted 0 through a registered ``rst_n`` resets a partition
+       mid-shift.
+     - high
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` are
+       not registered at the partition pins; test ports are buffered; ``rst_n`` is the
+       top's synchronised reset, bypassed in ``test_mode``.
+     - scan shift simulation through every chain of the flat final netlist (after chain
+       stitching; not yet built)
+   * - R2
+     - A point-in-pulse result has 80 bits and one beat holds 68; a period of 2^20 cycles
+       needs 37 bits a sum, so 32-bit results lose data.
+     - high
+     - two-beat result packets, I then Q, each sign-extended to 64 bits
+     - bench run ``limits``: longest period at full scale against the model
+   * - R3
+     - Short runs overrun the stream: a 512-cycle window, a 517-cycle period and one
+       repetition need 1,024 profile beats in 517 cycles.
+     - high
+     - *P* from 64 cycles, *N P* >= 1,280 + 8 *N*, a 32-entry result FIFO, whole drops
+       counted and marked
+     - bench runs ``limits`` (shortest legal run, one setting below refused) and
+       ``workload`` (``input_msps``)
+   * - R4
+     - Bins outside the window carried stale or wrapped data (a 100-cycle window left
+       bins 50 to 255 from two runs earlier; a 600-cycle window wrapped bin 256 onto
+       bin 0).
+     - high
+     - only the first 256 decimated samples are profiled; each half records its first
+       repetition's bin count and reads zero above it
+     - bench run ``windows``: 100, 512 and 600-cycle windows
+   * - R5
+     - The period rule counted only the accumulator's depth, so the last sample of a run
+       could land in the next half, and it forbade the gate held open.
+     - medium
+     - flags travel with each sample; a run finishes only after the pipeline drains; the
+       window may equal the period
+     - bench runs ``workload`` (gate held open) and ``windows`` (back-to-back periods)
+   * - R6
+     - A trigger during a window restarted bins and the boxcar.
+     - medium
+     - a trigger starts exactly *P* cycles; triggers inside a period are ignored and
+       counted
+     - bench run ``triggers``
+   * - R7
+     - MBIST during traffic broke the SRAM rule around ``A_BIST_EN`` and took a readout
+       buffer in mid-packet; a core reset mid-March dropped ``A_BIST_EN`` during an
+       access.
+     - high
+     - MBIST waits for a run boundary, drained receivers and an idle merger; the wrapper
+       changes ``A_BIST_EN`` with both enables low a cycle either side, also on reset;
+       halves are empty after MBIST
+     - bench run ``mbist`` with the assertion in every ``sram_256x64``
+   * - R8
+     - An AXI reset or a register write changed ``cfg_*`` under a running core, and an
+       asynchronous reset could be captured differently by the four partitions.
+     - medium
+     - clk-domain shadow registers loaded at each run start; synchronous register-file
+       reset; the core's reset state reaches the slave through ``cell_sync``
+     - bench run ``resets``, and the crossings check
+   * - R9
+     - A 1,600 x 525 um partition at 52% leaves 16.7 um2 per cell against 63.5 um2 scan
+       flops.
+     - medium
+     - outline set from the first synthesis (first estimate 1,600 x 600 um)
+     - first synthesis and the floorplan check's utilization
+   * - R10
+     - axil_clk and clk meet with no stated offset; an unbalanced axil_clk tree makes
+       same-edge hold on about 200 setting bits; a divided axil_clk would shift half as
+       often.
+     - medium
+     - offset modelled as source latency; axil_clk tree balanced to clk at the crossing
+       registers; axil_clk and jtag_tck at the scan rate in test modes
+     - setup and hold in every mode at both corners
+   * - R11
+     - SRAM inputs need 1.05 ns of hold at the slow corner on both ports.
+     - medium
+     - SRAM clock delay within the read path's slack plus delay cells, counted in the
+       area
+     - hold at both corners in every mode (after the clock tree)
+   * - S1
+     - The halfband filter took only in-window samples, so it stopped at a window's end
+       with 30 samples inside (31 taps): the next pulse's first bins were centred on the
+       previous pulse's end, and a run's last 15 samples came out in the next run.
+     - high
+     - the filter runs every cycle with zeros outside the window; each decimated output
+       takes its flags from the centre tap
+     - bench runs ``windows`` and ``triggers`` (gaps between windows) against the model
+   * - S2
+     - Periods that are not multiples of four: *P* = 65 with the gate open gave 32.5
+       decimated samples a period, and *P* = 66 put bin 32 and bin 0 of the even SRAM two
+       cycles apart, so a write met a read on the single port.
+     - high
+     - *P* must be a multiple of four; decimation restarts at each window start; the
+       read-to-write distance is exactly three cycles; accumulation has priority
+     - bench run ``limits`` (refused periods) and every run's profile check
+   * - S3
+     - With no period-end or run-last mark, the last results and profile of a run stay
+       in the receiver until another period starts (external triggers, or the timer
+       stopped at a run boundary).
+     - high
+     - ``tg_period_end`` and ``tg_run_last`` travel with the samples; ``prof_done`` and
+       ``prof_done_half`` report a finished run
+     - bench run ``triggers`` (exactly *N* triggers, then none)
+   * - S4
+     - The AXI slave learnt of an asynchronously asserted core reset two axil_clk edges
+       late and accepted transfers while the core was in reset; a read could sample
+       counters while they were cleared asynchronously.
+     - high
+     - the slave is stopped through ``cell_sync`` first; the core reset is then asserted
+       on a clk edge
+     - bench run ``resets``
+   * - S5
+     - Readout requested bins 0, 1, 2, 3 while the accumulator used each SRAM two cycles
+       of four, so a copy took 512 cycles and a run of 1,536 cycles lost a profile.
+     - medium
+     - read-to-write distance fixed at three cycles; bins requested as 0, 2, 1, 3 and
+       stored by bin number; one bin per cycle on average
+     - bench run ``workload`` at the shortest legal run length
