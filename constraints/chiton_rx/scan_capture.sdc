@@ -1,0 +1,3 @@
+set mode scan_capture
+source constraints/chiton_rx/budgets.tcl
+source constraints/chiton_rx/partition.sdc

@@ -1,0 +1,3 @@
+set mode scan_shift
+source constraints/chiton_rx/budgets.tcl
+source constraints/chiton_rx/partition.sdc

@@ -1,0 +1,3 @@
+set mode mbist
+source constraints/chiton_top/budgets.tcl
+source constraints/chiton_top/top.sdc

@@ -1,0 +1,3 @@
+set mode scan_shift
+source constraints/chiton_top/budgets.tcl
+source constraints/chiton_top/top.sdc

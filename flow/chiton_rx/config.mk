@@ -1,0 +1,57 @@
+export DESIGN_NAME = chiton_rx
+export DESIGN_NICKNAME = chiton_rx
+export PLATFORM = ihp-sg13g2
+
+# netlist and constraints come from the project's synthesis step
+export VERILOG_FILES = $(FLOW_NETLIST)
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = constraints/chiton_rx/func.sdc
+
+# memories
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.52
+export SRAM_GAP = 10.08
+export CORE_EDGE = 7.56
+export PRE_FLOORPLAN_TCL = flow/scripts/rx_outline.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = flow/scripts/rx_pins.tcl
+export MAKE_TRACKS = flow/scripts/tracks.tcl
+export FASTROUTE_TCL = flow/scripts/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# macros and keep-outs
+export MACRO_PLACEMENT_TCL = flow/scripts/rx_macros.tcl
+export MACRO_PLACE_HALO = 10.08 11.34
+export TAPCELL_TCL = flow/scripts/cut_rows.tcl
+export ACCUM_BAND_DENSITY = 0.5
+
+# power grid
+export PDN_TCL = flow/scripts/rx_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scripts/placed_checks.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
+export TNS_END_PERCENT = 100
+export CHECK_SDC_FILES = constraints/chiton_rx/func.sdc constraints/chiton_rx/mbist.sdc constraints/chiton_rx/scan_shift.sdc constraints/chiton_rx/scan_capture.sdc
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,61 @@
+export DESIGN_NAME = chiton_top
+export DESIGN_NICKNAME = chiton_top
+export PLATFORM = ihp-sg13g2
+
+# netlist and constraints come from the project's synthesis step
+export VERILOG_FILES = $(FLOW_NETLIST)
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = constraints/chiton_top/func.sdc
+
+# readout buffers and the hardened partitions
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+PARTITION = $(FLOW_PARTITION_DIR)/chiton_rx
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION)_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION)_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION)_typ.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# floorplan: partitions in a column at the west, a channel, then the top's own column
+export CHANNEL_WIDTH = 30.0
+export TOP_COLUMN_UTILIZATION = 0.55
+export BUFFER_EDGE_GAP = 20.16
+export BUFFER_GAP = 20.16
+export CORE_EDGE = 20.16
+export PRE_FLOORPLAN_TCL = flow/scripts/top_outline.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/top_floorplan.tcl
+export IO_CONSTRAINTS = flow/scripts/top_pins.tcl
+export MAKE_TRACKS = flow/scripts/tracks.tcl
+export FASTROUTE_TCL = flow/scripts/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# keep-outs and placement regions
+export MACRO_PLACEMENT_TCL = flow/scripts/top_keepouts.tcl
+export MACRO_PLACE_HALO = 10.08 11.34
+export TAPCELL_TCL = flow/scripts/cut_rows.tcl
+export REGION_DENSITY = 0.3
+
+# power grid
+export PDN_TCL = flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = flow/scripts/top_taps.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scripts/placed_checks.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
+export TNS_END_PERCENT = 100
+export CHECK_SDC_FILES = constraints/chiton_top/func.sdc constraints/chiton_top/mbist.sdc constraints/chiton_top/scan_shift.sdc constraints/chiton_top/scan_capture.sdc
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,6 @@
+# setup repair on placement wires; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
