@@ -1,5 +1,5 @@
 module chiton_rx #(
-  parameter int HB_TAPS = 31
+  parameter int HB_TAPS = 27
 ) (
   input  logic        clk,
   input  logic        rst_n,

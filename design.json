@@ -1,0 +1,85 @@
+{
+  "top": "chiton_top",
+  "files": [
+    "rtl/cell_sync.sv",
+    "rtl/cell_clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/rx_mbist.sv",
+    "rtl/rx_input.sv",
+    "rtl/rx_deskew.sv",
+    "rtl/rx_gate.sv",
+    "rtl/rx_sine_table.sv",
+    "rtl/rx_nco.sv",
+    "rtl/rx_mixer.sv",
+    "rtl/rx_halfband.sv",
+    "rtl/rx_accum.sv",
+    "rtl/rx_boxcar.sv",
+    "rtl/chiton_rx.sv",
+    "rtl/top_reset.sv",
+    "rtl/top_axil.sv",
+    "rtl/top_regs.sv",
+    "rtl/top_timing.sv",
+    "rtl/top_merge.sv",
+    "rtl/top_pass_bus.sv",
+    "rtl/top_mbist.sv",
+    "rtl/top_tap.sv",
+    "rtl/chiton_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 15.0,
+      "target_ns": 15.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/chiton_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "chiton_rx"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/chiton_top/config.mk",
+    "sdc": [
+      "constraints/chiton_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_input_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,105 @@
+include = "signoff/chiton_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/chiton_top/synth.v"
+def = "build/flow/chiton_top/final.def"
+gds = "build/flow/chiton_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chiton_top/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/chiton_top/mbist.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/chiton_top/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/chiton_top/scan_capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "chiton_rx"
+lef = "build/flow/chiton_rx/views/chiton_rx.lef"
+gds = "build/flow/chiton_rx/final.gds"
+lib = { slow = "build/flow/chiton_rx/views/chiton_rx_slow.lib", typical = "build/flow/chiton_rx/views/chiton_rx_typ.lib", fast = "build/flow/chiton_rx/views/chiton_rx_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# port budgets that the specification leaves to the block, and every mode's drivers and loads
+[[timing.port]]
+name = ["m_axis_tready"]
+modes = ["func", "mbist", "scan_capture"]
+input_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["jtag_tms", "jtag_tdi"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["jtag_tdo"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["adc*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["m_axis_tready"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["cal_in", "cal_out"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["scan_shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 3.0]
+optional = true
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 3.0]
+optional = true
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
