@@ -89,7 +89,8 @@ covers it. Bench runs are named as in ``design.json``.
        same-edge hold on about 200 setting bits; a divided axil_clk would shift half as
        often.
      - medium
-     - offset modelled as source latency; axil_clk tree balanced to clk at the crossing
+     - offset added to the uncertainty of the crossings it shortens; axil_clk tree
+       balanced to clk at the crossing
        registers; axil_clk and jtag_tck at the scan rate in test modes
      - setup and hold in every mode at both corners
    * - R11

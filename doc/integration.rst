@@ -9,8 +9,8 @@ Clocks
 
 ``clk`` is the 133.33 MHz core clock. ``axil_clk`` must be made outside by dividing
 ``clk`` by two, with its rising edges on ``clk``'s rising edges. The divider's output may
-lag ``clk`` at the pins by 0 to 0.3 ns. This offset is modelled as source latency on
-axil_clk, and the block's axil_clk tree is balanced to clk at the registers where the two
+lag ``clk`` at the pins by 0 to 0.3 ns. This offset is added to the clock uncertainty of the
+crossings that it shortens, and the block's axil_clk tree is balanced to clk at the registers where the two
 meet. ``jtag_tck`` runs at up to 20 MHz and is asynchronous to both.
 
 In the scan modes (``test_mode`` = 1) all three clocks must be driven at the scan rate

@@ -74,7 +74,9 @@ Clocks, resets and modes
 
 axil_clk is synchronous to clk, so paths between the two are timed as one clock and its
 divided clock. The outside divider's offset of 0 to 0.3 ns is an integration
-assumption, modelled as source latency on axil_clk. The axil_clk tree is balanced to
+assumption. The timer replaces a generated clock's source latency with the measured
+one, so the offset is added to the uncertainty of the two crossings that it shortens:
+hold from clk to axil_clk and setup from axil_clk to clk. The axil_clk tree is balanced to
 clk's insertion delay at the registers where the two meet. Every clock has 0.25 ns of
 setup and 0.05 ns of hold uncertainty in every mode. Setup and hold are closed at
 slow_1p08V_125C and fast_1p32V_m40C with 5% OCV and extracted parasitics. Power and IR
@@ -453,10 +455,52 @@ profiling, the gate held open and the passing bus toggling.
 Size
 ----
 
-The first synthesis sets ``HB_TAPS`` and the partition outline. The counts, the chosen
-tap count and the outlines are recorded in `Measured sizes`_ once known.
+The first synthesis sets ``HB_TAPS`` and the partition outline. Counts are of the
+synthesized netlist at the slow corner, with every register kept under its own name,
+before scan insertion. Areas include the two SRAMs (186,361 um2).
 
-Measured sizes
-~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-Not yet measured.
+   * - level
+     - HB_TAPS
+     - cells
+     - without buffers
+     - area, um2
+   * - chiton_rx
+     - 23
+     - 14,055
+     - 13,650
+     - 454,058
+   * - chiton_rx
+     - 27
+     - 15,033
+     - 14,569
+     - 474,064
+   * - chiton_rx
+     - 31
+     - 15,943
+     - 15,459
+     - 490,292
+   * - chiton_rx
+     - 35
+     - 16,636
+     - 16,121
+     - 507,930
+   * - chiton_rx
+     - 39
+     - 17,818
+     - 17,329
+     - 528,385
+   * - chiton_top, own logic
+     -
+     - 14,714
+     - 13,830
+     - 352,198 (538,560 with the buffers)
+
+``HB_TAPS`` is 27, the count nearest 15,000 cells. The top's own logic is 5% above its
+estimate of 14,000 cells; its largest item is the 32-entry result FIFO (2,656 flops).
+
+The partition outline follows from this area at 52% utilization, with the flops counted
+at their scan size: a die of 1614.72 x 669.06 um (core 1599.36 x 653.94 um, 51.7% at the
+floorplan). The top's die is 2109.12 x 2812.32 um, with a top column 423.84 um wide.

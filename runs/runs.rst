@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at slow_1p08V_125C in func mode
+with 5% OCV and 0.25 ns uncertainty, in ns; hold is at the same corner with ideal clocks
+until a clock tree exists. Areas are of the synthesized netlist, SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area, um2
+   * - :doc:`r001-first-synthesis`
+     - chiton_rx
+     - synthesis, five tap counts
+     -
+     -
+     -
+     -
+     -
+     - 454,058 to 528,385
+   * - :doc:`r002-partition-placement`
+     - chiton_rx
+     - detailed placement, before setup repair
+     - -1.039
+     - -7.579
+     -
+     -
+     -
+     - 490,671
+   * - :doc:`r002-partition-placement`
+     - chiton_rx
+     - detailed placement with setup repair
+     - +0.242
+     - 0
+     - -0.604
+     -
+     -
+     - 475,207
+   * - :doc:`r003-top-placement`
+     - chiton_top
+     - detailed placement with setup repair
+     - +0.325
+     - 0
+     - -0.490
+     -
+     -
+     - 540,357 own
