@@ -1,0 +1,72 @@
+# testbench runs: Verilator for the sign-off bench, Poppy for four-state runs
+
+ifndef SIM_MK
+SIM_MK := 1
+
+BENCH_DIR := build/bench
+BENCH_TOP := chiton_tb
+BENCH_FILES := model/chiton_model_pkg.sv tb/chiton_tb.sv
+BENCH_RUNS := workload resets mbist longest shortest windows triggers stall deskew
+BENCH_PERIOD ?= 7.5
+BENCH_SEED ?=
+BENCH_THREADS ?= 4
+
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                tb/models/sg13g2_slgcp_1.v
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_SIM := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+.PHONY: bench bench-poppy sim-x
+
+$(BENCH_SIM): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) design.json tools/sim.mk
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) +define+FUNCTIONAL \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
+
+# a run passes when it exits 0 and its last line of its own is BENCH PASS
+bench: $(BENCH_SIM)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s%N); \
+	  $(BENCH_SIM) +test=$$run $(if $(BENCH_SEED),+seed=$(BENCH_SEED)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
+	  printf '%-9s %4d.%d s  %s\n' $$run $$((tenths / 10)) $$((tenths % 10)) "$$last"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) design.json tools/sim.mk
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@
+
+bench-poppy: $(BENCH_DIR)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  poppy sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --threads $(BENCH_THREADS) --seed 1 \
+	    +test=$$run $(if $(BENCH_SEED),+seed=$(BENCH_SEED)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy_$$run.log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep 'BENCH' $(BENCH_DIR)/poppy_$$run.log | tail -1); \
+	  printf '%-9s %s\n' $$run "$$last"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+# four-state run: no control output of chiton_top is X or Z once reset has been applied for 10 cycles
+sim-x: $(BENCH_DIR)/files.f
+	@poppy sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --threads $(BENCH_THREADS) --seed 1 \
+	  +test=xcheck $(if $(BENCH_SEED),+seed=$(BENCH_SEED)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/sim_x.log 2>&1; \
+	status=$$?; \
+	grep -m 5 'check failed' $(BENCH_DIR)/sim_x.log; \
+	last=$$(grep 'BENCH' $(BENCH_DIR)/sim_x.log | tail -1); \
+	echo "sim-x: $$last"; \
+	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+
+endif
