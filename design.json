@@ -60,7 +60,28 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "chiton_tb",
+    "files": [
+      "model/chiton_model_pkg.sv",
+      "tb/chiton_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=mbist",
+      "+test=longest",
+      "+test=shortest",
+      "+test=windows",
+      "+test=triggers",
+      "+test=stall",
+      "+test=deskew"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/chiton_model_pkg.sv",
   "macros": [

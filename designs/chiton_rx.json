@@ -29,7 +29,38 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "chiton_tb",
+    "files": [
+      "rtl/top_reset.sv",
+      "rtl/top_axil.sv",
+      "rtl/top_regs.sv",
+      "rtl/top_timing.sv",
+      "rtl/top_merge.sv",
+      "rtl/top_pass_bus.sv",
+      "rtl/top_mbist.sv",
+      "rtl/top_tap.sv",
+      "rtl/chiton_top.sv",
+      "model/chiton_model_pkg.sv",
+      "tb/chiton_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "instance": "dut.u_rx0",
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=mbist",
+      "+test=longest",
+      "+test=shortest",
+      "+test=windows",
+      "+test=triggers",
+      "+test=stall",
+      "+test=deskew"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/chiton_model_pkg.sv",
   "macros": [

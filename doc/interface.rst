@@ -482,7 +482,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
      - 1 bit ``RUN``: Capture-DR loads its value, Update-DR sets it
    * - ``MBIST_STATUS``
      - 1001
-     - 8 bits, read only: [0] busy, [1] done, [2] passed (done with no fault),
+     - 8 bits, read only: [0] busy (a test is requested or running), [1] done,
+       [2] passed (done with no fault),
        [7:3] fault of engines 0 to 4 (receivers 0 to 3, readout buffers)
    * - ``BYPASS``
      - 1111 and every other code

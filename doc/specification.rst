@@ -127,7 +127,8 @@ applied in two steps so that no port accepts a transfer while the core is in res
    only at clk edges, and a read that the slave accepted before step 1 captures stable
    values.
 
-The core reset is released through a two-flop synchroniser on clk once ``rst_n`` rises.
+The core reset is released three clk edges after ``rst_n`` rises, through a two-flop
+synchroniser on clk and the core reset register.
 The slave accepts transfers again from the first axil_clk edge after the core reset has
 been released. Inside a partition ``rst_n`` is the top's synchronised core reset and is
 a timed input.

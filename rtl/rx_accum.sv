@@ -178,11 +178,11 @@ module rx_accum (
 
   // samples of one memory are four cycles apart, so a read never meets a write
   read_apart_from_write_even: assert property (
-    @(posedge clk) accumulate_read_even |-> !accumulate_write_even
+    @(posedge clk) disable iff (rst_n !== 1'b1) accumulate_read_even |-> !accumulate_write_even
   );
 
   read_apart_from_write_odd: assert property (
-    @(posedge clk) accumulate_read_odd |-> !accumulate_write_odd
+    @(posedge clk) disable iff (rst_n !== 1'b1) accumulate_read_odd |-> !accumulate_write_odd
   );
 
   // a request served with prof_done already reads the finished half

@@ -151,7 +151,7 @@ module sram_256x64 (
   assign access = (memory_enable & (write | read)) | (test_enable & (bist_write | bist_read));
 
   switch_without_access: assert property (
-    @(posedge clk) $changed(bist_mode) |-> !access && !$past(access) && !$past(access, 2)
+    @(posedge clk) disable iff ($isunknown(rst_n)) $changed(bist_mode) |-> !access && !$past(access) && !$past(access, 2)
   );
 
 endmodule

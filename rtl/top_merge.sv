@@ -606,10 +606,19 @@ module top_merge (
     end
   end
 
-  // the data may load while tvalid is low, so the load enable skips the queue count
+  // the data may load while tvalid is low, so its load enable skips the queue count
   always_ff @(posedge clk) begin
     if (!m_axis_tvalid || m_axis_tready) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= queue_head;
+      m_axis_tdata <= queue_head[63:0];
+    end
+  end
+
+  // tlast and tuser load only with a beat, so they are never unknown after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {m_axis_tlast, m_axis_tuser} <= 5'd0;
+    end else if (queue_pop) begin
+      {m_axis_tlast, m_axis_tuser} <= queue_head[68:64];
     end
   end
 
@@ -618,7 +627,7 @@ module top_merge (
               & !(|(tag_valid & tag_profile));
 
   // checks
-  single_port_buffer: assert property (@(posedge clk) !(buffer_read[0] & buffer_write[0]) && !(buffer_read[1] & buffer_write[1]));
-  queue_room: assert property (@(posedge clk) tag_valid[2] |-> (queue_count != 3'(QUEUE_DEPTH)) || queue_pop);
+  single_port_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(buffer_read[0] & buffer_write[0]) && !(buffer_read[1] & buffer_write[1]));
+  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_valid[2] |-> (queue_count != 3'(QUEUE_DEPTH)) || queue_pop);
 
 endmodule
