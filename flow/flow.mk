@@ -7,6 +7,9 @@ FLOW_BUILD := build/flow
 FLOW_RTL = $(sort $(wildcard rtl/*.sv rtl/*.v))
 FLOW_MODES := func mbist scan_shift scan_capture
 
+# scripts that the stock flow runs; a change in one redoes the level from its floorplan
+FLOW_HOOKS = $(filter-out flow/scripts/eco.tcl,$(sort $(wildcard flow/scripts/*.tcl)))
+
 # a stamp holds the hashes of its inputs and changes only when their content does
 define flow_stamp
 	@mkdir -p $(dir $(1))
@@ -59,6 +62,29 @@ define flow_timing
 	cat $(FLOW_BUILD)/$(1)/reports/timing_summary.txt
 endef
 
+# $(call flow_stage_timing,LEVEL,STAGE,ODB,SLOW_LIBS,FAST_LIBS,SETTINGS) times one stage in every
+# mode, setup at the slow corner and hold at both
+define flow_stage_timing
+	mkdir -p $(FLOW_BUILD)/$(1)/reports
+	for mode in $(FLOW_MODES); do \
+	  env FLOW_ODB=$(3) FLOW_SLOW_LIBS="$(4)" FLOW_FAST_LIBS="$(5)" FLOW_SDC=constraints/$(1)/$$mode.sdc \
+	    FLOW_MODE=$$mode FLOW_STAGE=$(2) $(6) FLOW_REPORT=$(FLOW_BUILD)/$(1)/reports/timing_$(2)_$$mode.txt \
+	    $(call flow_pnr_script,flow/scripts/stage_timing.tcl) > $(FLOW_BUILD)/$(1)/reports/timing_$(2)_$$mode.log 2>&1 \
+	    || { tail $(FLOW_BUILD)/$(1)/reports/timing_$(2)_$$mode.log; exit 1; }; \
+	done
+	grep -h -E '^(mode|setup|hold)' $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$(1)/reports/timing_$(2)_$(mode).txt) \
+	  > $(FLOW_BUILD)/$(1)/reports/timing_$(2).txt
+	cat $(FLOW_BUILD)/$(1)/reports/timing_$(2).txt
+endef
+
+# $(call flow_gds,TOP,IN,OUT,FILL_OPTIONS) puts pin shapes on drawn metal and adds fill in the top cell
+define flow_gds
+	python3 scripts/gds_finish.py --top $(1) $(2) $(3).pins.gds > $(3).log 2>&1 || { tail $(3).log; exit 1; }
+	python3 scripts/gds_fill.py --top $(1) --threads $(FLOW_THREADS) $(4) $(3).pins.gds $(3) >> $(3).log 2>&1 || { tail $(3).log; exit 1; }
+	rm -f $(3).pins.gds
+	tail -12 $(3).log
+endef
+
 .PHONY: flow-always
 flow-always:
 
@@ -69,6 +95,8 @@ RX_RESULTS := $(RX_DIR)/results/ihp-sg13g2/chiton_rx/base
 RX_NETLIST := $(RX_DIR)/synth/chiton_rx.v
 RX_SDC_FILES = $(sort $(wildcard constraints/chiton_rx/*))
 RX_SLOW_LIBS := $(FLOW_STDCELL_SLOW) $(FLOW_SRAM_SLOW)
+RX_FAST_LIBS := $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(FLOW_PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 RX_VIEWS_DIR := $(RX_DIR)/views
 
 $(RX_DIR)/synth.sha: flow-always
@@ -84,7 +112,7 @@ $(RX_DIR)/synth.v: $(RX_NETLIST)
 synth-rx: $(RX_DIR)/synth.v
 
 $(RX_DIR)/config.sha: flow-always
-	$(call flow_stamp,$@,flow/chiton_rx/config.mk flow/scripts/*.tcl flow/flow.mk,chiton_rx)
+	$(call flow_stamp,$@,flow/chiton_rx/config.mk $(FLOW_HOOKS),chiton_rx)
 
 $(RX_DIR)/config.stamp: $(RX_DIR)/config.sha
 	$(call flow_restart,chiton_rx)
@@ -111,18 +139,62 @@ $(RX_DIR)/reports/timing.stamp: $(RX_RESULTS)/3_place.odb $(RX_SDC_FILES) flow/s
 .PHONY: place-rx
 place-rx: $(RX_DIR)/placed.def $(RX_DIR)/floorplan.def $(RX_DIR)/reports/timing.stamp
 
-$(RX_RESULTS)/3_9_abstract.odb: $(RX_RESULTS)/3_place.odb
-	cp $< $@
-	grep -v '^set_driving_cell' $(RX_RESULTS)/3_place.sdc > $(RX_RESULTS)/3_9_abstract.sdc
-	for corner in slow fast typ; do \
-	  $(call flow_orfs,chiton_rx,do-generate_abstract,ABSTRACT_SOURCE=3_9_abstract CORNERS=$$corner) \
+# clock tree, routing and the stock GDS, each redone by the stock flow when its input is newer
+$(RX_RESULTS)/4_cts.odb: $(RX_RESULTS)/3_place.odb flow-always
+	$(call flow_orfs,chiton_rx,cts) > $(RX_DIR)/cts.log 2>&1 || { tail -30 $(RX_DIR)/cts.log; exit 1; }
+
+.PHONY: cts-rx
+cts-rx: $(RX_RESULTS)/4_cts.odb
+
+$(RX_RESULTS)/5_route.odb: $(RX_RESULTS)/4_cts.odb flow-always
+	$(call flow_orfs,chiton_rx,route) > $(RX_DIR)/route.log 2>&1 || { tail -30 $(RX_DIR)/route.log; exit 1; }
+
+.PHONY: route-rx
+route-rx: $(RX_RESULTS)/5_route.odb
+
+$(RX_RESULTS)/6_final.gds: $(RX_RESULTS)/5_route.odb flow-always
+	$(call flow_orfs,chiton_rx,finish) > $(RX_DIR)/finish.log 2>&1 || { tail -30 $(RX_DIR)/finish.log; exit 1; }
+
+.PHONY: gds-rx
+gds-rx: $(RX_DIR)/final.gds
+
+$(RX_DIR)/final.def: $(RX_RESULTS)/6_final.gds
+	$(call flow_def,$(RX_RESULTS)/6_final.odb,$@)
+
+# TopMetal2 stays empty in the partition because the top's straps cross it
+$(RX_DIR)/final.gds: $(RX_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py
+	$(call flow_gds,chiton_rx,$<,$@,--skip TopMetal2)
+
+# timing at each stage
+$(RX_DIR)/reports/stages.stamp: $(RX_RESULTS)/6_final.gds $(RX_SDC_FILES) flow/scripts/stage_timing.tcl
+	$(call flow_stage_timing,chiton_rx,place,$(RX_RESULTS)/3_place.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
+	$(call flow_stage_timing,chiton_rx,cts,$(RX_RESULTS)/4_cts.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
+	$(call flow_stage_timing,chiton_rx,grt,$(RX_RESULTS)/5_1_grt.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS),FLOW_GUIDES=$(RX_RESULTS)/route.guide)
+	$(call flow_stage_timing,chiton_rx,final,$(RX_RESULTS)/6_final.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS),FLOW_SPEF=$(RX_RESULTS)/6_final.spef)
+	touch $@
+
+.PHONY: timing-rx
+timing-rx: $(RX_DIR)/reports/stages.stamp
+
+# views of the routed partition, a session a corner, from its constraints without the
+# slow library's driving cells and without the modes' case analysis
+$(RX_VIEWS_DIR)/views.stamp: $(RX_RESULTS)/6_final.gds
+	cp $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_9_abstract.odb
+	cp $(RX_RESULTS)/6_final.spef $(RX_RESULTS)/6_9_abstract.spef
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(RX_RESULTS)/6_final.sdc > $(RX_RESULTS)/6_9_abstract.sdc
+	for corner in slow typ fast; do \
+	  $(call flow_orfs,chiton_rx,do-generate_abstract,ABSTRACT_SOURCE=6_9_abstract CORNERS=$$corner) \
 	    > $(RX_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(RX_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
 	mkdir -p $(RX_VIEWS_DIR)
-	cp $(RX_RESULTS)/chiton_rx.lef $(RX_RESULTS)/chiton_rx_slow.lib $(RX_RESULTS)/chiton_rx_fast.lib $(RX_RESULTS)/chiton_rx_typ.lib $(RX_VIEWS_DIR)
+	cp $(RX_RESULTS)/chiton_rx.lef $(foreach corner,slow typ fast,$(RX_RESULTS)/chiton_rx_$(corner).lib) $(RX_VIEWS_DIR)
+	touch $@
 
-.PHONY: abstract-rx
-abstract-rx: $(RX_RESULTS)/3_9_abstract.odb
+.PHONY: views-rx
+views-rx: $(RX_VIEWS_DIR)/views.stamp
+
+.PHONY: final-rx
+final-rx: $(RX_DIR)/final.def $(RX_DIR)/final.gds $(RX_DIR)/synth.v views-rx
 
 .PHONY: eqcheck-rx
 eqcheck-rx: $(RX_RESULTS)/3_place.odb
@@ -139,13 +211,13 @@ TOP_DIR := $(FLOW_BUILD)/chiton_top
 TOP_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/chiton_top/base
 TOP_NETLIST := $(TOP_DIR)/synth/chiton_top.v
 TOP_SDC_FILES = $(sort $(wildcard constraints/chiton_top/*))
-RX_VIEWS = $(wildcard $(RX_VIEWS_DIR)/chiton_rx_slow.lib)
+RX_SLOW_VIEW = $(wildcard $(RX_VIEWS_DIR)/chiton_rx_slow.lib)
 
 $(TOP_DIR)/synth.sha: flow-always
-	$(call flow_stamp,$@,$(FLOW_RTL) tools/synth.tcl tools/tools.mk tools/cell_summary.awk $(TOP_SDC_FILES) $(RX_VIEWS),chiton_top)
+	$(call flow_stamp,$@,$(FLOW_RTL) tools/synth.tcl tools/tools.mk tools/cell_summary.awk $(TOP_SDC_FILES) $(RX_SLOW_VIEW),chiton_top)
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.sha
-	$(call flow_synthesize,chiton_top,$(TOP_DIR)/synth,constraints/chiton_top/func.sdc,chiton_rx,$(FLOW_SRAM_SLOW) $(RX_VIEWS),$(FLOW_RTL),rst_n axil_rst_n jtag_trst_n)
+	$(call flow_synthesize,chiton_top,$(TOP_DIR)/synth,constraints/chiton_top/func.sdc,chiton_rx,$(FLOW_SRAM_SLOW) $(RX_SLOW_VIEW),$(FLOW_RTL),rst_n axil_rst_n jtag_trst_n)
 
 $(TOP_DIR)/synth.v: $(TOP_NETLIST)
 	cp $< $@
@@ -154,10 +226,11 @@ $(TOP_DIR)/synth.v: $(TOP_NETLIST)
 synth-top: $(TOP_DIR)/synth.v
 
 TOP_SLOW_LIBS = $(FLOW_STDCELL_SLOW) $(FLOW_SRAM_SLOW) $(RX_VIEWS_DIR)/chiton_rx_slow.lib
-TOP_PARTITION := FLOW_PARTITION_DIR=$(RX_VIEWS_DIR)
+TOP_FAST_LIBS = $(RX_FAST_LIBS) $(RX_VIEWS_DIR)/chiton_rx_fast.lib
+TOP_PARTITION := FLOW_PARTITION_DIR=$(RX_VIEWS_DIR) FLOW_PARTITION_GDS=$(RX_DIR)/final.gds
 
-$(TOP_DIR)/config.sha: $(RX_RESULTS)/3_9_abstract.odb flow-always
-	$(call flow_stamp,$@,flow/chiton_top/config.mk flow/scripts/*.tcl flow/flow.mk $(RX_VIEWS_DIR)/chiton_rx.lef,chiton_top)
+$(TOP_DIR)/config.sha: $(RX_VIEWS_DIR)/views.stamp flow-always
+	$(call flow_stamp,$@,flow/chiton_top/config.mk $(FLOW_HOOKS) $(RX_VIEWS_DIR)/chiton_rx.lef,chiton_top)
 
 $(TOP_DIR)/config.stamp: $(TOP_DIR)/config.sha
 	$(call flow_restart,chiton_top)
@@ -168,7 +241,7 @@ $(TOP_DIR)/handoff.sha: $(TOP_NETLIST) flow-always
 $(TOP_DIR)/handoff.stamp: $(TOP_DIR)/handoff.sha
 	$(call flow_handoff,chiton_top,$(TOP_NETLIST),constraints/chiton_top/func.sdc)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_DIR)/handoff.stamp $(TOP_DIR)/config.stamp $(RX_RESULTS)/3_9_abstract.odb flow-always
+$(TOP_RESULTS)/3_place.odb: $(TOP_DIR)/handoff.stamp $(TOP_DIR)/config.stamp $(RX_VIEWS_DIR)/views.stamp flow-always
 	$(call flow_orfs,chiton_top,place,$(TOP_PARTITION)) > $(TOP_DIR)/place.log 2>&1 || { tail -30 $(TOP_DIR)/place.log; exit 1; }
 
 $(TOP_DIR)/placed.def: $(TOP_RESULTS)/3_place.odb
@@ -188,6 +261,124 @@ place-top: $(TOP_DIR)/placed.def $(TOP_DIR)/floorplan.def $(TOP_DIR)/reports/tim
 check-floorplan-top: place-top
 	python3 scripts/check_floorplan.py --level chiton_top --config flow/chiton_top/config.mk \
 	  --floorplan $(TOP_DIR)/floorplan.def --placed $(TOP_DIR)/placed.def --lef $(RX_VIEWS_DIR)/chiton_rx.lef
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow-always
+	$(call flow_orfs,chiton_top,cts,$(TOP_PARTITION)) > $(TOP_DIR)/cts.log 2>&1 || { tail -30 $(TOP_DIR)/cts.log; exit 1; }
+
+.PHONY: cts-top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow-always
+	$(call flow_orfs,chiton_top,route,$(TOP_PARTITION)) > $(TOP_DIR)/route.log 2>&1 || { tail -30 $(TOP_DIR)/route.log; exit 1; }
+
+.PHONY: route-top
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# the stock GDS merges the partition's finished GDS in place of its abstract
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(RX_DIR)/final.gds flow-always
+	$(call flow_orfs,chiton_top,finish,$(TOP_PARTITION)) > $(TOP_DIR)/finish.log 2>&1 || { tail -30 $(TOP_DIR)/finish.log; exit 1; }
+
+$(TOP_DIR)/final.def: $(TOP_RESULTS)/6_final.gds
+	$(call flow_def,$(TOP_RESULTS)/6_final.odb,$@)
+
+$(TOP_DIR)/final.gds: $(TOP_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py
+	$(call flow_gds,chiton_top,$<,$@)
+
+.PHONY: gds-top
+gds-top: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/reports/stages.stamp: $(TOP_RESULTS)/6_final.gds $(TOP_SDC_FILES) flow/scripts/stage_timing.tcl
+	$(call flow_stage_timing,chiton_top,place,$(TOP_RESULTS)/3_place.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+	$(call flow_stage_timing,chiton_top,cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+	$(call flow_stage_timing,chiton_top,grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),FLOW_GUIDES=$(TOP_RESULTS)/route.guide)
+	$(call flow_stage_timing,chiton_top,final,$(TOP_RESULTS)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),FLOW_SPEF=$(TOP_RESULTS)/6_final.spef)
+	touch $@
+
+.PHONY: timing-top
+timing-top: $(TOP_DIR)/reports/stages.stamp
+
+.PHONY: final-top
+final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v
+
+# $(call flow_eco,LEVEL,RESULTS,SLOW_LIBS,FAST_LIBS) runs the level's edit list on the routed database
+define flow_eco
+	env ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SDC=constraints/$(1)/func.sdc \
+	  ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" ECO_EDITS=flow/$(1)/eco_edits.tcl ECO_OUT=$(2)/7_eco.odb \
+	  ECO_REPORT=$(FLOW_BUILD)/$(1)/reports/eco.txt FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" \
+	  $(call flow_pnr_script,flow/scripts/eco.tcl) > $(FLOW_BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco.log; exit 1; }
+	tail -4 $(FLOW_BUILD)/$(1)/eco.log
+endef
+
+$(RX_RESULTS)/7_eco.odb: $(RX_RESULTS)/6_final.gds flow/chiton_rx/eco_edits.tcl flow/scripts/eco.tcl
+	$(call flow_eco,chiton_rx,$(RX_RESULTS),$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
+
+$(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds flow/chiton_top/eco_edits.tcl flow/scripts/eco.tcl
+	$(call flow_eco,chiton_top,$(TOP_RESULTS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+
+.PHONY: eco-rx eco-top
+eco-rx: $(RX_RESULTS)/7_eco.odb
+eco-top: $(TOP_RESULTS)/7_eco.odb
+
+# hand-off to integration
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: final-rx final-top
+	mkdir -p $(HANDOFF)
+	cp $(RX_DIR)/final.gds $(HANDOFF)/chiton_rx.gds
+	cp $(RX_VIEWS_DIR)/chiton_rx.lef $(foreach corner,slow typ fast,$(RX_VIEWS_DIR)/chiton_rx_$(corner).lib) $(HANDOFF)
+	cp $(RX_RESULTS)/6_final.v $(HANDOFF)/chiton_rx.v
+	cp $(RX_RESULTS)/6_final.spef $(HANDOFF)/chiton_rx.spef
+	cp $(RX_RESULTS)/6_final.sdc $(HANDOFF)/chiton_rx.sdc
+	cp $(TOP_DIR)/final.gds $(HANDOFF)/chiton_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/chiton_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/chiton_top.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/chiton_top.sdc
+	ls -l $(HANDOFF)
+
+# own checks of the routed levels: clock insertion, skew and port registers; spare groups
+FLOW_TECH_LEFS := $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(FLOW_PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+CLOCK_LIMIT := 0.3
+
+# $(call flow_clock_check,LEVEL,LEFS,LIBS,VIEWS)
+define flow_clock_check
+	env CHECK_LEFS="$(2)" CHECK_LIBS="$(3)" CHECK_VIEWS="$(4)" CHECK_DEF=$(FLOW_BUILD)/$(1)/final.def \
+	  CHECK_SDC=constraints/$(1)/func.sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/$(1)/reports/clock_check.txt \
+	  openroad -exit -no_init scripts/clock_check.tcl > $(FLOW_BUILD)/$(1)/reports/clock_check.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/reports/clock_check.log; exit 1; }
+	cat $(FLOW_BUILD)/$(1)/reports/clock_check.txt
+endef
+
+.PHONY: check-clocks-rx check-clocks-top check-spares-rx check-spares-top
+check-clocks-rx: $(RX_DIR)/final.def
+	$(call flow_clock_check,chiton_rx,$(FLOW_TECH_LEFS),$(RX_SLOW_LIBS))
+
+check-clocks-top: $(TOP_DIR)/final.def
+	$(call flow_clock_check,chiton_top,$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef,$(TOP_SLOW_LIBS),$(RX_VIEWS_DIR)/chiton_rx_slow.lib)
+
+check-spares-rx: $(RX_DIR)/final.def
+	python3 scripts/check_spares.py $<
+
+check-spares-top: $(TOP_DIR)/final.def
+	python3 scripts/check_spares.py $<
+
+# each check must fail on its bad case, with the expected reason
+.PHONY: check-selftest
+check-selftest: check-floorplan-selftest
+	mkdir -p $(FLOW_BUILD)/selftest
+	if python3 scripts/check_spares.py tests/cases/spares/far_flop.def > $(FLOW_BUILD)/selftest/spares.log; then \
+	  cat $(FLOW_BUILD)/selftest/spares.log; echo "the spare check passed a flop 684 um from its group"; exit 1; fi
+	grep -q 'far lies 684.2 um' $(FLOW_BUILD)/selftest/spares.log
+	if python3 scripts/check_floorplan.py --level chiton_top --config flow/chiton_top/config.mk \
+	  --placed tests/cases/scan/no_lockup.def --only scan > $(FLOW_BUILD)/selftest/scan.log; then \
+	  cat $(FLOW_BUILD)/selftest/scan.log; echo "the scan check passed a crossing without a lockup latch"; exit 1; fi
+	grep -q 'first (clk) feeds second (axil_clk) without a lockup latch' $(FLOW_BUILD)/selftest/scan.log
+	if env CHECK_LEFS="$(FLOW_TECH_LEFS)" CHECK_LIBS="$(FLOW_STDCELL_SLOW)" CHECK_DEF=tests/cases/clock/skewed.def \
+	  CHECK_SDC=tests/cases/clock/skewed.sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/selftest/clock.txt \
+	  openroad -exit -no_init scripts/clock_check.tcl > $(FLOW_BUILD)/selftest/clock.log 2>&1; then \
+	  cat $(FLOW_BUILD)/selftest/clock.txt; echo "the clock check passed a register 0.76 ns late"; exit 1; fi
+	grep -q 'port register ff2 (q) is +0.755 ns' $(FLOW_BUILD)/selftest/clock.txt
 
 # the checker passes a good case and must fail on a pin on the wrong edge
 .PHONY: check-floorplan-selftest

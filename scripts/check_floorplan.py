@@ -14,6 +14,7 @@ SUPPLY_NETS = {"VDD", "VSS"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+OUTPUT_PINS = ("scan_out", "prof_", "pip_", "mbist_busy", "mbist_done", "mbist_fail")
 
 # pin sides by level: (pattern, side), first match wins
 PIN_SIDES = {
@@ -337,6 +338,9 @@ def check_keepouts(report, placed, sizes, level):
     report.fail("accumulator band: no group of capture registers in the fence")
 
 
+SYNC_FIRST = re.compile(r"\.first(\$|$)")
+
+
 def check_scan(report, placed):
     plain = [name for name, (master, _) in placed.components.items() if PLAIN_FLOP.match(master)]
     scan = [name for name, (master, _) in placed.components.items() if SCAN_FLOP.match(master)]
@@ -354,17 +358,23 @@ def check_scan(report, placed):
     for net, pins in placed.nets.items():
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
-            if inst == "PIN" or pin in ("Q", "Q_N", "X", "Y"):
+            master = placed.components.get(inst, ("", None))[0]
+            if inst == "PIN" and pin in placed.pins and not pin.startswith("scan_out"):
+                drivers[net] = (inst, pin)
+            elif pin in ("Q", "Q_N", "X", "Y", "GCLK") or (master == "chiton_rx" and pin.startswith(OUTPUT_PINS)):
                 drivers[net] = (inst, pin)
 
-    def source(net):
-        """The flop or port behind a net, through buffers, delay cells and inverter pairs."""
+    def master_of(inst):
+        return placed.components.get(inst, ("", None))[0]
+
+    def source(net, through_gates=False):
+        """The cell or port behind a net, through buffers, delay cells and inverter pairs."""
         inverted = False
         for _ in range(64):
             driver = drivers.get(net)
             if driver is None or driver[0] == "PIN":
                 return driver if not inverted else None
-            master = placed.components.get(driver[0], ("", None))[0]
+            master = master_of(driver[0])
             if re.match(r"^sg13g2_inv_", master):
                 inverted = not inverted
             elif not re.match(r"^sg13g2_(buf_|dlygate)", master):
@@ -372,28 +382,102 @@ def check_scan(report, placed):
             net = pin_net.get((driver[0], "A"))
         return None
 
+    def clock_of(inst, pin):
+        """The clock port and edge behind a clock pin, through buffers, inverters and clock gates."""
+        net = pin_net.get((inst, pin))
+        falling = False
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1] + (" falling" if falling else "")
+            master = master_of(driver[0])
+            if re.match(r"^sg13g2_s?lgcp", master):
+                net = pin_net.get((driver[0], "CLK"))
+            elif re.match(r"^sg13g2_inv_", master):
+                falling = not falling
+                net = pin_net.get((driver[0], "A"))
+            elif re.match(r"^sg13g2_buf_", master):
+                net = pin_net.get((driver[0], "A"))
+            else:
+                return None
+        return None
+
     held = sum(1 for name in scan if (source(pin_net.get((name, "SCD"))) or ("", ""))[0] == name)
     if held == len(scan):
         report.not_checked(f"scan chains: not stitched yet, all {held} SCD pins hold their own flop's output; order and length are not checked")
         return
+
     chains = []
-    for port in sorted(name for name in placed.pins if name.startswith("scan_out")):
-        length = 0
-        driver = source(pin_net.get(("PIN", port)))
+    reached = 0
+    faults = []
+    for port in sorted((name for name in placed.pins if name.startswith("scan_out")), key=lambda n: int(re.sub(r"\D", "", n) or 0)):
+        index = re.sub(r"\D", "", port)
+        gate = source(pin_net.get(("PIN", port)))
+        if gate is None or not re.match(r"^sg13g2_and2_", master_of(gate[0])):
+            faults.append(f"{port} is not driven by an AND with scan_en")
+            continue
+        enables = [source(pin_net.get((gate[0], pin))) for pin in ("A", "B")]
+        if ("PIN", "scan_en") not in enables:
+            faults.append(f"{port}: its AND gate does not take scan_en")
+            continue
+        data_pin = "A" if enables[1] == ("PIN", "scan_en") else "B"
+        # walk from scan_out back to scan_in; each step notes (kind, name, clock)
+        elements = []
+        driver = source(pin_net.get((gate[0], data_pin)))
         seen = set()
-        while driver is not None and driver[0] != "PIN" and driver[0] not in seen:
-            seen.add(driver[0])
-            length += 1
-            driver = source(pin_net.get((driver[0], "SCD")))
-        chains.append((port, length, driver))
-    reached = sum(length for _, length, _ in chains)
-    for port, length, driver in chains:
-        if driver is None or driver[0] != "PIN" or not driver[1].startswith("scan_in"):
-            report.fail(f"scan chain to {port} does not reach a scan_in port")
+        while driver is not None and driver[0] != "PIN" and (driver[0], driver[1]) not in seen:
+            seen.add((driver[0], driver[1]))
+            inst = driver[0]
+            master = master_of(inst)
+            if SCAN_FLOP.match(master):
+                elements.append(("flop", inst, clock_of(inst, "CLK")))
+                driver = source(pin_net.get((inst, "SCD")))
+            elif re.match(r"^sg13g2_dllrq", master):
+                elements.append(("latch", inst, clock_of(inst, "GATE_N")))
+                driver = source(pin_net.get((inst, "D")))
+            elif master == "chiton_rx" and driver[1] == f"scan_out[{index}]":
+                elements.append(("partition", inst, clock_of(inst, "clk")))
+                driver = source(pin_net.get((inst, f"scan_in[{index}]")))
+            else:
+                faults.append(f"{port}: the chain meets {inst} ({master}) on pin {driver[1]}")
+                driver = None
+        if driver is None or driver[0] != "PIN" or driver[1] != f"scan_in[{index}]":
+            faults.append(f"{port}: the chain does not reach scan_in[{index}]")
+        elements.reverse()
+        reached += sum(1 for kind, _, _ in elements if kind == "flop")
+        chains.append((port, elements))
+
+        # lockups at every change of clock and ahead of every partition; no synchroniser's
+        # first stage ahead of a lockup or of scan_out
+        last_clock = None
+        for position, (kind, name, clock) in enumerate(elements):
+            previous = elements[position - 1] if position else None
+            if kind == "partition" and (previous is None or previous[0] != "latch"):
+                faults.append(f"{port}: no lockup latch ahead of {name}")
+            if kind in ("flop", "partition") and previous is not None and previous[0] != "latch":
+                if last_clock is not None and clock is not None and clock.split()[0] != last_clock.split()[0]:
+                    faults.append(f"{port}: {previous[1]} ({last_clock}) feeds {name} ({clock}) without a lockup latch")
+            if kind == "latch" and previous is not None and SYNC_FIRST.search(previous[1]):
+                faults.append(f"{port}: a synchroniser's first stage {previous[1]} ends a segment")
+            if clock is None:
+                faults.append(f"{port}: no clock found for {name}")
+            if kind != "latch":
+                last_clock = clock
+        if elements and SYNC_FIRST.search(elements[-1][1]):
+            faults.append(f"{port}: the chain ends on a synchroniser's first stage {elements[-1][1]}")
+
+    for fault in faults[:20]:
+        report.fail(f"scan: {fault}")
+    if len(faults) > 20:
+        report.fail(f"scan: {len(faults) - 20} more faults")
     if reached != len(scan):
         report.fail(f"scan chains hold {reached} of {len(scan)} scan flops")
-    else:
-        report.ok(f"scan chains: {len(chains)} chains hold all {reached} scan flops")
+    elif not faults:
+        lengths = ", ".join(str(sum(1 for kind, _, _ in elements if kind == "flop")) for _, elements in chains)
+        latches = sum(1 for _, elements in chains for kind, _, _ in elements if kind == "latch")
+        report.ok(f"scan chains: {len(chains)} chains hold all {reached} scan flops ({lengths} flops), {latches} lockup latches, each gated by scan_en")
 
 
 def check_layers(report, placed, settings, level):

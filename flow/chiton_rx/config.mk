@@ -37,21 +37,40 @@ export ACCUM_BAND_DENSITY = 0.5
 
 # power grid
 export PDN_TCL = flow/scripts/rx_pdn.tcl
+export POST_PDN_TCL = flow/scripts/rx_straps.tcl
+
+# scan: eight chains in rows of the core, each entered and left at the east edge
+export SCAN_CLOCK_ORDER = clk
+export SCAN_STRIPES = rows
+export SCAN_START = high
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+
+# spares
+export SPARE_PITCH = 180
+export SPARE_REACH = 140
+export SPARE_CLOCK = clk
 
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/post_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/placed_checks.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export TNS_END_PERCENT = 100
 export CHECK_SDC_FILES = constraints/chiton_rx/func.sdc constraints/chiton_rx/mbist.sdc constraints/chiton_rx/scan_shift.sdc constraints/chiton_rx/scan_capture.sdc
 
-# clock tree and repair
+# clock tree and repair; the memories join the register tree after it is built
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = flow/scripts/clock_detach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export CLOCKED_SDC_FILE = constraints/chiton_rx/func.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing
+# routing; decap goes in before the router, plain fill after it
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

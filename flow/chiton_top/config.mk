@@ -11,7 +11,7 @@ export SDC_FILE = constraints/chiton_top/func.sdc
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 PARTITION = $(FLOW_PARTITION_DIR)/chiton_rx
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION).lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(FLOW_PARTITION_GDS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION)_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION)_fast.lib
@@ -42,20 +42,39 @@ export REGION_DENSITY = 0.3
 export PDN_TCL = flow/scripts/top_pdn.tcl
 export POST_PDN_TCL = flow/scripts/top_taps.tcl
 
+# scan: a segment a column strip, south to north, then through the partitions from u_rx0
+export SCAN_CLOCK_ORDER = jtag_tck axil_clk clk
+export SCAN_STRIPES = columns
+export SCAN_START = low
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+
+# spares
+export SPARE_PITCH = 200
+export SPARE_REACH = 140
+export SPARE_CLOCK = clk
+
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/post_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/placed_checks.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export TNS_END_PERCENT = 100
 export CHECK_SDC_FILES = constraints/chiton_top/func.sdc constraints/chiton_top/mbist.sdc constraints/chiton_top/scan_shift.sdc constraints/chiton_top/scan_capture.sdc
 
-# clock tree and repair
+# clock tree and repair; the readout buffers join the register tree after it is built
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = flow/scripts/clock_detach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export CLOCKED_SDC_FILE = constraints/chiton_top/func.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing
+# routing; decap goes in before the router, plain fill after it
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/partition_diodes.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

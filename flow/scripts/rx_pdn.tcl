@@ -7,7 +7,10 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# cell rows and TopMetal1 up; the TopMetal1 straps are the partition's supply pins
+# cell rows and TopMetal1 up; the TopMetal1 straps are the partition's supply pins. The
+# Metal5 straps across the core follow the grid in rx_straps.tcl, because the grid
+# builder stops on PDN-0179 with Metal1 and Metal5 in one grid, even when each joins
+# TopMetal1 alone.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -spacing 21.8 -pitch 50.0 -offset 10.0

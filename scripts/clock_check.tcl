@@ -1,0 +1,211 @@
+# clock insertion and skew at the registers of each clock, the partitions' registers by
+# their clock pin and the latency of their view, and every port register against the
+# mean arrival of its clock
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(CHECK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set limit $::env(CHECK_LIMIT)
+set failures 0
+set out [open $::env(CHECK_REPORT) w]
+
+proc say {out text} {
+  puts $out $text
+  puts $text
+}
+
+# a block's own clock latency, midway between the shortest and longest tree path of its view
+set view_latency {}
+set views {}
+if {[info exists ::env(CHECK_VIEWS)]} {
+  set views $::env(CHECK_VIEWS)
+}
+foreach view $views {
+  set text [read [set file [open $view]]]
+  close $file
+  if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> block_name]} {
+    error "no cell in $view"
+  }
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND;.*?cell_rise\([^)]*\)\s*\{[^\}]*?values\("([0-9.eE+-]+)}]
+    if {![regexp $pattern $text -> value]} {
+      error "no $kind in $view"
+    }
+    lappend times $value
+  }
+  dict set view_latency $block_name [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+proc arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {($late + $early) / 2}]
+}
+
+# own registers of each clock
+set means {}
+set register_clock {}
+set register_arrival {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set times {}
+  set ranked {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(RM_|chiton_)|slgcp} [get_property $cell ref_name]]} {
+      continue
+    }
+    set time [arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    lappend times $time
+    lappend ranked [list $time [get_full_name $cell]]
+    dict set register_clock [get_full_name $cell] $name
+    dict set register_arrival [get_full_name $cell] $time
+  }
+  if {![llength $times]} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  dict set means $name $mean
+  say $out [format "clock %s: %d registers, insertion mean %.3f ns, %.3f to %.3f, skew %.3f ns" \
+    $name [llength $times] $mean $low $high [expr {$high - $low}]]
+  set ranked [lsort -real -index 0 $ranked]
+  say $out [format "  earliest %s, latest %s" [lindex $ranked 0 1] [lindex $ranked end 1]]
+}
+
+# partitions: their registers sit a view's latency behind their clock pin
+foreach cell [get_cells *] {
+  set ref [get_property $cell ref_name]
+  if {![dict exists $view_latency $ref]} {
+    continue
+  }
+  set pin [get_pins -of_objects $cell -filter "direction == input" -quiet [get_full_name $cell]/clk]
+  set time [arrival $pin]
+  if {$time eq ""} {
+    say $out "FAIL [get_full_name $cell]: no clock arrival at its clk pin"
+    incr failures
+    continue
+  }
+  set inside [expr {$time + [dict get $view_latency $ref]}]
+  dict set register_clock [get_full_name $cell] clk
+  dict set register_arrival [get_full_name $cell] $inside
+  say $out [format "partition %s: clk pin %.3f ns, view latency %.3f ns, registers at %.3f ns, %+.3f ns from the mean of clk" \
+    [get_full_name $cell] $time [dict get $view_latency $ref] $inside [expr {$inside - [dict get $means clk]}]]
+  if {abs($inside - [dict get $means clk]) > $limit} {
+    say $out "FAIL [get_full_name $cell] is clocked more than $limit ns from the mean of clk"
+    incr failures
+  }
+}
+
+# registers at the ports, found through the logic between them
+proc port_cells {net forward} {
+  set found {}
+  set seen {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(s?df|s?dl|s?lgcp)} [$master getName]]} {
+          lappend found [string map {\\ {}} [$inst getName]]
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_registers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach cell [port_cells $net [expr {[$bterm getIoType] eq "INPUT"}]] {
+    dict set port_registers $cell [$bterm getName]
+  }
+}
+say $out "registers reached from the ports: [dict size $port_registers]"
+set counted 0
+set worst 0.0
+set worst_name ""
+dict for {cell port} $port_registers {
+  if {![dict exists $register_arrival $cell]} {
+    continue
+  }
+  set clock [dict get $register_clock $cell]
+  set gap [expr {[dict get $register_arrival $cell] - [dict get $means $clock]}]
+  incr counted
+  if {abs($gap) > abs($worst)} {
+    set worst $gap
+    set worst_name "$cell ($port, $clock)"
+  }
+  if {abs($gap) > $limit} {
+    if {$failures < 20} {
+      say $out [format "FAIL port register %s (%s) is %+.3f ns from the mean of %s" $cell $port $gap $clock]
+    }
+    incr failures
+  }
+}
+say $out [format "port registers: %d, farthest %+.3f ns from its clock's mean (%s), limit %.3f ns" $counted $worst $worst_name $limit]
+if {!$counted} {
+  say $out "FAIL no port registers found"
+  incr failures
+}
+
+# clocks that meet: each divided or related clock against clk
+if {[dict exists $means clk]} {
+  dict for {name mean} $means {
+    if {$name ne "clk"} {
+      say $out [format "clock %s against clk: %+.3f ns" $name [expr {$mean - [dict get $means clk]}]]
+    }
+  }
+}
+
+say $out "clock check [expr {$failures ? "FAILED, $failures misses" : "passed"}]"
+close $out
+if {$failures} {
+  exit 1
+}

@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""Add metal, Activ and GatPoly fill to the top cell of a finished GDS, to the density rules."""
+
+import argparse
+import multiprocessing
+import sys
+import time
+
+import klayout.db as db
+
+# layer: (sizes of fill boxes, largest first, as width, height, spacing), distance to other shapes, um
+METAL_FILL = {
+    "Metal1": (8, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
+    "Metal2": (10, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
+    "Metal3": (30, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
+    "Metal4": (50, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
+    "Metal5": (67, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
+    "TopMetal1": (126, [(5.0, 10.0, 3.05)], 3.05),
+    "TopMetal2": (134, [(5.0, 10.0, 3.05)], 3.05),
+}
+FILL, NO_FILL, PIN = 22, 23, 2
+NO_METAL_FILL, TRANS = (160, 0), (26, 0)
+DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (31, 0), (14, 0), (7, 21), (28, 0)]
+ACTIV_FILL = (1, (3.4, 3.4, 1.6))
+GATPOLY_FILL = (5, (5.0, 1.4, 3.6))
+DEVICE_DISTANCE = 1.2
+EDGE = 1.0
+TILE = 250.0
+HALO = 5.0
+
+layout = None
+top = None
+settings = None
+
+
+def load(path, top_name, keep):
+    global layout, top, settings
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(top_name)
+    settings = keep
+
+
+def region(box, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return db.Region()
+    result = db.Region(top.begin_shapes_rec_touching(index, box))
+    result.merge()
+    return result & db.Region(box)
+
+
+def boxes(free, width, height, spacing):
+    """Fill boxes on a grid fixed to the origin, so that tiles meet without overlap."""
+    unit = layout.dbu
+    step_x = round((width + spacing) / unit)
+    step_y = round((height + spacing) / unit)
+    w = round(width / unit)
+    h = round(height / unit)
+    core = free.sized(-(w // 2), -(h // 2), 2)
+    found = set()
+    for polygon in core.each():
+        bbox = polygon.bbox()
+        first_x = -(-(bbox.left) // step_x) * step_x
+        first_y = -(-(bbox.bottom) // step_y) * step_y
+        for x in range(first_x, bbox.right + 1, step_x):
+            for y in range(first_y, bbox.top + 1, step_y):
+                found.add((x, y))
+    candidates = db.Region([db.Box(x - w // 2, y - h // 2, x - w // 2 + w, y - h // 2 + h) for x, y in found])
+    return candidates.inside(free)
+
+
+def box_tuple(polygon):
+    box = polygon.bbox()
+    return (box.left, box.bottom, box.right, box.top)
+
+
+def fill_tile(tile):
+    unit = layout.dbu
+    box = db.Box(*tile)
+    wide = box.enlarged(round(HALO / unit), round(HALO / unit))
+    inside = (db.Region(db.Box(*settings[0])).sized(-round(EDGE / unit))) & db.Region(box)
+    inside -= db.Region([db.Box(*b) for b in settings[1]])
+    out = {}
+    trans = region(wide, *TRANS).sized(round(1.0 / unit))
+    no_metal = region(wide, *NO_METAL_FILL)
+    die, blocks, memories, cells, skip = settings
+    for name, (layer, sizes, distance) in METAL_FILL.items():
+        if name in skip:
+            out[layer] = []
+            continue
+        drawn = region(wide, layer, 0) + region(wide, layer, PIN) + region(wide, layer, FILL)
+        keep_out = drawn.sized(round(distance / unit)) + region(wide, layer, NO_FILL) + trans + no_metal
+        if layer in (8, 10, 30, 50):
+            keep_out += db.Region([db.Box(*b) for b in memories])
+        free = inside - keep_out
+        placed = db.Region()
+        for width, height, spacing in sizes:
+            new = boxes(free - placed.sized(round(spacing / unit)), width, height, spacing)
+            placed += new
+        out[layer] = [box_tuple(p) for p in placed.each()]
+    device = db.Region()
+    for layer, datatype in DEVICE_LAYERS:
+        device += region(wide, layer, datatype)
+    free = inside - db.Region([db.Box(*b) for b in cells]) - device.sized(round(DEVICE_DISTANCE / unit)) - trans
+    activ = boxes(free, *ACTIV_FILL[1])
+    out[ACTIV_FILL[0]] = [box_tuple(p) for p in activ.each()]
+    free = free - activ.sized(round(DEVICE_DISTANCE / unit))
+    gatpoly = boxes(free, *GATPOLY_FILL[1])
+    out[GATPOLY_FILL[0]] = [box_tuple(p) for p in gatpoly.each()]
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--skip", action="append", default=[], choices=sorted(METAL_FILL), help="layers to leave unfilled")
+    parser.add_argument("source")
+    parser.add_argument("target")
+    args = parser.parse_args()
+
+    started = time.time()
+    load(args.source, args.top, None)
+    if top is None:
+        print(f"no cell {args.top} in {args.source}")
+        return 1
+    unit = layout.dbu
+    die = top.bbox()
+
+    # hardened blocks carry their own fill, memories keep their lower metal, and no device
+    # layer goes over any cell
+    blocks = []
+    memories = []
+    cells = []
+    for instance in top.each_inst():
+        box = instance.bbox()
+        corners = (box.left, box.bottom, box.right, box.top)
+        cells.append(corners)
+        if instance.cell.name.startswith("chiton_"):
+            blocks.append(corners)
+        elif instance.cell.name.startswith("RM_"):
+            memories.append(corners)
+    keep = ((die.left, die.bottom, die.right, die.top), blocks, memories, cells, set(args.skip))
+
+    step = round(TILE / unit)
+    tiles = [(x, y, min(x + step, die.right), min(y + step, die.top))
+             for x in range(die.left, die.right, step) for y in range(die.bottom, die.top, step)]
+    with multiprocessing.Pool(args.threads, initializer=load, initargs=(args.source, args.top, keep)) as pool:
+        results = pool.map(fill_tile, tiles)
+
+    die_area = die.width() * die.height()
+    for name, (layer, _, _) in list(METAL_FILL.items()) + [("Activ", (1, None, None)), ("GatPoly", (5, None, None))]:
+        target = layout.layer(layer, FILL)
+        count = 0
+        for result in results:
+            for left, bottom, right, top_edge in result[layer]:
+                top.shapes(target).insert(db.Box(left, bottom, right, top_edge))
+                count += 1
+        drawn = db.Region(top.begin_shapes_rec(layout.layer(layer, 0)))
+        filled = drawn + db.Region(top.shapes(target))
+        drawn.merge()
+        filled.merge()
+        print(f"{name}: {count} fill shapes, density {100 * drawn.area() / die_area:.1f}% "
+              f"to {100 * filled.area() / die_area:.1f}%")
+
+    layout.write(args.target)
+    print(f"{args.top}: fill done in {time.time() - started:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
