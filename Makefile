@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+JOBS ?= 7
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+
+SIGNOFF_OUT := build/signoff
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function function-top function-rx early-rx early-top lock
+
+lock:
+	signoff lock
+
+function-top:
+	signoff run signoff/chiton_top.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_top
+
+function-rx:
+	signoff run signoff/chiton_rx.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_rx
+
+early-rx: ci-flow
+	signoff run signoff/chiton_rx.toml -j $(JOBS) --early build/flow/chiton_rx/placed.def --out $(SIGNOFF_OUT)/early_rx
+
+early-top: ci-flow
+	signoff run signoff/chiton_top.toml -j $(JOBS) --early build/flow/chiton_top/synth.v --out $(SIGNOFF_OUT)/early_top
+
+# both levels' function checks side by side, then the flow and the early runs
+ci-function:
+	$(MAKE) -j 2 function-top function-rx
+
+ci: ci-function
+	$(MAKE) ci-flow
+	$(MAKE) early-rx early-top check-floorplan-selftest
