@@ -53,3 +53,21 @@ until a clock tree exists. Areas are of the synthesized netlist, SRAMs included.
      -
      -
      - 540,357 own
+   * - :doc:`r004-partition-route`
+     - chiton_rx
+     - GDS, flow timing
+     - +0.068
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 54% utilization after routing
+   * - :doc:`r005-top-global-route`
+     - chiton_top
+     - global route, stopped
+     -
+     -
+     -
+     - about 190,000
+     -
+     -
