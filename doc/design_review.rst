@@ -26,20 +26,20 @@ covers it. Bench runs are named as in ``design.json``.
        not registered at the partition pins; test ports are buffered; ``rst_n`` is the
        top's synchronised reset, bypassed in ``test_mode``.
      - scan shift simulation through every chain of the flat final netlist (after chain
-       stitching; not yet built)
+       stitching): ``make check-scan-rx`` and ``check-scan-top``
    * - R2
      - A point-in-pulse result has 80 bits and one beat holds 68; a period of 2^20 cycles
        needs 37 bits a sum, so 32-bit results lose data.
      - high
      - two-beat result packets, I then Q, each sign-extended to 64 bits
-     - bench run ``limits``: longest period at full scale against the model
+     - bench run ``longest``: longest period at full scale against the model
    * - R3
      - Short runs overrun the stream: a 512-cycle window, a 517-cycle period and one
        repetition need 1,024 profile beats in 517 cycles.
      - high
      - *P* from 64 cycles, *N P* >= 1,280 + 8 *N*, a 32-entry result FIFO, whole drops
        counted and marked
-     - bench runs ``limits`` (shortest legal run, one setting below refused) and
+     - bench runs ``shortest`` (shortest legal run, one setting below refused) and
        ``workload`` (``input_msps``)
    * - R4
      - Bins outside the window carried stale or wrapped data (a 100-cycle window left
@@ -114,7 +114,7 @@ covers it. Bench runs are named as in ``design.json``.
      - high
      - *P* must be a multiple of four; decimation restarts at each window start; the
        read-to-write distance is exactly three cycles; accumulation has priority
-     - bench run ``limits`` (refused periods) and every run's profile check
+     - bench run ``shortest`` (refused periods) and every run's profile check
    * - S3
      - With no period-end or run-last mark, the last results and profile of a run stay
        in the receiver until another period starts (external triggers, or the timer
@@ -137,4 +137,5 @@ covers it. Bench runs are named as in ``design.json``.
      - medium
      - read-to-write distance fixed at three cycles; bins requested as 0, 2, 1, 3 and
        stored by bin number; one bin per cycle on average
-     - bench run ``workload`` at the shortest legal run length
+     - bench run ``shortest``: four back-to-back runs of the shortest legal length with
+       no profile dropped
