@@ -69,7 +69,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=resets",
@@ -79,7 +79,8 @@
       "+test=windows",
       "+test=triggers",
       "+test=stall",
-      "+test=deskew"
+      "+test=deskew",
+      "+test=reenable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,7 +47,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 30,
     "instance": "dut.u_rx0",
     "plusargs": [
       "+test=workload",
@@ -58,7 +58,8 @@
       "+test=windows",
       "+test=triggers",
       "+test=stall",
-      "+test=deskew"
+      "+test=deskew",
+      "+test=reenable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -332,7 +332,8 @@ is 0 keep their value. Bits not listed read 0 and ignore writes.
      - 0
      - [0] ``RUNNING``: a run is in progress or waits for its first trigger;
        [1] ``MBIST_ACTIVE``: the memory test holds the core; [2] ``HALF``: receiver 0's half
-       in its current or last run
+       in its current or last run; [7:4] ``PROFILE_HALF``: for each receiver, the
+       half of its last finished profile (``prof_done_half`` at its last ``prof_done``)
    * - 0x00C
      - ``RUN_COUNT``
      - RO

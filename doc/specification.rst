@@ -297,7 +297,8 @@ every multiple of the PRF and the PRF sidelines are rejected.
 
 A receiver whose ``ENABLE`` bit is clear for a run produces neither results nor a
 finished profile for that run, and its halfband, accumulator and boxcar clocks are
-gated off.
+gated off. Its filter sees zeros for the whole run, so the first outputs of its next
+run are computed with zeros in place of the skipped run's samples.
 
 Timing generator
 ----------------

@@ -141,15 +141,29 @@ module chiton_top (
   logic              tap_mbist_run;
   logic [7:0]        mbist_status;
 
-  // The merger needs no finished half, since each partition reads its own. The scan
-  // ports join the chains when they are stitched after placement.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // finished halves, for STATUS
   logic [3:0]        prof_done_half;
+  logic [3:0]        profile_half;
+
+  // The scan ports join the chains when they are stitched after placement.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][7:0]   rx_scan_out;
   logic [7:0]        scan_in_unstitched;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_in_unstitched = scan_in;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      profile_half <= 4'd0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        if (prof_done[r]) begin
+          profile_half[r] <= prof_done_half[r];
+        end
+      end
+    end
+  end
   assign scan_out = 8'h00;
 
   top_reset u_reset (
@@ -212,6 +226,7 @@ module chiton_top (
     .running          (running),
     .mbist_active     (mbist_active),
     .half             (half),
+    .profile_half     (profile_half),
     .run_count        (run_count),
     .trigger_ignored  (trigger_ignored),
     .profile_drops    (profile_drops),

@@ -122,7 +122,9 @@ module rx_halfband #(
       for (int k = 1; k <= TAPS; k++) begin
         line_q[k] <= line_q[k - 1];
       end
-      line_flags[0] <= flags_in;
+      // A disabled run must leave no decimation mark in the line, because the clock
+      // stops with the line and the mark would pair I with Q when the receiver returns.
+      line_flags[0] <= {flags_in[ENABLE], flags_in[DECIMATE] & flags_in[ENABLE], flags_in[DECIMATE - 1:0]};
       for (int k = 1; k <= CENTRE; k++) begin
         line_flags[k] <= line_flags[k - 1];
       end

@@ -17,6 +17,7 @@ module top_regs (
   input  logic             running,
   input  logic             mbist_active,
   input  logic             half,
+  input  logic [3:0]       profile_half,
   input  logic [31:0]      run_count,
   input  logic [15:0]      trigger_ignored,
   input  logic [15:0]      profile_drops,
@@ -240,7 +241,7 @@ module top_regs (
       case (read_address)
         ADDRESS_ID: read_data = IDENTITY;
         ADDRESS_CTRL: read_data = ctrl_word;
-        ADDRESS_STATUS: read_data = {29'd0, half, mbist_active, running};
+        ADDRESS_STATUS: read_data = {24'd0, profile_half, 1'b0, half, mbist_active, running};
         ADDRESS_RUN_COUNT: read_data = run_count;
         ADDRESS_PERIOD: read_data = period_word;
         ADDRESS_WIN_DELAY: read_data = delay_word;

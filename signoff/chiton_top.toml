@@ -103,3 +103,35 @@ optional = true
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses a level or a clock domain; transparent while the clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are word aligned and the two low address bits are ignored, as the interface specifies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.status", "u_tap.mbist_run"]
+reason = "MBIST_CTRL.RUN into clk and the memory-test status into jtag_tck, each bit through cell_sync; the status is stable once done reads 1"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_release.first", "u_reset.u_core_request.first"]
+reason = "the core reset pin is sampled by two-flop synchronisers on clk and axil_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_reset.u_axil_request.first"]
+reason = "the register bus reset pin is sampled by a two-flop synchroniser on axil_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "IEEE 1149.1 test reset: it clears the TAP asynchronously, and the TAP leaves Test-Logic-Reset only on TMS low at a later jtag_tck edge, so its release needs no synchroniser"
