@@ -7,8 +7,11 @@ FLOW_BUILD := build/flow
 FLOW_RTL = $(sort $(wildcard rtl/*.sv rtl/*.v))
 FLOW_MODES := func mbist scan_shift scan_capture
 
-# scripts that the stock flow runs; a change in one redoes the level from its floorplan
+# scripts that the stock flow runs; a change in one redoes the level from its floorplan.
+# Each level skips the other's own hooks (rx_*, top_*).
 FLOW_HOOKS = $(filter-out flow/scripts/eco.tcl,$(sort $(wildcard flow/scripts/*.tcl)))
+RX_HOOKS = $(filter-out flow/scripts/top_%,$(FLOW_HOOKS))
+TOP_HOOKS = $(filter-out flow/scripts/rx_%,$(FLOW_HOOKS))
 
 # a stamp holds the hashes of its inputs and changes only when their content does
 define flow_stamp
@@ -112,7 +115,7 @@ $(RX_DIR)/synth.v: $(RX_NETLIST)
 synth-rx: $(RX_DIR)/synth.v
 
 $(RX_DIR)/config.sha: flow-always
-	$(call flow_stamp,$@,flow/chiton_rx/config.mk $(FLOW_HOOKS),chiton_rx)
+	$(call flow_stamp,$@,flow/chiton_rx/config.mk $(RX_HOOKS),chiton_rx)
 
 $(RX_DIR)/config.stamp: $(RX_DIR)/config.sha
 	$(call flow_restart,chiton_rx)
@@ -161,9 +164,16 @@ gds-rx: $(RX_DIR)/final.gds
 $(RX_DIR)/final.def: $(RX_RESULTS)/6_final.gds
 	$(call flow_def,$(RX_RESULTS)/6_final.odb,$@)
 
-# TopMetal2 stays empty in the partition because the top's straps cross it
-$(RX_DIR)/final.gds: $(RX_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py
-	$(call flow_gds,chiton_rx,$<,$@,--skip TopMetal2)
+# TopMetal2 fill in the partition keeps clear of the top's straps, whose pitch repeats
+# at every partition of the column
+top_setting = $(shell sed -n 's/^export $(1) = //p' flow/chiton_top/config.mk)
+RX_TM2_BANDS = awk -v offset=$(call top_setting,TM2_STRAP_OFFSET) -v width=$(call top_setting,TM2_STRAP_WIDTH) \
+  -v repeats=$(call top_setting,TM2_STRAP_REPEATS) -v channel=$(call top_setting,CHANNEL_WIDTH) \
+  '/^DIEAREA/ { pitch = (($$8 - $$4) / 1000 + channel) / repeats; \
+  printf "TopMetal2:%s:%.4f:%s:%.4f\n", offset, pitch, width, pitch / 2 - width }' $(RX_RESULTS)/6_final.def
+
+$(RX_DIR)/final.gds: $(RX_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py flow/chiton_top/config.mk
+	$(call flow_gds,chiton_rx,$<,$@,--keep-free $$($(RX_TM2_BANDS)))
 
 # timing at each stage
 $(RX_DIR)/reports/stages.stamp: $(RX_RESULTS)/6_final.gds $(RX_SDC_FILES) flow/scripts/stage_timing.tcl
@@ -230,7 +240,7 @@ TOP_FAST_LIBS = $(RX_FAST_LIBS) $(RX_VIEWS_DIR)/chiton_rx_fast.lib
 TOP_PARTITION := FLOW_PARTITION_DIR=$(RX_VIEWS_DIR) FLOW_PARTITION_GDS=$(RX_DIR)/final.gds
 
 $(TOP_DIR)/config.sha: $(RX_VIEWS_DIR)/views.stamp flow-always
-	$(call flow_stamp,$@,flow/chiton_top/config.mk $(FLOW_HOOKS) $(RX_VIEWS_DIR)/chiton_rx.lef,chiton_top)
+	$(call flow_stamp,$@,flow/chiton_top/config.mk $(TOP_HOOKS) $(RX_VIEWS_DIR)/chiton_rx.lef,chiton_top)
 
 $(TOP_DIR)/config.stamp: $(TOP_DIR)/config.sha
 	$(call flow_restart,chiton_top)
@@ -336,7 +346,9 @@ handoff: final-rx final-top
 	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/chiton_top.sdc
 	ls -l $(HANDOFF)
 
-# own checks of the routed levels: clock insertion, skew and port registers; spare groups
+# own checks of the routed levels: clock insertion, skew and port registers; spare groups.
+# The clock check runs in the place-and-route tool, since plain OpenROAD took over half an
+# hour on the top.
 FLOW_TECH_LEFS := $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(FLOW_PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 CLOCK_LIMIT := 0.3
@@ -345,7 +357,7 @@ CLOCK_LIMIT := 0.3
 define flow_clock_check
 	env CHECK_LEFS="$(2)" CHECK_LIBS="$(3)" CHECK_VIEWS="$(4)" CHECK_DEF=$(FLOW_BUILD)/$(1)/final.def \
 	  CHECK_SDC=constraints/$(1)/func.sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/$(1)/reports/clock_check.txt \
-	  openroad -exit -no_init scripts/clock_check.tcl > $(FLOW_BUILD)/$(1)/reports/clock_check.log 2>&1 \
+	  $(call flow_pnr_script,scripts/clock_check.tcl) > $(FLOW_BUILD)/$(1)/reports/clock_check.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/reports/clock_check.log; exit 1; }
 	cat $(FLOW_BUILD)/$(1)/reports/clock_check.txt
 endef
@@ -376,7 +388,7 @@ check-selftest: check-floorplan-selftest
 	grep -q 'first (clk) feeds second (axil_clk) without a lockup latch' $(FLOW_BUILD)/selftest/scan.log
 	if env CHECK_LEFS="$(FLOW_TECH_LEFS)" CHECK_LIBS="$(FLOW_STDCELL_SLOW)" CHECK_DEF=tests/cases/clock/skewed.def \
 	  CHECK_SDC=tests/cases/clock/skewed.sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/selftest/clock.txt \
-	  openroad -exit -no_init scripts/clock_check.tcl > $(FLOW_BUILD)/selftest/clock.log 2>&1; then \
+	  $(call flow_pnr_script,scripts/clock_check.tcl) > $(FLOW_BUILD)/selftest/clock.log 2>&1; then \
 	  cat $(FLOW_BUILD)/selftest/clock.txt; echo "the clock check passed a register 0.76 ns late"; exit 1; fi
 	grep -q 'port register ff2 (q) is +0.755 ns' $(FLOW_BUILD)/selftest/clock.txt
 

@@ -99,7 +99,7 @@ foreach cell [get_cells *] {
   if {![dict exists $view_latency $ref]} {
     continue
   }
-  set pin [get_pins -of_objects $cell -filter "direction == input" -quiet [get_full_name $cell]/clk]
+  set pin [get_pins -quiet [get_full_name $cell]/clk]
   set time [arrival $pin]
   if {$time eq ""} {
     say $out "FAIL [get_full_name $cell]: no clock arrival at its clk pin"

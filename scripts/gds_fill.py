@@ -9,14 +9,15 @@ import time
 import klayout.db as db
 
 # layer: (sizes of fill boxes, largest first, as width, height, spacing), distance to other shapes, um
+# the lower metals' filler rules: width 1.0 or more, 0.42 apart
 METAL_FILL = {
-    "Metal1": (8, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
-    "Metal2": (10, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
-    "Metal3": (30, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
-    "Metal4": (50, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
-    "Metal5": (67, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.6), (0.6, 0.6, 0.6)], 0.44),
-    "TopMetal1": (126, [(5.0, 10.0, 3.05)], 3.05),
-    "TopMetal2": (134, [(5.0, 10.0, 3.05)], 3.05),
+    "Metal1": (8, [(3.0, 3.0, 0.42), (1.6, 1.6, 0.42), (1.0, 1.0, 0.42)], 0.44),
+    "Metal2": (10, [(3.0, 3.0, 0.42), (1.6, 1.6, 0.42), (1.0, 1.0, 0.42)], 0.44),
+    "Metal3": (30, [(3.0, 3.0, 0.42), (1.6, 1.6, 0.42), (1.0, 1.0, 0.42)], 0.44),
+    "Metal4": (50, [(3.0, 3.0, 0.42), (1.6, 1.6, 0.42), (1.0, 1.0, 0.42)], 0.44),
+    "Metal5": (67, [(3.0, 3.0, 0.42), (1.6, 1.6, 0.42), (1.0, 1.0, 0.42)], 0.44),
+    "TopMetal1": (126, [(10.0, 10.0, 3.05), (5.0, 10.0, 3.05), (5.0, 5.0, 3.05)], 3.05),
+    "TopMetal2": (134, [(10.0, 10.0, 3.05), (5.0, 10.0, 3.05), (5.0, 5.0, 3.05)], 3.05),
 }
 FILL, NO_FILL, PIN = 22, 23, 2
 NO_METAL_FILL, TRANS = (160, 0), (26, 0)
@@ -81,10 +82,15 @@ def fill_tile(tile):
     wide = box.enlarged(round(HALO / unit), round(HALO / unit))
     inside = (db.Region(db.Box(*settings[0])).sized(-round(EDGE / unit))) & db.Region(box)
     inside -= db.Region([db.Box(*b) for b in settings[1]])
+    bands = settings[5]
     out = {}
+    # tiles within hardened blocks have nothing to fill
+    if inside.is_empty():
+        layers = [layer for layer, _, _ in METAL_FILL.values()] + [ACTIV_FILL[0], GATPOLY_FILL[0]]
+        return {layer: [] for layer in layers}
     trans = region(wide, *TRANS).sized(round(1.0 / unit))
     no_metal = region(wide, *NO_METAL_FILL)
-    die, blocks, memories, cells, skip = settings
+    die, blocks, memories, cells, skip, _ = settings
     for name, (layer, sizes, distance) in METAL_FILL.items():
         if name in skip:
             out[layer] = []
@@ -94,6 +100,8 @@ def fill_tile(tile):
         if layer in (8, 10, 30, 50):
             keep_out += db.Region([db.Box(*b) for b in memories])
         free = inside - keep_out
+        if name in bands:
+            free -= db.Region([db.Box(*b) for b in bands[name]]).sized(round(distance / unit) + round(1.0 / unit))
         placed = db.Region()
         for width, height, spacing in sizes:
             new = boxes(free - placed.sized(round(spacing / unit)), width, height, spacing)
@@ -116,6 +124,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--skip", action="append", default=[], choices=sorted(METAL_FILL), help="layers to leave unfilled")
+    parser.add_argument("--keep-free", action="append", default=[], metavar="LAYER:OFFSET:PITCH:WIDTH:SPACING",
+                        help="horizontal strap pairs of the level above, from the bottom edge in um, left unfilled")
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -141,7 +151,23 @@ def main():
             blocks.append(corners)
         elif instance.cell.name.startswith("RM_"):
             memories.append(corners)
-    keep = ((die.left, die.bottom, die.right, die.top), blocks, memories, cells, set(args.skip))
+    # straps that the level above lays over this one: a band for each strap of a pair
+    bands = {}
+    for spec in args.keep_free:
+        name, offset, pitch, width, spacing = spec.split(":")
+        offset, pitch, width, spacing = (float(value) for value in (offset, pitch, width, spacing))
+        if name not in METAL_FILL or pitch <= 0:
+            print(f"bad --keep-free {spec}")
+            return 1
+        strips = []
+        y = die.bottom * unit + offset
+        while y < die.top * unit:
+            for low in (y, y + width + spacing):
+                strips.append((die.left, round(low / unit), die.right, round((low + width) / unit)))
+            y += pitch
+        bands[name] = strips
+        print(f"{name}: {len(strips)} strap bands kept free, pitch {pitch} um from {offset} um")
+    keep = ((die.left, die.bottom, die.right, die.top), blocks, memories, cells, set(args.skip), bands)
 
     step = round(TILE / unit)
     tiles = [(x, y, min(x + step, die.right), min(y + step, die.top))
@@ -149,7 +175,10 @@ def main():
     with multiprocessing.Pool(args.threads, initializer=load, initargs=(args.source, args.top, keep)) as pool:
         results = pool.map(fill_tile, tiles)
 
-    die_area = die.width() * die.height()
+    # densities over the level's own area: hardened blocks answer for theirs
+    own = db.Region(die) - db.Region([db.Box(*b) for b in blocks])
+    block_cells = {instance.cell.cell_index() for instance in top.each_inst() if instance.cell.name.startswith("chiton_")}
+    die_area = own.area()
     for name, (layer, _, _) in list(METAL_FILL.items()) + [("Activ", (1, None, None)), ("GatPoly", (5, None, None))]:
         target = layout.layer(layer, FILL)
         count = 0
@@ -157,7 +186,10 @@ def main():
             for left, bottom, right, top_edge in result[layer]:
                 top.shapes(target).insert(db.Box(left, bottom, right, top_edge))
                 count += 1
-        drawn = db.Region(top.begin_shapes_rec(layout.layer(layer, 0)))
+        shapes = top.begin_shapes_rec(layout.layer(layer, 0))
+        if block_cells:
+            shapes.unselect_cells(list(block_cells))
+        drawn = db.Region(shapes) & own
         filled = drawn + db.Region(top.shapes(target))
         drawn.merge()
         filled.merge()

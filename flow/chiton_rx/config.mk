@@ -46,8 +46,9 @@ export SCAN_START = high
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
 
 # spares
-export SPARE_PITCH = 180
+export SPARE_PITCH = 160
 export SPARE_REACH = 140
+export SPARE_SHARE = 0.0125
 export SPARE_CLOCK = clk
 
 # placement

@@ -21,24 +21,28 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # floorplan: partitions in a column at the west, a channel, then the top's own column
 export CHANNEL_WIDTH = 30.0
-export TOP_COLUMN_UTILIZATION = 0.55
+export PORT_STRIP = 15.36
+export TOP_COLUMN_UTILIZATION = 0.36
 export BUFFER_EDGE_GAP = 20.16
-export BUFFER_GAP = 20.16
 export CORE_EDGE = 20.16
 export PRE_FLOORPLAN_TCL = flow/scripts/top_outline.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/top_floorplan.tcl
 export IO_CONSTRAINTS = flow/scripts/top_pins.tcl
 export MAKE_TRACKS = flow/scripts/tracks.tcl
-export FASTROUTE_TCL = flow/scripts/fastroute.tcl
+export FASTROUTE_TCL = flow/scripts/top_fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # keep-outs and placement regions
 export MACRO_PLACEMENT_TCL = flow/scripts/top_keepouts.tcl
 export MACRO_PLACE_HALO = 10.08 11.34
 export TAPCELL_TCL = flow/scripts/cut_rows.tcl
-export REGION_DENSITY = 0.3
+export REGION_DENSITY = 0.45
 
-# power grid
+# power grid; TopMetal2 strap pairs from the core's bottom edge, six to each partition
+# and its channel, so that every partition sees them at the same heights
+export TM2_STRAP_OFFSET = 25.2
+export TM2_STRAP_WIDTH = 10.0
+export TM2_STRAP_REPEATS = 6
 export PDN_TCL = flow/scripts/top_pdn.tcl
 export POST_PDN_TCL = flow/scripts/top_taps.tcl
 
@@ -49,12 +53,13 @@ export SCAN_START = low
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
 
 # spares
-export SPARE_PITCH = 200
+export SPARE_PITCH = 180
 export SPARE_REACH = 140
+export SPARE_SHARE = 0.017
 export SPARE_CLOCK = clk
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/post_skip_io.tcl
@@ -68,7 +73,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = flow/scripts/clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 export CLOCKED_SDC_FILE = constraints/chiton_top/func.sdc
 export HOLD_SLACK_MARGIN = 0.1
 

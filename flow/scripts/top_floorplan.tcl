@@ -1,6 +1,6 @@
 source flow/scripts/scan_swap.tcl
 
-# partitions in one column against the west edge, u_rx0 at the north
+# partitions in one column east of the port strip, u_rx0 at the north
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -10,21 +10,22 @@ set core_right [expr {double([$core xMax]) / $micron}]
 set core_top [expr {double([$core yMax]) / $micron}]
 set channel $::env(CHANNEL_WIDTH)
 
+set x [expr {$core_left + ceil($::env(PORT_STRIP) / 0.48) * 0.48}]
 set y $core_bottom
 foreach index {3 2 1 0} {
   set inst [$block findInst u_rx$index]
   if {$inst eq "NULL"} {
     utl::error FLW 931 "no partition u_rx$index"
   }
-  place_macro -macro_name u_rx$index -location [list $core_left $y] -orientation R0 -exact
+  place_macro -macro_name u_rx$index -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   set y [expr {$y + double([[$inst getMaster] getHeight]) / $micron + $channel}]
 }
 
-# readout buffers upright against the east side of the column, around mid-height,
-# R270 so that their pins face west to the merger
-set middle [expr {($core_bottom + $core_top) / 2}]
-set gap $::env(BUFFER_GAP)
+# readout buffers upright against the east side of the column, one at each end, so that
+# the middle of the column, which every wire between the north and south halves crosses,
+# keeps its full width; R270 so that their pins face west to the merger
+set gap $::env(BUFFER_EDGE_GAP)
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "chiton_rx"} {
@@ -32,11 +33,11 @@ foreach inst [$block getInsts] {
   }
   set width [expr {double([$master getHeight]) / $micron}]
   set height [expr {double([$master getWidth]) / $micron}]
-  set x [expr {$core_right - $::env(BUFFER_EDGE_GAP) - $width}]
+  set x [expr {$core_right - $gap - $width}]
   if {[string match *u_buf0* [$inst getName]]} {
-    set y [expr {$middle + $gap / 2}]
+    set y [expr {$core_top - $gap - $height}]
   } elseif {[string match *u_buf1* [$inst getName]]} {
-    set y [expr {$middle - $gap / 2 - $height}]
+    set y [expr {$core_bottom + $gap}]
   } else {
     utl::error FLW 932 "unexpected macro [$inst getName]"
   }

@@ -41,16 +41,19 @@ if {$partitions != 4} {
   utl::error FLW 930 "expected four chiton_rx partitions, found $partitions"
 }
 
+# the core reaches further west than the die edge's margin by the port strip, a few rows
+# beside the partitions for the converter inputs' buffers and diodes
 set site 0.48
 set row 3.78
 set channel $::env(CHANNEL_WIDTH)
 set edge_x [expr {ceil($::env(CORE_EDGE) / $site) * $site}]
 set edge_y [expr {ceil($::env(CORE_EDGE) / $row) * $row}]
+set strip [expr {ceil($::env(PORT_STRIP) / $site) * $site}]
 set core_height [expr {ceil((4 * $partition_height + 3 * $channel) / $row) * $row}]
 set column_width [expr {ceil($own_area / $::env(TOP_COLUMN_UTILIZATION) / $core_height / $site) * $site}]
 set core_width [expr {ceil(($partition_width + $channel) / $site) * $site + $column_width}]
 
-set ::env(CORE_AREA) [list $edge_x $edge_y [expr {$edge_x + $core_width}] [expr {$edge_y + $core_height}]]
+set ::env(CORE_AREA) [list [expr {$edge_x - $strip}] $edge_y [expr {$edge_x + $core_width}] [expr {$edge_y + $core_height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $edge_x + $core_width}] [expr {2 * $edge_y + $core_height}]]
 puts [format "outline: own cells and buffers %.0f um2, top column %.2f um, core %.2f x %.2f um" \
   $own_area $column_width $core_width $core_height]

@@ -7,18 +7,34 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# TopMetal2 across the whole die, kept clear of the taps' band at the north and south;
-# TopMetal1 up and down the column and channel carries the current from the taps
+# TopMetal2 across the whole die, clear of the taps' band at the north and south. Its
+# pitch divides the partitions' pitch, because each partition's own TopMetal2 fill leaves
+# bands free at these heights (flow.mk gives the fill the same numbers). TopMetal1 up and down the column and channel carries the
+# current from the taps.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_height [expr {double([$core yMax] - [$core yMin]) / $micron}]
-set tm2_pitch 100.8
-set tm2_offset [expr {fmod($core_height - 2 * 25.2, $tm2_pitch) / 2 + 25.2}]
+set partition_master [[ord::get_db] findMaster chiton_rx]
+set partition_pitch [expr {double([$partition_master getHeight]) / $micron + $::env(CHANNEL_WIDTH)}]
+set tm2_pitch [expr {$partition_pitch / $::env(TM2_STRAP_REPEATS)}]
+set tm2_spacing [expr {$tm2_pitch / 2 - $::env(TM2_STRAP_WIDTH)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -spacing 12.0 -pitch 48.0 -offset 16.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 40.4 -pitch $tm2_pitch -offset $tm2_offset
+set strip [expr {ceil($::env(PORT_STRIP) / 0.48) * 0.48}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -spacing 12.0 -pitch 48.0 -offset [expr {16.0 + $strip}]
+
+# the port strip's rows, which the partitions' halo leaves 5.28 um wide, take a narrow
+# pair of their own
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -spacing 1.64 -pitch 24.0 -offset 0.0 -number_of_straps 1
+
+# as many pairs as end the taps' band short of the north edge, as they do at the south
+set core_height [expr {double([$core yMax] - [$core yMin]) / $micron}]
+set pair [expr {2 * $::env(TM2_STRAP_WIDTH) + $tm2_spacing}]
+set pairs [expr {int(floor(($core_height - 2 * $::env(TM2_STRAP_OFFSET) - $pair) / $tm2_pitch)) + 1}]
+# the grid's offset goes to a strap's centre line, the setting to its lower edge
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TM2_STRAP_WIDTH) -spacing $tm2_spacing \
+  -pitch $tm2_pitch -offset [expr {$::env(TM2_STRAP_OFFSET) + $::env(TM2_STRAP_WIDTH) / 2}] \
+  -number_of_straps $pairs
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

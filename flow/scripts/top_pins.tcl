@@ -33,16 +33,35 @@ set lower [[[$block findInst u_rx2] getBBox] yMax]
 set upper [[[$block findInst u_rx1] getBBox] yMin]
 set_io_pin_constraint -region left:[expr {double($lower) / $micron}]-[expr {double($upper) / $micron}] -pin_names adc_trigger
 
-# result stream and register bus on the east edge, clock and reset at its centre
-set_io_pin_constraint -region right:* -pin_names [bterms_matching $block {^(m_axis_|s_axil_|axil_clk$|axil_rst_n$)}]
+# result stream and register bus on the east edge between the readout buffers, clock and
+# reset at its centre
+set below {}
+set above {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "chiton_rx"} {
+    lappend below [[$inst getBBox] yMax]
+    lappend above [[$inst getBBox] yMin]
+  }
+}
+set low [expr {double([tcl::mathfunc::min {*}$below]) / $micron + 10.0}]
+set high [expr {double([tcl::mathfunc::max {*}$above]) / $micron - 10.0}]
+set_io_pin_constraint -region right:$low-$high \
+  -pin_names [bterms_matching $block {^(m_axis_|s_axil_|axil_clk$|axil_rst_n$)}]
+
 set x [expr {double([$die xMax]) / $micron}]
 set middle [expr {double([$die yMin] + [$die yMax]) / 2 / $micron}]
 place_pin -pin_name clk -layer Metal3 -location [list $x [expr {$middle + 1.26}]] -force_to_die_boundary
 place_pin -pin_name rst_n -layer Metal3 -location [list $x [expr {$middle - 1.26}]] -force_to_die_boundary
 
-# passing bus above and below the top's column; JTAG and test on the south edge
+# passing bus above and below the top's column, west of the readout buffers; JTAG and
+# test on the south edge
 set column_left [expr {double([[[$block findInst u_rx0] getBBox] xMax]) / $micron + $::env(CHANNEL_WIDTH)}]
-set column_right [expr {double([$die xMax]) / $micron - $::env(CORE_EDGE)}]
+set column_right [expr {double([$die xMax]) / $micron}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "chiton_rx"} {
+    set column_right [expr {min($column_right, double([[$inst getBBox] xMin]) / $micron - 10.0)}]
+  }
+}
 set_io_pin_constraint -region top:$column_left-$column_right -pin_names [bterms_matching $block {^cal_in}]
 set_io_pin_constraint -region bottom:$column_left-$column_right \
   -pin_names [bterms_matching $block {^(cal_out|jtag_|test_mode$|scan_en$|scan_in|scan_out)}]
