@@ -506,3 +506,28 @@ estimate of 14,000 cells; its largest item is the 32-entry result FIFO (2,656 fl
 The partition outline follows from this area at 52% utilization, with the flops counted
 at their scan size: a die of 1614.72 x 669.06 um (core 1599.36 x 653.94 um, 51.7% at the
 floorplan). The top's die is 2109.12 x 2812.32 um, with a top column 423.84 um wide.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that added this section. The frozen outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die, um
+     - core, um
+     - utilization
+   * - chiton_rx
+     - 1614.72 x 669.06
+     - 1599.36 x 653.94
+     - 51.7% at the floorplan; 67.6% after routing by sign-off's count over its
+       1599.36 x 521.64 um core
+   * - chiton_top
+     - 2332.80 x 2812.32
+     - 2307.84 x 2766.96
+     - 79.2% with the partitions counted as macros
+
+Later changes to the function are made as ECOs: a script on the routed database, with
+any RTL or test change as a patch in ``eco/`` that is applied to a copy.

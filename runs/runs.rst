@@ -71,3 +71,21 @@ until a clock tree exists. Areas are of the synthesized netlist, SRAMs included.
      - about 190,000
      -
      -
+   * - :doc:`r006-top-route`
+     - chiton_top
+     - GDS; partial sign-off
+     - -0.007
+     - -0.013
+     - -1.443 (scan_shift)
+     - 0
+     - 0
+     - die 2332.80 x 2812.32 um
+   * - :doc:`r007-partition-signoff`
+     - chiton_rx
+     - whole sign-off
+     - +0.382
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - cell area 377,970 um2

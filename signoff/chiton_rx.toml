@@ -1,6 +1,10 @@
 include = "signoff/chiton_rx.limits.toml"
 design = "designs/chiton_rx.json"
 
+# the extra rules run on one core for most of an hour; a release leaves them out too
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/chiton_rx/synth.v"
 def = "build/flow/chiton_rx/final.def"

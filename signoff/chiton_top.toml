@@ -2,6 +2,10 @@ include = "signoff/chiton_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the extra rules run on one core and take hours over this die; a release leaves them out too
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/chiton_top/synth.v"
 def = "build/flow/chiton_top/final.def"
