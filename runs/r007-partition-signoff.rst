@@ -16,8 +16,11 @@ reset had acted. With both mended, the second run (``full_rx_2``, excerpt in
 
 and failed ``electrical`` on the eight ``scan_out`` ports, which leave the scan-enable
 gate with no output buffer. The run stopped without a verdict while the DRC deck was
-running, so ``drc``, ``mutants`` and ``record`` were run again alone. In the first run
-DRC failed only TM2.c, the TopMetal2 density, because the partition leaves TopMetal2 to
-the top's straps.
+running, so ``drc`` and ``mutants`` were run again alone (``rx_drc_mut``). In the
+first run DRC failed only TM2.c, the TopMetal2 density, because the partition left
+TopMetal2 empty for the top's straps; with TopMetal2 fill in bands clear of those straps
+the rerun passed DRC with the density rules (the kit's extra rules left out, as at a
+release). Mutants stay at 25 of 30 in the draw over all modules, listed as open.
+``record`` needs a whole run and has none yet.
 
 Worst setup slack was +0.382 ns and worst hold slack +0.074 ns in the first run.
