@@ -33,3 +33,23 @@ ci-function:
 ci: ci-function
 	$(MAKE) ci-flow
 	$(MAKE) early-rx early-top check-floorplan-selftest
+
+# every level from its sources to GDS, the whole sign-off of each, then the project's own
+# checks; -k runs them all and fails at the end if any failed
+OWN_CHECKS := check-floorplan-rx check-clocks-rx check-clocks-top check-spares-rx check-spares-top \
+  check-scan-rx check-scan-top check-mbist-rx check-mbist-top flat-timing sim-x \
+  check-selftest check-own-selftest
+
+.PHONY: signoff signoff-rx signoff-top own-checks
+
+signoff-rx: final-rx
+	signoff run signoff/chiton_rx.toml -j $(JOBS) --out $(SIGNOFF_OUT)/chiton_rx
+
+signoff-top: final-top signoff-rx
+	signoff run signoff/chiton_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/chiton_top
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS)
+
+signoff: handoff
+	$(MAKE) -k signoff-rx signoff-top own-checks
