@@ -77,7 +77,7 @@ SG13G2 PDK at `$PDK_ROOT`.
 | `make final-top`, `make handoff` | the top to its merged GDS, and the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/` |
 | `make check-scan-rx`, `check-scan-top`, `check-mbist-top`, `flat-timing` | the project's own post-layout checks |
 | `make check-floorplan-rx`, `check-clocks-top`, `check-spares-top`, `check-own-selftest`, `check-selftest` | floorplan, clock and spare-cell checks, and each check failing on its bad case |
-| `signoff run signoff/chiton_rx.toml`, then `signoff/chiton_top.toml` | the whole sign-off of each level |
+| `make signoff` | both levels from the sources to GDS, the whole sign-off of each (`signoff run signoff/chiton_rx.toml`, then `signoff/chiton_top.toml`), and the project's own checks |
 
 `build/` holds every generated file; make it a link to a large disk before the first
 run.
