@@ -504,13 +504,14 @@ before scan insertion. Areas include the two SRAMs (186,361 um2).
 estimate of 14,000 cells; its largest item is the 32-entry result FIFO (2,656 flops).
 
 The partition outline follows from this area at 52% utilization, with the flops counted
-at their scan size: a die of 1614.72 x 669.06 um (core 1599.36 x 653.94 um, 51.7% at the
-floorplan). The top's die is 2109.12 x 2812.32 um, with a top column 423.84 um wide.
+at their scan size. The first layout gave a die of 1614.72 x 669.06 um (51.7% at the
+floorplan) and a top die of 2109.12 x 2812.32 um with a top column 423.84 um wide, which
+did not route; the frozen outlines are given under `RTL freeze`_.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that added this section. The frozen outlines are:
+The RTL is frozen at the commit that added this section. The outlines at freeze are:
 
 .. list-table::
    :header-rows: 1
@@ -520,14 +521,18 @@ The RTL is frozen at the commit that added this section. The frozen outlines are
      - core, um
      - utilization
    * - chiton_rx
-     - 1614.72 x 669.06
-     - 1599.36 x 653.94
-     - 51.7% at the floorplan; 67.6% after routing by sign-off's count over its
-       1599.36 x 521.64 um core
+     - 1614.72 x 665.28
+     - inset 7.68 um east and west, 7.56 um north and south
+     - about 52% at the floorplan
    * - chiton_top
-     - 2332.80 x 2812.32
-     - 2307.84 x 2766.96
-     - 79.2% with the partitions counted as macros
+     - 2335.68 x 2797.20
+     - 2295.36 x 2751.84
+     - 79.7%, the partitions counted as macros
+
+The top column is 650.40 um wide, with a 15.36 um row strip west of the partitions for
+the converter inputs' port buffers, and the readout buffers stand in its north-east and
+south-east corners. The partition's outline is still computed from its synthesized area
+by the floorplan script; it must be fixed to these figures before any further layout.
 
 Later changes to the function are made as ECOs: a script on the routed database, with
 any RTL or test change as a patch in ``eco/`` that is applied to a copy.

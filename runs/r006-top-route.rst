@@ -3,10 +3,43 @@ r006: top routed after widening the top column
 
 The congestion map of r005 showed the overflow in the top column alone, almost all of it
 vertical: the partitions' port nets, the passing bus and the top's logic competed there
-with the TopMetal1 supply straps. The column was widened (die 2332.80 x 2812.32 um
-against 2109.12 x 2812.32 um) and the readout buffers moved to its north-east and
-south-east corners, which freed the middle of the column for the port nets. Global
-routing then converged and detailed routing finished.
+with the TopMetal1 supply straps. The measured overflow was 142,278 tracks,
+most on Metal2 (163% of capacity), then Metal4 and TopMetal1. Three causes showed: the
+64 converter input buffers were legalised into the channel, 1.6 mm from their pins, so
+each net crossed a partition twice; 1,300 to 1,600 vertical wires crossed the column's
+mid-height against about 920 tracks, where the two readout buffers also took 119 um of
+its width; and the east pins were spread behind the buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - overflow, tracks
+   * - before
+     -
+     - 142,278
+   * - c
+     - port strip west of the partitions, column utilization 0.45
+     - 53,723
+   * - d
+     - utilization 0.40, east pins beside the buffers
+     - 24,277
+   * - e
+     - utilization 0.36
+     - 12,288
+   * - f
+     - readout buffers to the column's north-east and south-east corners
+     - 5,372
+   * - final
+     - region density 0.45, layer adjustments set per layer
+     - 815 against the held-back margin, none against real tracks
+
+The die became 2335.68 x 2797.20 um with a 650.40 um column. Detailed routing finished
+with no violations and no antenna violations (1,047 diodes at the partition edges).
+The clk tree puts the top's registers at 3.165 ns mean, the partitions' registers at
++0.024 to +0.056 ns from it, and the farthest port register at +0.172 ns; axil_clk is
+balanced to clk within 24 ps by four delay cells at its root.
 
 A partial sign-off run on the routed top (``signoff_top_1``, excerpt in
 ``runs/signoff/``) gave:

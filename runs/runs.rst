@@ -79,7 +79,7 @@ until a clock tree exists. Areas are of the synthesized netlist, SRAMs included.
      - -1.443 (scan_shift)
      - 0
      - 0
-     - die 2332.80 x 2812.32 um
+     - die 2335.68 x 2797.20 um
    * - :doc:`r007-partition-signoff`
      - chiton_rx
      - whole sign-off

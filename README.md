@@ -29,7 +29,7 @@ The RTL is frozen (see [the specification](doc/specification.rst), section RTL f
 | placed timing (trial netlist) | worst slack no worse than -0.375 ns | partition +0.242 ns, top +0.325 ns | r002, r003 |
 | partition size | about 15,000 cells | 15,077 synthesized at HB_TAPS = 27 (14,612 logic cells) | r001, `full_rx_1` |
 | top's own logic | about 14,000 cells | 14,769 synthesized | `make synth-top` |
-| partition utilization | 52% at the start | 51.7% at the floorplan; outline 1614.72 x 669.06 um | r002 |
+| partition utilization | 52% at the start | about 52% at the floorplan; die 1614.72 x 665.28 um at freeze (top 2335.68 x 2797.20 um) | r002, r006 |
 | throughput | at least 532 input samples per us | 533.3 | bench `workload` in `fn_rx_2` |
 | port registers against the mean clock | within 300 ps | partition: 0.139 ns at most; clocks check passes at both levels | r004, `signoff_top_1` |
 | static IR drop | 0.6% in a partition, 1.0% at the top | partition: ir passes (figure not kept, see r007); top: not run | `full_rx_2` |
@@ -60,7 +60,9 @@ Open, with figures in [signoff/pending](signoff/pending):
   and LVS on the merged GDS) has not been run;
 - the top's own checks on its final netlist (scan shift, memory test, flat timing) ran
   on the placed netlist only;
-- the recorded figures in `runs/signoff.csv`, which need a whole run of each level.
+- the recorded figures in `runs/signoff.csv`, which need a whole run of each level;
+- the partition outline is still computed from the synthesized area and must be fixed
+  to the frozen figures; the ECO stage exists but its result does not yet feed the GDS.
 
 ## Using it
 
