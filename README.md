@@ -10,10 +10,11 @@ holds the pulse timing generator, the AXI4-Lite register file, the result merger
 two readout buffers and a 64-bit AXI4-Stream, memory BIST with a JTAG TAP, and two stages
 of a passing 144-bit calibration bus.
 
-![placed top level](doc/images/chiton_top_placed.png)
+![routed top level](doc/images/chiton_top_routed.png)
 
-The picture shows the top level after placement: the four partitions in the west
-column and the top's own column on the east. [The routed partition](doc/images/chiton_rx_routed.png)
+The picture shows the routed top level (run r006, drawn by `scripts/layout_picture.tcl`):
+the four partitions in the west column, the top's own column on the east with its
+TopMetal1 straps, and the two readout buffers in its north-east and south-east corners. [The routed partition](doc/images/chiton_rx_routed.png)
 has its two SRAMs along the north edge.
 
 ## Status
