@@ -531,8 +531,9 @@ The RTL is frozen at the commit that added this section. The outlines at freeze 
 
 The top column is 650.40 um wide, with a 15.36 um row strip west of the partitions for
 the converter inputs' port buffers, and the readout buffers stand in its north-east and
-south-east corners. The partition's outline is still computed from its synthesized area
-by the floorplan script; it must be fixed to these figures before any further layout.
+south-east corners. The partition's outline is fixed to these figures in its flow
+configuration (``DIE_AREA`` and ``CORE_AREA``); the floorplan script only reports the
+utilization that the synthesized netlist gives inside it (0.520 in run r008).
 
 Later changes to the function are made as ECOs: a script on the routed database, with
 any RTL or test change as a patch in ``eco/`` that is applied to a copy.

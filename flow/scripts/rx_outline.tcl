@@ -1,6 +1,6 @@
-# the outline follows the synthesized area: flops at their scan twins' size, synthesis
-# buffers left out since the floorplan step removes them, and a tie cell for each pin
-# that a tie cell drives, since the floorplan step gives each its own
+# area of the synthesized netlist: flops at their scan twins' size, synthesis buffers left
+# out since the floorplan step removes them, and a tie cell for each pin that a tie cell
+# drives, since the floorplan step gives each its own
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -35,16 +35,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# two memories side by side along the north edge, a gap at each side and between them
-set site 0.48
-set row 3.78
-set gap $::env(SRAM_GAP)
-set core_width [expr {ceil((2 * $sram_width + 3 * $gap) / $site) * $site}]
-set core_height [expr {ceil($area / $::env(FLOORPLAN_UTILIZATION) / $core_width / $row) * $row}]
-set edge_x [expr {ceil($::env(CORE_EDGE) / $site) * $site}]
-set edge_y [expr {ceil($::env(CORE_EDGE) / $row) * $row}]
-
-set ::env(CORE_AREA) [list $edge_x $edge_y [expr {$edge_x + $core_width}] [expr {$edge_y + $core_height}]]
-set ::env(DIE_AREA) [list 0 0 [expr {2 * $edge_x + $core_width}] [expr {2 * $edge_y + $core_height}]]
+# the outline is frozen in the configuration (DIE_AREA, CORE_AREA); this reports the
+# utilization that the synthesized netlist gives inside it
+set core [split $::env(CORE_AREA)]
+set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
 puts [format "outline: cells and macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
   $area $core_width $core_height [expr {$area / ($core_width * $core_height)}]]
