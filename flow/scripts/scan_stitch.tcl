@@ -7,6 +7,7 @@ set micron [$block getDbUnitsPerMicron]
 set chain_count 8
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set and_master [$db findMaster sg13g2_and2_1]
+set buffer_master [$db findMaster sg13g2_buf_2]
 set tie_master [$db findMaster sg13g2_tiehi]
 
 # clock port and edge behind a register, through buffers, inverters and clock gates
@@ -225,16 +226,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_location $location
   }
 
-  # scan_out holds still outside shift: the port's tie-off gives way to an AND with scan_en
-  set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+  # scan_out holds still outside shift: the port's tie-off gives way to an AND with scan_en,
+  # and an output buffer stands between that gate and the port
+  set port [$block findBTerm scan_out\[$chain\]]
+  set port_net [$port getNet]
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
   }
   set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+  set gated [::scan_new_net $block scan_out_gated_$chain]
   [$gate findITerm A] connect $data
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm X] connect $port_net
+  [$gate findITerm X] connect $gated
   ::scan_place $gate $previous_location
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $port_net
+  set port_location $previous_location
+  foreach pin [$port getBPins] {
+    if {[$pin getPlacementStatus] ne "NONE"} {
+      set box [$pin getBBox]
+      set port_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  ::scan_place $buffer $port_location
 }
 close $chain_file
 
