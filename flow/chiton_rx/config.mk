@@ -78,4 +78,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/decap.tcl
+# the routed layout is extracted with the kit's cut resistances
+export PRE_FINAL_REPORT_TCL = flow/scripts/kit_vias.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -76,10 +76,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 export CLOCKED_SDC_FILE = constraints/chiton_top/func.sdc
 export HOLD_SLACK_MARGIN = 0.1
+# the routed top missed setup by 7 ps on two result-queue endpoints with no margin
+export SETUP_SLACK_MARGIN = 0.05
 
 # routing; decap goes in before the router, plain fill after it
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/partition_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_pre_grt.tcl
+export PRE_FINAL_REPORT_TCL = flow/scripts/kit_vias.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

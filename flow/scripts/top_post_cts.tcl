@@ -59,12 +59,53 @@ utl::info FLW 964 [format "axil_clk: %d delay cells at its root, registers %.3f 
 detailed_placement
 
 # hold in scan shift first: there the JTAG and clk trees are timed in phase, so the
-# TAP's crossings into clk need delay that the functional constraints never ask for
+# TAP's crossings into clk need delay that the functional constraints never ask for.
+# The functional exceptions on those crossings outlive a new SDC, which would leave the
+# crossings untimed here: they are taken off first.
+foreach {from to} {jtag_tck clk clk jtag_tck} {
+  unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
 set ::clock_tree_built 1
 source constraints/chiton_top/scan_shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
+
+# the repair left u_tap.mbist_run -> u_mbist.u_run_sync.first 1.44 ns short at the slow
+# corner in an earlier layout: delay cells go in at each endpoint that still misses, at
+# either corner, until it holds with the margin
+set ::shift_hold_cells 0
+foreach corner {slow fast} {
+  for {set round 0} {$round < 8} {incr round} {
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max 0.05 -group_path_count 50 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      break
+    }
+    set added_now 0
+    foreach path $paths {
+      set pin [get_full_name [get_property $path endpoint]]
+      if {![llength [get_pins -quiet $pin]]} {
+        utl::warn FLW 968 "scan_shift hold: endpoint $pin is a port and gets no delay cell"
+        continue
+      }
+      if {[incr ::shift_hold_at($pin)] > 4} {
+        utl::warn FLW 969 "scan_shift hold: $pin still misses after four delay cells"
+        continue
+      }
+      incr added_now
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
+        -buffer_name shift_hold_${::shift_hold_cells} -net_name shift_hold_net_${::shift_hold_cells}
+      utl::info FLW 966 [format "scan_shift hold: delay cell at %s, %s corner, slack %.3f ns" $pin $corner [get_property $path slack]]
+      incr ::shift_hold_cells
+    }
+    if {!$added_now} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 967 "scan_shift hold: $::shift_hold_cells delay cells after the repair"
 detailed_placement
 
 # the scan modes hold the resets released, which the functional constraints must not inherit
