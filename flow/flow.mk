@@ -155,7 +155,9 @@ $(RX_RESULTS)/5_route.odb: $(RX_RESULTS)/4_cts.odb flow-always
 .PHONY: route-rx
 route-rx: $(RX_RESULTS)/5_route.odb
 
-$(RX_RESULTS)/6_final.gds: $(RX_RESULTS)/5_route.odb flow-always
+# the stock flow's GDS merge depends on a phony target and is redone at every call, so
+# finishing is asked for only when the routed database is newer than its GDS
+$(RX_RESULTS)/6_final.gds: $(RX_RESULTS)/5_route.odb
 	$(call flow_orfs,chiton_rx,finish) > $(RX_DIR)/finish.log 2>&1 || { tail -30 $(RX_DIR)/finish.log; exit 1; }
 
 .PHONY: gds-rx
@@ -187,12 +189,20 @@ $(RX_DIR)/reports/stages.stamp: $(RX_RESULTS)/6_final.gds $(RX_SDC_FILES) flow/s
 timing-rx: $(RX_DIR)/reports/stages.stamp
 
 # views of the routed partition, a session a corner, from its constraints without the
-# slow library's driving cells and without the modes' case analysis
+# slow library's driving cells and without the modes' case analysis. Each corner reads the
+# extraction with its capacitance scaled as sign-off's extraction scales it (its SPEF
+# files carry C_UNIT 1.12 PF at the slow corner and 0.88 PF at the fast one).
+RX_VIEW_C_UNIT_slow := 1.12
+RX_VIEW_C_UNIT_typ := 1
+RX_VIEW_C_UNIT_fast := 0.88
+
 $(RX_VIEWS_DIR)/views.stamp: $(RX_RESULTS)/6_final.gds
 	cp $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_9_abstract.odb
-	cp $(RX_RESULTS)/6_final.spef $(RX_RESULTS)/6_9_abstract.spef
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(RX_RESULTS)/6_final.sdc > $(RX_RESULTS)/6_9_abstract.sdc
+	grep -q '^\*C_UNIT 1 PF$$' $(RX_RESULTS)/6_final.spef || { echo "6_final.spef: no '*C_UNIT 1 PF' line to scale"; exit 1; }
 	for corner in slow typ fast; do \
+	  case $$corner in slow) unit=$(RX_VIEW_C_UNIT_slow);; typ) unit=$(RX_VIEW_C_UNIT_typ);; fast) unit=$(RX_VIEW_C_UNIT_fast);; esac; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$unit PF/" $(RX_RESULTS)/6_final.spef > $(RX_RESULTS)/6_9_abstract.spef; \
 	  $(call flow_orfs,chiton_rx,do-generate_abstract,ABSTRACT_SOURCE=6_9_abstract CORNERS=$$corner) \
 	    > $(RX_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(RX_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -285,23 +295,27 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow-always
 route-top: $(TOP_RESULTS)/5_route.odb
 
 # the stock GDS merges the partition's finished GDS in place of its abstract
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(RX_DIR)/final.gds flow-always
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(RX_DIR)/final.gds
 	$(call flow_orfs,chiton_top,finish,$(TOP_PARTITION)) > $(TOP_DIR)/finish.log 2>&1 || { tail -30 $(TOP_DIR)/finish.log; exit 1; }
 
-$(TOP_DIR)/final.def: $(TOP_RESULTS)/6_final.gds
-	$(call flow_def,$(TOP_RESULTS)/6_final.odb,$@)
+# the top's final layout is the ECO round's (flow variant 'eco')
+TOP_ECO_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
 
-$(TOP_DIR)/final.gds: $(TOP_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py
+$(TOP_DIR)/final.def: $(TOP_ECO_RESULTS)/6_final.gds
+	$(call flow_def,$(TOP_ECO_RESULTS)/6_final.odb,$@)
+
+$(TOP_DIR)/final.gds: $(TOP_ECO_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py
 	$(call flow_gds,chiton_top,$<,$@)
 
 .PHONY: gds-top
 gds-top: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/reports/stages.stamp: $(TOP_RESULTS)/6_final.gds $(TOP_SDC_FILES) flow/scripts/stage_timing.tcl
+$(TOP_DIR)/reports/stages.stamp: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_SDC_FILES) flow/scripts/stage_timing.tcl
 	$(call flow_stage_timing,chiton_top,place,$(TOP_RESULTS)/3_place.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
 	$(call flow_stage_timing,chiton_top,cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
 	$(call flow_stage_timing,chiton_top,grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),FLOW_GUIDES=$(TOP_RESULTS)/route.guide)
 	$(call flow_stage_timing,chiton_top,final,$(TOP_RESULTS)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),FLOW_SPEF=$(TOP_RESULTS)/6_final.spef)
+	$(call flow_stage_timing,chiton_top,eco,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),FLOW_SPEF=$(TOP_ECO_RESULTS)/6_final.spef)
 	touch $@
 
 .PHONY: timing-top
@@ -310,24 +324,40 @@ timing-top: $(TOP_DIR)/reports/stages.stamp
 .PHONY: final-top
 final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v
 
-# $(call flow_eco,LEVEL,RESULTS,SLOW_LIBS,FAST_LIBS) runs the level's edit list on the routed database
+# $(call flow_eco,LEVEL,RESULTS,SLOW_LIBS,FAST_LIBS) runs the ECO round on the routed database:
+# repairs on the kit's extraction, then the level's edit list
 define flow_eco
-	env ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SDC=constraints/$(1)/func.sdc \
-	  ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" ECO_EDITS=flow/$(1)/eco_edits.tcl ECO_OUT=$(2)/7_eco.odb \
-	  ECO_REPORT=$(FLOW_BUILD)/$(1)/reports/eco.txt FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" \
+	env ECO_ODB=$(2)/6_final.odb ECO_SDC_DIR=constraints/$(1) ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" \
+	  ECO_EDITS=flow/$(1)/eco_edits.tcl ECO_RCX_RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
+	  ECO_WORK=$(FLOW_BUILD)/$(1)/eco ECO_OUT=$(2)/7_eco.odb ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
+	  ECO_DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1" \
 	  $(call flow_pnr_script,flow/scripts/eco.tcl) > $(FLOW_BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco.log; exit 1; }
-	tail -4 $(FLOW_BUILD)/$(1)/eco.log
+	grep 'FLW-098[1-8]' $(FLOW_BUILD)/$(1)/eco.log | grep -v 'delay cell at'
 endef
 
-$(RX_RESULTS)/7_eco.odb: $(RX_RESULTS)/6_final.gds flow/chiton_rx/eco_edits.tcl flow/scripts/eco.tcl
+# $(call flow_eco_finish,LEVEL,RESULTS,ECO_RESULTS,EXTRA) writes the stock final views and GDS of
+# the ECO's database as the flow variant 'eco'
+define flow_eco_finish
+	mkdir -p $(3)
+	cp $(2)/7_eco.odb $(3)/6_1_fill.odb
+	cp $(2)/6_1_fill.sdc $(3)/6_1_fill.sdc
+	cp $(2)/6_final.sdc $(3)/6_final.sdc
+	$(call flow_orfs,$(1),do-6_report do-gds,$(4) FLOW_VARIANT=eco) > $(FLOW_BUILD)/$(1)/eco_finish.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(1)/eco_finish.log; exit 1; }
+endef
+
+$(RX_RESULTS)/7_eco.odb: $(RX_RESULTS)/6_final.gds flow/chiton_rx/eco_edits.tcl flow/scripts/eco.tcl flow/scripts/kit_vias.tcl
 	$(call flow_eco,chiton_rx,$(RX_RESULTS),$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
 
-$(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds flow/chiton_top/eco_edits.tcl flow/scripts/eco.tcl
+$(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds flow/chiton_top/eco_edits.tcl flow/scripts/eco.tcl flow/scripts/kit_vias.tcl $(TOP_SDC_FILES)
 	$(call flow_eco,chiton_top,$(TOP_RESULTS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/7_eco.odb
+	$(call flow_eco_finish,chiton_top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_PARTITION))
 
 .PHONY: eco-rx eco-top
 eco-rx: $(RX_RESULTS)/7_eco.odb
-eco-top: $(TOP_RESULTS)/7_eco.odb
+eco-top: $(TOP_ECO_RESULTS)/6_final.gds
 
 # hand-off to integration
 HANDOFF := build/handoff
@@ -341,9 +371,9 @@ handoff: final-rx final-top
 	cp $(RX_RESULTS)/6_final.spef $(HANDOFF)/chiton_rx.spef
 	cp $(RX_RESULTS)/6_final.sdc $(HANDOFF)/chiton_rx.sdc
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/chiton_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/chiton_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/chiton_top.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/chiton_top.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/chiton_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/chiton_top.spef
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(HANDOFF)/chiton_top.sdc
 	ls -l $(HANDOFF)
 
 # own checks of the routed levels: clock insertion, skew and port registers; spare groups.
@@ -406,3 +436,14 @@ check-floorplan-selftest:
 
 .PHONY: ci-flow
 ci-flow: synth-rx place-rx eqcheck-rx check-floorplan-rx synth-top
+
+# pictures of the routed levels for the documentation, drawn by OpenROAD from the final DEFs
+.PHONY: layout-pictures
+layout-pictures: $(RX_DIR)/final.def $(TOP_DIR)/final.def
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOW_TECH_LEFS)" LAYOUT_DEF=$(RX_DIR)/final.def \
+	  LAYOUT_PNG=doc/images/chiton_rx_routed.png LAYOUT_WIDTH=800 \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(RX_DIR)/picture.log 2>&1 || { tail $(RX_DIR)/picture.log; exit 1; }
+	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef" LAYOUT_DEF=$(TOP_DIR)/final.def \
+	  LAYOUT_PNG=doc/images/chiton_top_routed.png LAYOUT_WIDTH=480 \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }

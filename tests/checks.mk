@@ -7,13 +7,15 @@ CHECK_RX_DIR := build/flow/chiton_rx
 CHECK_TOP_DIR := build/flow/chiton_top
 CHECK_RX_RESULTS := $(CHECK_RX_DIR)/results/ihp-sg13g2/chiton_rx/base
 CHECK_TOP_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/base
+# the top's final layout is the ECO round's
+CHECK_TOP_FINAL_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
 CHECK_PARTITIONS := u_rx0 u_rx1 u_rx2 u_rx3
 
 # the top's checks take its final netlist. While the top is being routed, CHECK_TOP_STAGE=placed
 # takes the placed one, whose chains are stitched, and CHECK_TOP_STAGE=synth the synthesized one,
 # which has no chains and serves the memory test alone.
 CHECK_TOP_STAGE ?= final
-CHECK_TOP_STAGE_STEM_final := $(CHECK_TOP_RESULTS)/6_final
+CHECK_TOP_STAGE_STEM_final := $(CHECK_TOP_FINAL_RESULTS)/6_final
 CHECK_TOP_STAGE_STEM_placed := $(CHECK_TOP_RESULTS)/3_place
 CHECK_TOP_STAGE_STEM_synth := $(CHECK_TOP_DIR)/synth
 
@@ -160,7 +162,7 @@ endef
 .PHONY: flat-timing flat-timing-rx
 flat-timing: check-netlist-rx check-netlist-top
 	@[ "$(CHECK_TOP_STAGE)" = final ] || { echo "flat timing needs the top's final netlist and parasitics"; exit 1; }
-	$(call check_flat,flat_top,chiton_top,$(CHECK_RX_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_TOP_RESULTS),\
+	$(call check_flat,flat_top,chiton_top,$(CHECK_RX_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_TOP_FINAL_RESULTS),\
 	  $(CHECK_SIGNOFF_TOP),$(CHECK_PARTITIONS),$(CHECK_TOP_SDC_DIR))
 
 flat-timing-rx: check-netlist-rx
