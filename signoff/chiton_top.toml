@@ -27,6 +27,14 @@ sdc = ["constraints/chiton_top/scan_shift.sdc"]
 name = "scan_capture"
 sdc = ["constraints/chiton_top/scan_capture.sdc"]
 
+# the six VDD and six VSS taps on TopMetal2 at the top column's north and south edges,
+# placed by flow/scripts/top_taps.tcl; they are the supplies' only feed points
+[power]
+sources.VDD = [["TopMetal2", 1692.16, 17.91], ["TopMetal2", 1932.16, 17.91], ["TopMetal2", 2124.16, 17.91],
+  ["TopMetal2", 1692.16, 2779.28], ["TopMetal2", 1932.16, 2779.28], ["TopMetal2", 2124.16, 2779.28]]
+sources.VSS = [["TopMetal2", 1716.16, 16.02], ["TopMetal2", 1956.16, 16.02], ["TopMetal2", 2148.16, 16.02],
+  ["TopMetal2", 1716.16, 2781.18], ["TopMetal2", 1956.16, 2781.18], ["TopMetal2", 2148.16, 2781.18]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -37,10 +45,10 @@ gds = "build/flow/chiton_rx/final.gds"
 lib = { slow = "build/flow/chiton_rx/views/chiton_rx_slow.lib", typical = "build/flow/chiton_rx/views/chiton_rx_typ.lib", fast = "build/flow/chiton_rx/views/chiton_rx_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_rx*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement"
+reason = "scan chains are stitched after the first global placement; they rewire the partitions' scan_in pins, which the RTL ties low, to lockup latches, and the partition's own equivalence (scan_en = 0) shows that its outputs do not depend on scan_in outside shift"
 
 # port budgets that the specification leaves to the block, and every mode's drivers and loads
 [[timing.port]]
