@@ -68,6 +68,8 @@ export CHECK_SDC_FILES = constraints/chiton_rx/func.sdc constraints/chiton_rx/mb
 # clock tree and repair; the memories join the register tree after it is built
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# memories join their tree this far ahead of the registers' mean clock arrival (ns)
+export MEMORY_CLOCK_LEAD = 0.3
 export PRE_CTS_TCL = flow/scripts/clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl

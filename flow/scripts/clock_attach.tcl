@@ -1,60 +1,141 @@
-# each memory takes the nearest leaf of the register tree that has room for its two
-# clock pins within the fanout limit of eight
+# each memory goes back onto the tree of the clock net that it left, at the root's
+# polarity (through buffers and an even number of inverters), on the net with room for its
+# clock pins within the fanout limit of eight whose arrival lies nearest MEMORY_CLOCK_LEAD
+# ns ahead of the mean arrival of the level's clk registers, nearer ones first at 0.05 ns
+# per 100 um. A net of another tree would change the memory's clock (a routed top once
+# took the free clk for a gated one). The memories' read path binds (5.5 ns from clock to
+# data at the slow corner) while their address and data inputs have nanoseconds to spare;
+# on the nearest leaf of its gated tree one readout buffer arrived 0.4 ns after the
+# registers once routed, though the placement estimate put it at their mean.
+set ::clock_tree_built 1
+source $::env(CLOCKED_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-set leaves {}
-foreach net [$block getNets] {
-  set driver ""
-  set loads 0
-  set clock_loads 0
+proc ::attach_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      incr loads
-      if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-        incr clock_loads
-      }
+      return $iterm
     }
   }
-  if {$driver ne "" && $loads > 0 && $clock_loads == $loads && [$net getBTerms] eq ""
-      && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-    lappend leaves [list $net $driver $loads]
-  }
+  return ""
 }
 
-set memories {}
+# the nets of a clock's tree at the root's polarity: {net driver loads leaf}, where a leaf
+# drives clock pins of sequential cells alone
+proc ::attach_tree {root} {
+  set found {}
+  set queue [list [list $root 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set loads 0
+    set clock_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+        incr clock_loads
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master match kind]} {
+        set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+        }
+      }
+    }
+    set driver [::attach_driver $net]
+    if {!$inverted && $driver ne ""} {
+      lappend found [list $net $driver $loads [expr {$loads > 0 && $clock_loads == $loads}]]
+    }
+  }
+  return $found
+}
+
+# late arrival at a driver's output, or "" where it has none
+proc ::attach_arrival {driver} {
+  set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+# mean clock arrival at the level's clk registers (macros and clock gates left out)
+set times {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[regexp {^(RM_|chiton_)|slgcp} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $late] && abs($late) < 1e6} {
+    lappend times $late
+  }
+}
+if {![llength $times]} {
+  utl::error FLW 941 "no clk register has a clock arrival"
+}
+set ::attach_target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $::env(MEMORY_CLOCK_LEAD)}]
+
+set memories [dict create]
 foreach entry $::memory_clock_pins {
   lassign $entry name pin root
-  dict lappend memories $name $pin
+  dict lappend memories $name [list $pin $root]
 }
-dict for {name pins} $memories {
+dict for {name entries} $memories {
   set inst [$block findInst $name]
+  set roots [lsort -unique [lmap entry $entries {lindex $entry 1}]]
+  if {[llength $roots] != 1} {
+    utl::error FLW 942 "$name took its clock pins from several nets: $roots"
+  }
+  set root [$block findNet [lindex $roots 0]]
+  if {$root eq "NULL"} {
+    utl::error FLW 943 "the clock net [lindex $roots 0] of $name is gone after the tree"
+  }
+  set pins [lmap entry $entries {lindex $entry 0}]
   set box [[$inst findITerm [lindex $pins 0]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  foreach leaf $leaves {
-    lassign $leaf net driver loads
+  foreach candidate [::attach_tree $root] {
+    lassign $candidate net driver loads leaf
     if {$loads + [llength $pins] > 8} {
       continue
     }
+    set arrival [::attach_arrival $driver]
+    if {$arrival eq ""} {
+      continue
+    }
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $micron}]
+    set score [expr {abs($arrival - $::attach_target) + 0.0005 * $distance}]
+    if {$best eq "" || $score < [lindex $best 1]} {
+      set best [list $net $score $arrival $distance]
     }
   }
   if {$best eq ""} {
-    utl::error FLW 961 "no leaf of the clock tree has room for $name"
+    utl::error FLW 961 "no net of the tree of [$root getName] has room for $name"
   }
-  lassign $best net distance
+  lassign $best net score arrival distance
   foreach pin $pins {
     [$inst findITerm $pin] connect $net
   }
-  set index [lsearch -exact -index 0 $leaves $net]
-  lset leaves $index 2 [expr {[lindex $leaves $index 2] + [llength $pins]}]
-  utl::info FLW 962 [format "%s clocked from leaf %s, %.0f um from its clock pin" $name [$net getName] \
-    [expr {double($distance) / $micron}]]
+  utl::info FLW 962 [format "%s clocked from %s of %s's tree, arriving %.3f ns against a target of %.3f, %.0f um from its clock pin" \
+    $name [$net getName] [$root getName] $arrival $::attach_target $distance]
 }

@@ -9,4 +9,4 @@ foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-utl::info FLW 970 "cut resistances at the technology LEF's values: Via1 [[[ord::get_db_tech] findLayer Via1] getResistance] ohm"
+utl::info FLW 972 "cut resistances at the technology LEF's values: Via1 [[[ord::get_db_tech] findLayer Via1] getResistance] ohm"
