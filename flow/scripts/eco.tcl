@@ -34,7 +34,7 @@ proc ::eco_parasitics {stem} {
     set scaled $::eco_work/$stem.$corner.spef
     exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $nominal > $scaled
     if {[catch {exec grep -c "^\\*C_UNIT $unit PF\$" $scaled} count] || $count != 1} {
-      utl::error FLW 980 "$scaled: the capacitance unit was not scaled"
+      utl::error FLW 979 "$scaled: the capacitance unit was not scaled"
     }
     read_spef -corner $corner $scaled
   }
@@ -126,100 +126,106 @@ if {!$work} {
   exit
 }
 
-# the cells as they stand, by name and master; those still so after the repairs are held
-# in place while the new and resized ones are legalised
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-}
-
-remove_fillers
-global_route -start_incremental
-::eco_functional
-if {$edits ne ""} {
-  source $::env(ECO_EDITS)
-}
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-::eco_figures repaired func
-::eco_shift
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# delay cells where the repair leaves a scan-shift hold miss
-set delay_cells 0
-for {set round 0} {$round < 6} {incr round} {
-  set added 0
-  foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
-      set pin [get_full_name [get_property $path endpoint]]
-      if {![llength [get_pins -quiet $pin]]} {
-        utl::warn FLW 983 "eco: scan_shift hold miss at port $pin gets no delay cell"
-        continue
-      }
-      insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
-        -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
-      utl::info FLW 984 [format "eco: delay cell at %s, %s corner, slack %.3f ns" $pin $corner [get_property $path slack]]
-      incr delay_cells
-      incr added
+# rounds of repair until the extracted layout has no miss left, three at most
+for {set round 1} {$round <= 3} {incr round} {
+  # the cells as they stand, by name and master; those still so after the repairs are held
+  # in place while the new and resized ones are legalised
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [[$inst getMaster] getName]
     }
   }
-  if {!$added} {
-    break
-  }
-}
-::eco_figures repaired scan_shift
 
-# only new and resized cells move
-set held {}
-dict for {name master} $before {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-set moved [expr {[llength [$block getInsts]] - [llength $held]}]
-utl::info FLW 985 "eco: [llength $held] cells held, $delay_cells delay cells; legalising the rest"
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# decap back into every gap that takes one before the router runs, then the touched nets
-filler_placement $::env(ECO_DECAP_CELLS)
-global_connect
-global_route -end_incremental
-detailed_route -output_drc $::eco_work/route_drc.rpt -verbose 0
-
-# rerouted long nets can break the antenna rules again: repair and route once more
-for {set round 0} {$round < 3} {incr round} {
-  set violations [check_antennas -report_file $::eco_work/antennas_$round.rpt]
-  if {![string is integer -strict $violations]} {
-    utl::error FLW 986 "eco: check_antennas gave '$violations', not a count"
-  }
-  utl::info FLW 987 "eco: $violations antenna violations after routing round $round"
-  if {$violations == 0} {
-    break
-  }
+  remove_fillers
   global_route -start_incremental
-  repair_antennas
+  ::eco_functional
+  if {$edits ne "" && $round == 1} {
+    source $::env(ECO_EDITS)
+  }
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  ::eco_figures repaired func
+  ::eco_shift
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # delay cells where the repair leaves a scan-shift hold miss
+  set delay_cells 0
+  for {set step 0} {$step < 6} {incr step} {
+    set added 0
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {![llength [get_pins -quiet $pin]]} {
+          utl::warn FLW 983 "eco: scan_shift hold miss at port $pin gets no delay cell"
+          continue
+        }
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
+          -buffer_name eco_hold_${round}_$delay_cells -net_name eco_hold_net_${round}_$delay_cells
+        utl::info FLW 984 [format "eco: delay cell at %s, %s corner, slack %.3f ns" $pin $corner [get_property $path slack]]
+        incr delay_cells
+        incr added
+      }
+    }
+    if {!$added} {
+      break
+    }
+  }
+  ::eco_figures repaired scan_shift
+
+  # only new and resized cells move
+  set held {}
+  dict for {name master} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set moved [expr {[llength [$block getInsts]] - [llength $held]}]
+  utl::info FLW 985 "eco: [llength $held] cells held, $delay_cells delay cells; legalising the rest"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # decap back into every gap that takes one before the router runs, then the touched nets
+  filler_placement $::env(ECO_DECAP_CELLS)
+  global_connect
   global_route -end_incremental
   detailed_route -output_drc $::eco_work/route_drc_$round.rpt -verbose 0
-}
-if {$violations != 0} {
-  utl::error FLW 988 "eco: $violations antenna violations remain"
-}
-global_connect
 
-# the result, extracted again, in both modes
-::eco_parasitics after
-::eco_figures after scan_shift
-report_checks -path_delay min -format end -group_path_count 5
-::eco_functional
-::eco_figures after func
-report_checks -path_delay max -format end -group_path_count 5
+  # rerouted long nets can break the antenna rules again: repair and route once more
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set violations [check_antennas -report_file $::eco_work/antennas_${round}_$pass.rpt]
+    if {![string is integer -strict $violations]} {
+      utl::error FLW 986 "eco: check_antennas gave '$violations', not a count"
+    }
+    utl::info FLW 987 "eco: $violations antenna violations after round $round, pass $pass"
+    if {$violations == 0} {
+      break
+    }
+    global_route -start_incremental
+    repair_antennas
+    global_route -end_incremental
+    detailed_route -output_drc $::eco_work/route_drc_${round}_$pass.rpt -verbose 0
+  }
+  if {$violations != 0} {
+    utl::error FLW 988 "eco: $violations antenna violations remain"
+  }
+  global_connect
+
+  # the result, extracted again, in both modes
+  ::eco_parasitics round$round
+  lassign [::eco_figures "after round $round" scan_shift] shift_setup shift_hold shift_slews shift_caps
+  report_checks -path_delay min -format end -group_path_count 5
+  ::eco_functional
+  lassign [::eco_figures "after round $round" func] setup hold slews caps
+  report_checks -path_delay max -format end -group_path_count 5
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $shift_hold >= 0} {
+    break
+  }
+}
 write_db $::env(ECO_OUT)
