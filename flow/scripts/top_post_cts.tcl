@@ -58,6 +58,76 @@ utl::info FLW 964 [format "axil_clk: %d delay cells at its root, registers %.3f 
   $added [expr {[::register_mean axil_clk] - [::register_mean clk]}]]
 detailed_placement
 
+# The partitions' registers must arrive with the top's: their clk pin's arrival plus the
+# view's own latency (midway between its shortest and longest tree path at the slow
+# corner). The tree builder left them 0.43 to 0.53 ns early in one layout, so delay cells
+# go in at each partition's clk pin until it lies within 0.1 ns of the registers' mean.
+set view [file join $::env(FLOW_PARTITION_DIR) chiton_rx_slow.lib]
+set text [read [set file [open $view]]]
+close $file
+set tree_paths {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND;.*?cell_rise\([^)]*\)\s*\{[^\}]*?values\("([0-9.eE+-]+)}]
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 944 "no $kind in $view"
+  }
+  lappend tree_paths $value
+}
+set view_latency [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2}]
+# both corners are loaded here, so the early arrival is the fast corner's: the view's
+# latency is the slow corner's, and so are the late arrivals compared with it
+proc ::partition_arrival {name} {
+  return [get_property [get_pins $name/clk] arrival_max_rise]
+}
+proc ::register_late_mean {clock} {
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[regexp {^(RM_|chiton_)|slgcp} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $late] && abs($late) < 1e6} {
+      lappend times $late
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set partition_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "chiton_rx"} {
+    continue
+  }
+  set name [$inst getName]
+  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4} {
+    for {set count 0} {$count < 8} {incr count} {
+      set gap [expr {[::register_late_mean clk] - [::partition_arrival $name] - $view_latency}]
+      if {$gap <= 0.1} {
+        break
+      }
+      set buffer [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $cell \
+        -buffer_name ${name}_clk_delay_$partition_cells -net_name ${name}_clk_delay_net_$partition_cells]
+      estimate_parasitics -placement
+      if {[catch {$buffer getName} buffer_name]} {
+        set buffer_name [get_full_name $buffer]
+      }
+      if {[::register_late_mean clk] - [::partition_arrival $name] - $view_latency < -0.1} {
+        # an empty name would strip every buffer, the clock tree too
+        if {$buffer_name eq ""} {
+          utl::error FLW 947 "no name for the delay cell just inserted at $name/clk"
+        }
+        remove_buffers $buffer_name
+        estimate_parasitics -placement
+        break
+      }
+      incr partition_cells
+    }
+  }
+  utl::info FLW 945 [format "%s: registers %+.3f ns from clk's mean at the slow corner (view latency %.3f ns)" $name \
+    [expr {[::partition_arrival $name] + $view_latency - [::register_late_mean clk]}] $view_latency]
+}
+utl::info FLW 946 "partitions: $partition_cells delay cells at their clk pins"
+detailed_placement
+
 # hold in scan shift first: there the JTAG and clk trees are timed in phase, so the
 # TAP's crossings into clk need delay that the functional constraints never ask for.
 # The functional exceptions on those crossings outlive a new SDC, which would leave the
