@@ -393,7 +393,8 @@ chains are stitched by location after the first global placement. There are eigh
 at each level. At the top, chain *i* runs through the top's segment *i* and then through
 chain *i* of ``u_rx0`` to ``u_rx3``, with a lockup latch wherever a chain crosses a level
 or a clock domain. No chain ends on a synchroniser's first stage. ``scan_out`` is gated
-by ``scan_en``, so it is constant outside scan_shift. The scan ports are declared in the
+by ``scan_en``, so it is constant outside scan_shift, and leaves through an output
+buffer. The scan ports are declared in the
 RTL with their outputs tied low until the chains are stitched.
 
 Clock gates are instantiated through ``cell_clock_gate`` (``sg13g2_slgcp_1``, test enable
