@@ -405,6 +405,15 @@ check-spares-rx: $(RX_DIR)/final.def
 check-spares-top: $(TOP_DIR)/final.def
 	python3 scripts/check_spares.py $<
 
+# decap in every gap that takes one; channels between the top's partitions
+.PHONY: check-decap-rx check-decap-top
+check-decap-rx: $(RX_DIR)/final.def
+	python3 scripts/check_decap_channels.py $< --lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+check-decap-top: $(TOP_DIR)/final.def
+	python3 scripts/check_decap_channels.py $< --lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(RX_VIEWS_DIR)/chiton_rx.lef --channel $(call top_setting,CHANNEL_WIDTH)
+
 # each check must fail on its bad case, with the expected reason
 .PHONY: check-selftest
 check-selftest: check-floorplan-selftest
@@ -412,6 +421,11 @@ check-selftest: check-floorplan-selftest
 	if python3 scripts/check_spares.py tests/cases/spares/far_flop.def > $(FLOW_BUILD)/selftest/spares.log; then \
 	  cat $(FLOW_BUILD)/selftest/spares.log; echo "the spare check passed a flop 684 um from its group"; exit 1; fi
 	grep -q 'far lies 684.2 um' $(FLOW_BUILD)/selftest/spares.log
+	if python3 scripts/check_decap_channels.py tests/cases/decap/wide_gaps.def --lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef tests/cases/decap/partition.lef > $(FLOW_BUILD)/selftest/decap.log; then \
+	  cat $(FLOW_BUILD)/selftest/decap.log; echo "the decap check passed a free gap and a wide channel"; exit 1; fi
+	grep -q 'fill from x 1700.00 to 1701.92 um at y 30.24 um' $(FLOW_BUILD)/selftest/decap.log
+	grep -q 'FAIL channel between u_rx0 and u_rx1: 40.00 um' $(FLOW_BUILD)/selftest/decap.log
 	if python3 scripts/check_floorplan.py --level chiton_top --config flow/chiton_top/config.mk \
 	  --placed tests/cases/scan/no_lockup.def --only scan > $(FLOW_BUILD)/selftest/scan.log; then \
 	  cat $(FLOW_BUILD)/selftest/scan.log; echo "the scan check passed a crossing without a lockup latch"; exit 1; fi

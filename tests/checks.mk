@@ -114,7 +114,7 @@ CHECK_TOP_SDC_DIR ?= constraints/chiton_top
 # CHECK_SIGNOFF_TOP names one, one file a corner, else from the flow's own extraction
 CHECK_SIGNOFF_RX ?=
 CHECK_SIGNOFF_TOP ?=
-check_spef = $(if $(2),$(2)/parasitics/$(3).spef,$(1)/6_final.spef)
+check_spef = $(if $(strip $(2)),$(strip $(2))/parasitics/$(3).spef,$(strip $(1))/6_final.spef)
 
 # $(call check_flat_session,NAME,TOP,NETLISTS,RESULTS,SIGNOFF_RUN,PARTITIONS,SDC_DIR,MODE,CORNER)
 define check_flat_session
@@ -152,9 +152,9 @@ define check_flat
 	printf '%-13s %-16s %9s %9s %9s %9s %11s\n' mode corner setup_wns setup_tns hold_wns hold_tns unannotated; \
 	$(call check_flat_summary,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/$(1)/$(mode)_$(corner).txt))); \
 	summary=$$?; \
-	antennas=$$(cat $(CHECK_DIR)/$(1)/*.log | grep 'not found' | grep -c 'ANTENNA_'); \
-	strays=$$(cat $(CHECK_DIR)/$(1)/*.log | grep 'not found' | grep -v -c 'ANTENNA_'); \
-	echo "parasitics naming antenna diodes, which the netlists leave out: $$antennas; other names not found: $$strays"; \
+	antennas=$$(cat $(CHECK_DIR)/$(1)/*.log | grep 'not found' | grep -c -E 'ANTENNA_|partition_diode_'); \
+	strays=$$(cat $(CHECK_DIR)/$(1)/*.log | grep 'not found' | grep -v -c -E 'ANTENNA_|partition_diode_'); \
+	echo "parasitics naming antenna diodes (the router's and the partition edges'), which the netlists leave out: $$antennas; other names not found: $$strays"; \
 	if [ $$failed -ne 0 ]; then echo "$(1): a session failed or timed out, see $(CHECK_DIR)/$(1)/*.log"; exit 1; fi; \
 	if [ $$strays -ne 0 ] || [ $$summary -ne 0 ]; then echo "$(1): failed, see $(CHECK_DIR)/$(1)"; exit 1; fi
 endef
