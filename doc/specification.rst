@@ -526,15 +526,19 @@ The RTL is frozen at the commit that added this section. The outlines at freeze 
      - inset 7.68 um east and west, 7.56 um north and south
      - about 52% at the floorplan
    * - chiton_top
-     - 2335.68 x 2797.20
-     - 2295.36 x 2751.84
-     - 79.7%, the partitions counted as macros
+     - 2335.20 x 2797.20
+     - 2310.24 x 2751.84, with the 15.36 um port strip
+     - 79% after routing, the partitions counted as macros; 36% of the top column
+       at the floorplan
 
-The top column is 650.40 um wide, with a 15.36 um row strip west of the partitions for
+The top column is 649.92 um wide, with a 15.36 um row strip west of the partitions for
 the converter inputs' port buffers, and the readout buffers stand in its north-east and
-south-east corners. The partition's outline is fixed to these figures in its flow
-configuration (``DIE_AREA`` and ``CORE_AREA``); the floorplan script only reports the
-utilization that the synthesized netlist gives inside it (0.520 in run r008).
+south-east corners. Both outlines are fixed to these figures in their flow
+configurations (``DIE_AREA`` and ``CORE_AREA``); the floorplan scripts only report the
+utilization that the synthesized netlist gives inside them (0.520 for the partition in
+run r008). Until run r009 the top's outline was computed from its synthesized area, and
+this table first gave 2335.68 um and a 650.40 um column; the netlist of r009 gave a
+column 0.48 um narrower, and that outline was the one fixed.
 
 Later changes to the function are made as ECOs: a script on the routed database, with
 any RTL or test change as a patch in ``eco/`` that is applied to a copy.

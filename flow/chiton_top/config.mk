@@ -25,6 +25,10 @@ export PORT_STRIP = 15.36
 export TOP_COLUMN_UTILIZATION = 0.36
 export BUFFER_EDGE_GAP = 20.16
 export CORE_EDGE = 20.16
+# frozen outline: the partition column with its port strip and channel, and the top column
+# (649.92 um), set at TOP_COLUMN_UTILIZATION from the synthesized netlist of this layout
+export DIE_AREA = 0 0 2335.20 2797.20
+export CORE_AREA = 4.80 22.68 2315.04 2774.52
 export PRE_FLOORPLAN_TCL = flow/scripts/top_outline.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/top_floorplan.tcl
 export IO_CONSTRAINTS = flow/scripts/top_pins.tcl

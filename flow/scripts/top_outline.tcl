@@ -43,17 +43,12 @@ if {$partitions != 4} {
 
 # the core reaches further west than the die edge's margin by the port strip, a few rows
 # beside the partitions for the converter inputs' buffers and diodes
-set site 0.48
-set row 3.78
-set channel $::env(CHANNEL_WIDTH)
-set edge_x [expr {ceil($::env(CORE_EDGE) / $site) * $site}]
-set edge_y [expr {ceil($::env(CORE_EDGE) / $row) * $row}]
-set strip [expr {ceil($::env(PORT_STRIP) / $site) * $site}]
-set core_height [expr {ceil((4 * $partition_height + 3 * $channel) / $row) * $row}]
-set column_width [expr {ceil($own_area / $::env(TOP_COLUMN_UTILIZATION) / $core_height / $site) * $site}]
-set core_width [expr {ceil(($partition_width + $channel) / $site) * $site + $column_width}]
-
-set ::env(CORE_AREA) [list [expr {$edge_x - $strip}] $edge_y [expr {$edge_x + $core_width}] [expr {$edge_y + $core_height}]]
-set ::env(DIE_AREA) [list 0 0 [expr {2 * $edge_x + $core_width}] [expr {2 * $edge_y + $core_height}]]
-puts [format "outline: own cells and buffers %.0f um2, top column %.2f um, core %.2f x %.2f um" \
-  $own_area $column_width $core_width $core_height]
+# the outline is frozen in the configuration (DIE_AREA, CORE_AREA); this reports the top
+# column's width and the utilization that the synthesized netlist gives in it
+set core [split $::env(CORE_AREA)]
+set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
+set strip [expr {ceil($::env(PORT_STRIP) / 0.48) * 0.48}]
+set column_width [expr {$core_width - $strip - ceil(($partition_width + $::env(CHANNEL_WIDTH)) / 0.48) * 0.48}]
+puts [format "outline: own cells and buffers %.0f um2, top column %.2f um (utilization %.3f), core %.2f x %.2f um" \
+  $own_area $column_width [expr {$own_area / ($column_width * $core_height)}] $core_width $core_height]
