@@ -405,6 +405,11 @@ check-spares-rx: $(RX_DIR)/final.def
 check-spares-top: $(TOP_DIR)/final.def
 	python3 scripts/check_spares.py $<
 
+# shapes off the drawing grid, cell by cell, outside the kit's SRAM cells
+.PHONY: check-offgrid-top
+check-offgrid-top: $(TOP_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_offgrid.py $<
+
 # decap in every gap that takes one; channels between the top's partitions
 .PHONY: check-decap-rx check-decap-top
 check-decap-rx: $(RX_DIR)/final.def
@@ -426,6 +431,11 @@ check-selftest: check-floorplan-selftest
 	  cat $(FLOW_BUILD)/selftest/decap.log; echo "the decap check passed a free gap and a wide channel"; exit 1; fi
 	grep -q 'fill from x 1700.00 to 1701.92 um at y 30.24 um' $(FLOW_BUILD)/selftest/decap.log
 	grep -q 'FAIL channel between u_rx0 and u_rx1: 40.00 um' $(FLOW_BUILD)/selftest/decap.log
+	$(PYTHON_EXE) tests/cases/offgrid/make_case.py $(FLOW_BUILD)/selftest/offgrid.gds
+	if $(PYTHON_EXE) scripts/check_offgrid.py $(FLOW_BUILD)/selftest/offgrid.gds > $(FLOW_BUILD)/selftest/offgrid.log; then \
+	  cat $(FLOW_BUILD)/selftest/offgrid.log; echo "the off-grid check passed a box 2 nm off the grid"; exit 1; fi
+	grep -q 'FAIL own_cell: 1 on 8/2' $(FLOW_BUILD)/selftest/offgrid.log
+	grep -q 'kit  RM_IHPSG13_1P_case: 1 on 8/2' $(FLOW_BUILD)/selftest/offgrid.log
 	if python3 scripts/check_floorplan.py --level chiton_top --config flow/chiton_top/config.mk \
 	  --placed tests/cases/scan/no_lockup.def --only scan > $(FLOW_BUILD)/selftest/scan.log; then \
 	  cat $(FLOW_BUILD)/selftest/scan.log; echo "the scan check passed a crossing without a lockup latch"; exit 1; fi
