@@ -40,6 +40,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "chiton_rx"
+report = "build/signoff/chiton_rx/report.json"
 lef = "build/flow/chiton_rx/views/chiton_rx.lef"
 gds = "build/flow/chiton_rx/final.gds"
 lib = { slow = "build/flow/chiton_rx/views/chiton_rx_slow.lib", typical = "build/flow/chiton_rx/views/chiton_rx_typ.lib", fast = "build/flow/chiton_rx/views/chiton_rx_fast.lib" }
