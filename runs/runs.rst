@@ -3,7 +3,10 @@ Runs
 
 One row for each run that decided something. Slack is at slow_1p08V_125C in func mode
 with 5% OCV and 0.25 ns uncertainty, in ns; hold is at the same corner with ideal clocks
-until a clock tree exists. Areas are of the synthesized netlist, SRAMs included.
+until a clock tree exists. Areas are of the synthesized netlist, SRAMs included. Rows of
+whole sign-off runs give the worst setup and hold over every mode and corner.
+``runs/signoff.csv`` is written by ``signoff run --record``, and a later run compares its
+main figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +92,39 @@ until a clock tree exists. Areas are of the synthesized netlist, SRAMs included.
      - 0
      - 0
      - cell area 377,970 um2
+   * - :doc:`r008-flow-meets-signoff`
+     - chiton_rx
+     - GDS, whole sign-off ``rx_full_1``
+     - +0.123
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - cell area 384,027 um2
+   * - :doc:`r008-flow-meets-signoff`
+     - chiton_top
+     - GDS after the ECO stage (flow's figures)
+     - +0.138
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 79% of the core
+   * - :doc:`r009-top-signoff`
+     - chiton_rx
+     - whole sign-off ``rx_full_3``
+     - +0.383
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - cell area 382,626 um2
+   * - :doc:`r009-top-signoff`
+     - chiton_top
+     - whole sign-off ``top_full_3``
+     - +0.123
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - die 2335.20 x 2797.20 um

@@ -12,58 +12,72 @@ of a passing 144-bit calibration bus.
 
 ![routed top level](doc/images/chiton_top_routed.png)
 
-The picture shows the routed top level (run r006, drawn by `scripts/layout_picture.tcl`):
+The picture shows the routed top level (run r009, drawn by `make layout-pictures`):
 the four partitions in the west column, the top's own column on the east with its
 TopMetal1 straps, and the two readout buffers in its north-east and south-east corners. [The routed partition](doc/images/chiton_rx_routed.png)
 has its two SRAMs along the north edge.
 
 ## Status
 
-**Not signed off.** Both levels reach a routed database and GDS, and the partition's
-whole sign-off run passes every check but the items in [signoff/pending](signoff/pending).
+**Not signed off.** Both levels reach GDS and a whole sign-off run. The partition's
+verdict is SIGNOFF OPEN (run `rx_full_3`): every check passes but mutants, which stand in
+[signoff/pending](signoff/pending). The top's verdict is SIGNOFF FAIL (run
+`top_full_3`): 27 checks pass; drc fails only on the kit SRAM's own off-grid pin shapes
+inside the partitions, which the command checks there though it takes the same SRAM as a
+black box at the top (a `tool:` row, with the project's `make check-offgrid-top` standing
+in); lvs judges everything but the partition's inside, and levels is open, both because
+the partition's own run is OPEN on its mutants. All three stand in signoff/pending.
+
 The RTL is frozen (see [the specification](doc/specification.rst), section RTL freeze).
+Figures below come from the layouts that this commit's flow builds; each names its run.
+Runs are recorded in [runs/](runs/runs.rst) and excerpted in [runs/signoff/](runs/signoff/).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| timing, partition | 7.5 ns; setup and hold met in every mode at slow, typical and fast | setup +0.382 ns, hold +0.074 ns; 84 of 84 slack items pass | `full_rx_1`, `full_rx_2` (r007) |
-| timing, top | as above | setup -0.007 ns on 2 endpoints; hold -1.443 ns on one scan_shift path; 78 of 84 items pass | `signoff_top_1` (r006) |
-| placed timing (trial netlist) | worst slack no worse than -0.375 ns | partition +0.242 ns, top +0.325 ns | r002, r003 |
-| partition size | about 15,000 cells | 15,077 synthesized at HB_TAPS = 27 (14,612 logic cells) | r001, `full_rx_1` |
-| top's own logic | about 14,000 cells | 14,769 synthesized | `make synth-top` |
-| partition utilization | 52% at the start | about 52% at the floorplan; die 1614.72 x 665.28 um at freeze (top 2335.68 x 2797.20 um) | r002, r006 |
-| throughput | at least 532 input samples per us | 533.3 | bench `workload` in `fn_rx_2` |
-| port registers against the mean clock | within 300 ps | partition: 0.139 ns at most; clocks check passes at both levels | r004, `signoff_top_1` |
-| static IR drop | 0.6% in a partition, 1.0% at the top | partition: ir passes (figure not kept, see r007); top: not run | `full_rx_2` |
-| DRC, LVS | clean on the merged GDS | partition: DRC clean with density (extra rules left out, as at a release), LVS clean; top: not run | `rx_drc_mut`, `full_rx_2` |
-| antennas | none | none at either level | `full_rx_2`, `signoff_top_1` |
-| MBIST | all ten SRAMs from the TAP, on the final netlist | passes on the routed partition and on the top's placed netlist | `make check-mbist-rx`, `check-mbist-top` |
-| mutants | 26 of 30 and 14 of 20 | top 28 and 17; partition 25 and 16 | `mut_top`, `fn_rx_2` |
-| coverage | 90% of lines and branches | passes at both levels | `fn_rx_2`, `mut_top` |
-
-Figures come from the commit that carries this README, and each names its run: the
-`signoff` runs are recorded in [runs/](runs/runs.rst) and excerpted in
-[runs/signoff/](runs/signoff/).
+| timing, partition | 7.5 ns; setup and hold met in every mode at slow, typical and fast | setup +0.383 ns, hold +0.068 ns; 84 of 84 slack items pass | `rx_full_3` (r009) |
+| timing, top | as above | setup +0.123 ns, hold +0.102 ns; 84 of 84 slack items and 37 of 37 electrical items pass | `top_full_3` (r009) |
+| flat timing across the hierarchy | every mode at both corners | worst setup +0.123 ns (func, slow), worst hold +0.068 ns (func, fast); sign-off's parasitics, no net unannotated | `make flat-timing` on `top_full_3`, `rx_full_3` |
+| partition size | about 15,000 cells | 15,090 synthesized at HB_TAPS = 27 (14,616 without buffers) | r008 |
+| top's own logic | about 14,000 cells | 14,728 synthesized (13,788 without buffers) | r009 |
+| partition utilization | 52% at the start | 0.520 at the floorplan in the frozen 1614.72 x 665.28 um die; 55% after routing | r008, `make check-floorplan-rx` |
+| top outline | | die 2335.20 x 2797.20 um, core 2310.24 x 2751.84 um with a 649.92 um column at 36% | r009 |
+| throughput | at least 532 input samples per us | 533.3 | bench `workload` in `rx_full_3` |
+| port registers against the mean clock | within 300 ps | top: 0.183 ns at most, partitions' registers -0.011 to +0.103 ns (pass); partition: 6 registers at +0.310 to +0.311 ns (miss, see below); sign-off's clocks check passes at both levels | `make check-clocks-top`, `check-clocks-rx`; `top_full_3`, `rx_full_3` |
+| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.064%, top 0.226%, the top fed at its six VDD and six VSS taps | `rx_full_3`, `top_full_3` |
+| DRC, LVS | clean on the merged GDS | partition: DRC clean with density (extra rules left out, as at a release), LVS clean; top: DRC: every rule but metal1_pin_Offgrid, whose 8,192 markers are the kit SRAM's own pin shapes inside the partitions (pending, `tool:`); LVS: the top's netlist, opens, shorts, ports and macro edges pass, the partition's inside is not judged while its run is OPEN (pending) | `rx_full_3`, `top_full_3` |
+| antennas | none | none at either level | `rx_full_3`, `top_full_3` |
+| decap, channels | decap in every gap it fits; channels at most 30 um | partition: no gap left; top: one 1.92 um gap left with fill (miss), channels 30.00 um | `make check-decap-rx`, `check-decap-top` |
+| spare cells | about 1%, every flop within 150 um | partition 1.24%, 112.2 um; top 1.41%, 130.6 um | `make check-spares-rx`, `check-spares-top` |
+| MBIST | all ten SRAMs from the TAP, on the final netlist | passes on both final netlists | `make check-mbist-rx`, `check-mbist-top` |
+| scan | eight chains a level, shift and capture on the flat final netlist | passes (2,534 to 2,542 flops a chain at the top) | `make check-scan-rx`, `check-scan-top` |
+| mutants | 26 of 30 and 14 of 20 | partition 25 of 30 (miss) and 16 of 20; top 28 of 30 and 17 of 20 (pass) | `rx_full_3`, `top_full_3` |
+| coverage | 90% of lines and branches | partition 98.7% and 99.1%, top 98.7% and 96.4% | `rx_full_3`, `top_full_3` |
 
 Closed: the specification, interface and integration notes; the reference model and
-the self-checking testbench (ten runs, bit-exact, under 40 s); the RTL of both levels,
-frozen; constraints in four modes; synthesis, scan, clock trees, routing and GDS of both
-levels on the designed floorplan, with the partition's LEF and per-corner Liberty views;
-the partition's whole sign-off except the pending items; the project's own checks (scan
-shift through every chain, the memory test from the TAP, flat timing, floorplan, clock
-skew, spare cells), each seen to fail on a bad case.
+the self-checking testbench (ten runs, bit-exact); the RTL of both levels, frozen;
+constraints in four modes; synthesis, scan, clock trees, routing and GDS of both levels,
+the partition's LEF and per-corner Liberty views, the merged top GDS; the ECO stage on
+the routed top, which its final layout comes from; the partition's whole sign-off but
+mutants; the top's whole sign-off in every mode but the items below (timing, electrical, clocks, equivalence, gate simulation, power at 28.4 mW and IR drop at 0.23% from the six VDD and six VSS taps, routing, antennas); the project's own checks listed above, each seen to fail on a bad
+case (`make check-selftest`, `make check-own-selftest`).
 
-Open, with figures in [signoff/pending](signoff/pending):
-- the partition's mutant score (25 of 30 in the draw over all modules; the survivors
-  change nothing at any port) and its scan_out port buffers;
-- the top's two setup endpoints (7 ps) and its scan_shift hold path (1.44 ns), both left
-  for the ECO stage;
-- the top's whole sign-off run (bench, gate simulation, equivalence, power, IR drop, DRC
-  and LVS on the merged GDS) has not been run;
-- the top's own checks on its final netlist (scan shift, memory test, flat timing) ran
-  on the placed netlist only;
-- the recorded figures in `runs/signoff.csv`, which need a whole run of each level;
-- the partition outline is still computed from the synthesized area and must be fixed
-  to the frozen figures; the ECO stage exists but its result does not yet feed the GDS.
+Open, with figures in [signoff/pending](signoff/pending) where sign-off judges them:
+- the partition's mutant score, 25 of 30 in the draw over all modules, 1 short of 85%;
+  the five survivors change registers whose values reach no port (reasons in the
+  pending row), and no better test has been written for them;
+- the top's DRC item metal1_pin_Offgrid (`tool:`, see above), and its LVS and levels
+  items on the partition, which follow the partition's open mutant score;
+- the project's clock check finds six partition registers (read data beside the SRAMs
+  and one spare flop) 0.310 to 0.311 ns after clk's mean on placement estimates, and
+  up to 0.345 ns on the extraction, against 300 ps; scan_en reaches every register, so
+  the check counts all of them as port registers. Sign-off's clocks check passes;
+- the project's decap check finds one run of fill at the top (1.92 um at x 1767.84,
+  y 1292.76 um) where a decap cell fits;
+- the top's floorplan check (`make check-floorplan-top`) last ran on the layout of r006;
+  on this layout it was not run, since its placement stage would have rebuilt the top
+  under the sign-off run that was reading it;
+- `make signoff` rebuilds both levels from the sources; the whole rebuild was last run
+  in pieces during this work (see runs/r009), not in one call.
 
 ## Using it
 
@@ -77,9 +91,10 @@ SG13G2 PDK at `$PDK_ROOT`.
 | `make ci` | the test command of CI: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through placement with the equivalence check, the early sign-off of both levels and the floorplan check's self-test |
 | `make bench` | every testbench run in Verilator; `make sim-x` the four-state check of the control outputs |
 | `make synth-rx`, `make place-rx`, `make final-rx` | the partition from synthesis to placement, or to GDS with its LEF and Liberty views |
-| `make final-top`, `make handoff` | the top to its merged GDS, and the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/` |
-| `make check-scan-rx`, `check-scan-top`, `check-mbist-top`, `flat-timing` | the project's own post-layout checks |
-| `make check-floorplan-rx`, `check-clocks-top`, `check-spares-top`, `check-own-selftest`, `check-selftest` | floorplan, clock and spare-cell checks, and each check failing on its bad case |
+| `make final-top`, `make handoff` | the top to its merged GDS through the ECO stage (`make eco-top`: repairs on the routed database with the kit's extraction), and the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/` |
+| `make check-scan-rx`, `check-scan-top`, `check-mbist-top`, `flat-timing` | the project's own post-layout checks; `flat-timing CHECK_SIGNOFF_TOP=DIR CHECK_SIGNOFF_RX=DIR` takes the parasitics of those sign-off runs' folders instead of the flow's |
+| `make check-floorplan-rx`, `check-clocks-top`, `check-spares-top`, `check-decap-top`, `check-own-selftest`, `check-selftest` | floorplan, clock, spare-cell, decap and channel checks, and each check failing on its bad case |
+| `make layout-pictures` | the pictures in `doc/images/` from the final DEFs |
 | `make signoff` | both levels from the sources to GDS, the whole sign-off of each (`signoff run signoff/chiton_rx.toml`, then `signoff/chiton_top.toml`), and the project's own checks |
 
 `build/` holds every generated file; make it a link to a large disk before the first
