@@ -43,7 +43,7 @@ Partition clock
   -0.011 to +0.103 ns and passed.
 
 The whole sign-off of this top is ``top_full_3`` (report lines in ``runs/signoff/``):
-SIGNOFF FAIL, with 27 checks passed. Setup +0.123 ns and hold +0.102 ns over every mode
+SIGNOFF FAIL, with 27 checks passed; LVS passed in the later run ``top_lvs``. Setup +0.123 ns and hold +0.102 ns over every mode
 and corner, IR drop 0.226% from the six VDD and six VSS taps, power 28.4 mW without the
 partitions, mutants 28 of 30 and 17 of 20, coverage 98.7% of lines and 96.4% of
 branches. Three checks did not pass:
@@ -54,10 +54,15 @@ branches. Three checks did not pass:
   in each instance. The command takes the kit's SRAM as a black box where the top places
   it (the readout buffers), but not inside a hardened partition; in the partition's own
   run the same cells are black boxes and DRC passes. Listed as a ``tool:`` row.
-- ``lvs``: every item but ``inside/chiton_rx``, which needs the partition's GDS signed
-  off; the partition's run is OPEN on its mutants.
-- ``levels``: the partition's run says OPEN, which leaves the top open; the first run
-  had not found that run at all, until the configuration named its report.
+- ``lvs``: every item but ``inside/chiton_rx``, which needs the partition's GDS judged by
+  a run of its own.
+- ``levels``: no run of the partition's own had judged its GDS.
+
+Both came from the top's run not finding the partition's run, which had been made in
+another build folder. With the partition's report copied to ``build/signoff/chiton_rx``
+(where ``make signoff-rx`` writes it) and named in the top's ``[[macro]]``, a run of
+those two checks (``top_lvs``) passed LVS, 11 of 11 items, the partition's inside taken
+from its own run, and left levels open: the partition's run says OPEN on its mutants.
 
 The whole run took 86 minutes on 8 cores, most of it in the DRC deck.
 

@@ -25,8 +25,12 @@ verdict is SIGNOFF OPEN (run `rx_full_3`): every check passes but mutants, which
 `top_full_3`): 27 checks pass; drc fails only on the kit SRAM's own off-grid pin shapes
 inside the partitions, which the command checks there though it takes the same SRAM as a
 black box at the top (a `tool:` row, with the project's `make check-offgrid-top` standing
-in); lvs judges everything but the partition's inside, and levels is open, both because
-the partition's own run is OPEN on its mutants. All three stand in signoff/pending.
+in); lvs and levels could not find the partition's own run. With the configuration
+naming that run's report, a run of those two checks (`top_lvs`) passed LVS, 11 of 11
+items, and left levels open because the partition's run is OPEN on its mutants. The drc
+item stands in signoff/pending; drc was not run again after the report was named, so
+whether it would now take the partition, SRAMs included, from its own run is not known.
+Levels follows the partition's pending row.
 
 The RTL is frozen (see [the specification](doc/specification.rst), section RTL freeze).
 Figures below come from the layouts that this commit's flow builds; each names its run.
@@ -44,7 +48,7 @@ Runs are recorded in [runs/](runs/runs.rst) and excerpted in [runs/signoff/](run
 | throughput | at least 532 input samples per us | 533.3 | bench `workload` in `rx_full_3` |
 | port registers against the mean clock | within 300 ps | top: 0.183 ns at most, partitions' registers -0.011 to +0.103 ns (pass); partition: 6 registers at +0.310 to +0.311 ns (miss, see below); sign-off's clocks check passes at both levels | `make check-clocks-top`, `check-clocks-rx`; `top_full_3`, `rx_full_3` |
 | static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.064%, top 0.226%, the top fed at its six VDD and six VSS taps | `rx_full_3`, `top_full_3` |
-| DRC, LVS | clean on the merged GDS | partition: DRC clean with density (extra rules left out, as at a release), LVS clean; top: DRC: every rule but metal1_pin_Offgrid, whose 8,192 markers are the kit SRAM's own pin shapes inside the partitions (pending, `tool:`); LVS: the top's netlist, opens, shorts, ports and macro edges pass, the partition's inside is not judged while its run is OPEN (pending) | `rx_full_3`, `top_full_3` |
+| DRC, LVS | clean on the merged GDS | partition: DRC clean with density (extra rules left out, as at a release), LVS clean; top: DRC: every rule but metal1_pin_Offgrid, whose 8,192 markers are the kit SRAM's own pin shapes inside the partitions (pending, `tool:`); LVS: 11 of 11 items pass (the partition's inside from its own run) | `rx_full_3`, `top_full_3`, `top_lvs` |
 | antennas | none | none at either level | `rx_full_3`, `top_full_3` |
 | decap, channels | decap in every gap it fits; channels at most 30 um | partition: no gap left; top: one 1.92 um gap left with fill (miss), channels 30.00 um | `make check-decap-rx`, `check-decap-top` |
 | spare cells | about 1%, every flop within 150 um | partition 1.24%, 112.2 um; top 1.41%, 130.6 um | `make check-spares-rx`, `check-spares-top` |
@@ -65,8 +69,8 @@ Open, with figures in [signoff/pending](signoff/pending) where sign-off judges t
 - the partition's mutant score, 25 of 30 in the draw over all modules, 1 short of 85%;
   the five survivors change registers whose values reach no port (reasons in the
   pending row), and no better test has been written for them;
-- the top's DRC item metal1_pin_Offgrid (`tool:`, see above), and its LVS and levels
-  items on the partition, which follow the partition's open mutant score;
+- the top's DRC item metal1_pin_Offgrid (`tool:`, see above), and its levels item, which
+  follows the partition's open mutant score;
 - the project's clock check finds six partition registers (read data beside the SRAMs
   and one spare flop) 0.310 to 0.311 ns after clk's mean on placement estimates, and
   up to 0.345 ns on the extraction, against 300 ps; scan_en reaches every register, so
