@@ -66,9 +66,12 @@ mutants; the top's whole sign-off in every mode but the items below (timing, ele
 case (`make check-selftest`, `make check-own-selftest`).
 
 Open, with figures in [signoff/pending](signoff/pending) where sign-off judges them:
-- the partition's mutant score, 25 of 30 in the draw over all modules, 1 short of 85%;
-  the five survivors change registers whose values reach no port (reasons in the
-  pending row), and no better test has been written for them;
+- the partition's mutant score, 25 of 30 in the draw over all modules, one catch short
+  of 85%. The survivors: two registers left without reset that the first repetition
+  rewrites before any read, the even SRAM's enable in test mode (the bench never runs
+  functional traffic in test mode), the SRAM wrapper's step constant and the odd SRAM's
+  read capture on writes (reasons in the pending row); no better test has been written
+  for them yet, and a run with functional traffic in test mode would be the next one;
 - the top's DRC item metal1_pin_Offgrid (`tool:`, see above), and its levels item, which
   follows the partition's open mutant score;
 - the project's clock check finds six partition registers (read data beside the SRAMs
