@@ -117,38 +117,21 @@ foreach cell [get_cells *] {
   }
 }
 
-# registers at the ports, found through the logic between them
-proc port_cells {net forward} {
-  set found {}
-  set seen {}
-  set front [list $net]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} {
-          continue
-        }
-        dict set seen [$inst getName] 1
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^sg13g2_(s?df|s?dl|s?lgcp)} [$master getName]]} {
-          lappend found [string map {\\ {}} [$inst getName]]
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set front $next
+# port registers
+# Registers on a data path to a port are found on the timing graph under the mode's case
+# analysis, so scan_en and test_mode, held at 0, reach none of them. Recovery and removal
+# pins are left out, because a reset fans out to most registers through a tree of its own
+# and would make nearly every register a port register.
+proc roles {edges} {
+  lmap edge $edges {$edge role}
+}
+
+proc found {pin port} {
+  set cell [get_full_name [$pin instance]]
+  if {![dict exists $::port_registers $cell]} {
+    dict set ::port_registers $cell $port
+    dict set ::port_cell_refs $cell [get_property [$pin instance] ref_name]
   }
-  return $found
 }
 
 set clock_ports {}
@@ -158,16 +141,56 @@ foreach clock [all_clocks] {
   }
 }
 set port_registers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getName] in $clock_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+set port_cell_refs {}
+set reset_registers {}
+
+# inputs to register data pins
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
     continue
   }
-  foreach cell [port_cells $net [expr {[$bterm getIoType] eq "INPUT"}]] {
-    dict set port_registers $cell [$bterm getName]
+  foreach pin [get_fanout -from $port -endpoints_only] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set checks [roles [get_timing_edges -to $pin]]
+    # the kit's setup check at SCD has no condition, so scan_in stays timed with scan_en at 0
+    if {"setup" in $checks && [get_property $pin lib_pin_name] ne "SCD"} {
+      found $pin $name
+    } elseif {"recovery" in $checks} {
+      dict set reset_registers [get_full_name [$pin instance]] $name
+    }
   }
 }
-say $out "registers reached from the ports: [dict size $port_registers]"
+
+# register clock pins to outputs
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach pin [get_fanin -to $port -startpoints_only] {
+    if {[$pin is_top_level_port] || "Reg Clk to Q" ni [roles [get_timing_edges -from $pin]]} {
+      continue
+    }
+    found $pin $name
+  }
+}
+
+set reset_only 0
+foreach cell [dict keys $reset_registers] {
+  if {![dict exists $port_registers $cell]} {
+    incr reset_only
+  }
+}
+set unclocked {}
+foreach cell [dict keys $port_registers] {
+  if {![dict exists $register_arrival $cell]} {
+    lappend unclocked "$cell ([dict get $port_cell_refs $cell])"
+  }
+}
+say $out "registers on data paths to the ports under the case analysis: [dict size $port_registers], reached by resets alone and not counted: $reset_only"
+if {[llength $unclocked]} {
+  say $out "  left out of the clock means and not judged: [llength $unclocked], [join [lrange $unclocked 0 4] {, }]"
+}
 set counted 0
 set worst 0.0
 set worst_name ""
