@@ -23,6 +23,7 @@ foreach lib $::env(ECO_FAST_LIBS) {
 read_db $::env(ECO_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source flow/scripts/kit_vias.tcl
+source flow/scripts/decap_runs.tcl
 define_process_corner -ext_model_index 0 X
 
 # extraction, written once nominal and read at each corner with its capacitance unit scaled
@@ -193,6 +194,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # decap back into every gap that takes one before the router runs, then the touched nets
   filler_placement $::env(ECO_DECAP_CELLS)
+  decap_runs $::env(ECO_DECAP_CELLS)
   global_connect
   global_route -end_incremental
   detailed_route -output_drc $::eco_work/route_drc_$round.rpt -verbose 0
