@@ -108,6 +108,62 @@ proc ::eco_figures {label mode} {
 }
 
 set block [ord::get_db_block]
+
+# cells before the rounds, fill and decap left out, for the list of changes
+proc ::eco_logic_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $cells
+}
+set ::eco_start [::eco_logic_cells]
+
+# added, removed and resized cells, and the nets on their pins, into changes.txt
+proc ::eco_changes {} {
+  set block [ord::get_db_block]
+  set now [::eco_logic_cells]
+  set added {}
+  set resized {}
+  set removed {}
+  dict for {name master} $now {
+    if {![dict exists $::eco_start $name]} {
+      lappend added "$name $master"
+    } elseif {[dict get $::eco_start $name] ne $master} {
+      lappend resized "$name [dict get $::eco_start $name] $master"
+    }
+  }
+  dict for {name master} $::eco_start {
+    if {![dict exists $now $name]} {
+      lappend removed "$name $master"
+    }
+  }
+  set nets [dict create]
+  foreach entry [concat $added $resized] {
+    set inst [$block findInst [lindex $entry 0]]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set file [open $::eco_work/changes.txt w]
+  foreach {label entries} [list added $added resized $resized removed $removed] {
+    foreach entry $entries {
+      puts $file "$label $entry"
+    }
+  }
+  foreach net [lsort [dict keys $nets]] {
+    puts $file "net $net"
+  }
+  close $file
+  utl::info FLW 992 [format "eco changes: %d cells added, %d resized, %d removed, %d signal nets on their pins" \
+    [llength $added] [llength $resized] [llength $removed] [dict size $nets]]
+}
+
 ::eco_parasitics before
 ::eco_functional
 lassign [::eco_figures before func] setup hold slews caps
@@ -123,6 +179,7 @@ set work [expr {$edits ne "" || $setup < 0 || $hold < 0 || $slews > 0 || $caps >
 
 if {!$work} {
   utl::info FLW 982 "eco: nothing to repair and no edits; the database is written unchanged"
+  ::eco_changes
   write_db $::env(ECO_OUT)
   exit
 }
@@ -230,4 +287,5 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+::eco_changes
 write_db $::env(ECO_OUT)
