@@ -1,12 +1,13 @@
 # each memory goes back onto the tree of the clock net that it left, at the root's
-# polarity (through buffers and an even number of inverters), on the net with room for its
-# clock pins within the fanout limit of eight whose arrival lies nearest MEMORY_CLOCK_LEAD
-# ns ahead of the mean arrival of the level's clk registers, nearer ones first at 0.05 ns
-# per 100 um. A net of another tree would change the memory's clock (a routed top once
-# took the free clk for a gated one). The memories' read path binds (5.5 ns from clock to
-# data at the slow corner) while their address and data inputs have nanoseconds to spare;
-# on the nearest leaf of its gated tree one readout buffer arrived 0.4 ns after the
-# registers once routed, though the placement estimate put it at their mean.
+# polarity (through buffers and an even number of inverters), through a clock buffer of its
+# own on the net whose arrival, with that buffer's delay, lies nearest MEMORY_CLOCK_LEAD ns
+# ahead of the mean arrival of the level's clk registers, nearer ones first at 0.05 ns per
+# 100 um. A net of another tree would change the memory's clock (a routed top once took
+# the free clk for a gated one). The memories' read path binds (5.5 ns from clock to data
+# at the slow corner) while their address and data inputs have nanoseconds to spare.
+# Hung straight on a tree net, a memory's clock pins and their wire loaded its driver: a
+# buf_1 165 um away slowed by 0.16 ns, and with it the registers below that net, which then
+# lay 0.31 ns after the mean. The buffer keeps that load off the tree.
 set ::clock_tree_built 1
 source $::env(CLOCKED_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -98,6 +99,41 @@ foreach entry $::memory_clock_pins {
   lassign $entry name pin root
   dict lappend memories $name [list $pin $root]
 }
+# the best net for a memory given the buffer's delay: {net driver score arrival distance}
+proc ::attach_choose {root x y slots delay} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach candidate [::attach_tree $root] {
+    lassign $candidate net driver loads leaf
+    if {$loads + $slots > 8} {
+      continue
+    }
+    set arrival [::attach_arrival $driver]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $micron}]
+    set score [expr {abs($arrival + $delay - $::attach_target) + 0.0005 * $distance}]
+    if {$best eq "" || $score < [lindex $best 2]} {
+      set best [list $net $driver $score $arrival $distance]
+    }
+  }
+  return $best
+}
+
+# late arrival at a memory's first clock pin
+proc ::attach_memory_arrival {inst pin} {
+  estimate_parasitics -placement
+  set arrival [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    utl::error FLW 965 "[$inst getName]/$pin has no clock arrival"
+  }
+  return $arrival
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set index 0
 dict for {name entries} $memories {
   set inst [$block findInst $name]
   set roots [lsort -unique [lmap entry $entries {lindex $entry 1}]]
@@ -112,30 +148,37 @@ dict for {name entries} $memories {
   set box [[$inst findITerm [lindex $pins 0]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach candidate [::attach_tree $root] {
-    lassign $candidate net driver loads leaf
-    if {$loads + [llength $pins] > 8} {
-      continue
-    }
-    set arrival [::attach_arrival $driver]
-    if {$arrival eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $micron}]
-    set score [expr {abs($arrival - $::attach_target) + 0.0005 * $distance}]
-    if {$best eq "" || $score < [lindex $best 1]} {
-      set best [list $net $score $arrival $distance]
-    }
-  }
+
+  # the memory's own buffer, on the best net for a first guess of its delay
+  set best [::attach_choose $root $x $y 1 0.1]
   if {$best eq ""} {
     utl::error FLW 961 "no net of the tree of [$root getName] has room for $name"
   }
-  lassign $best net score arrival distance
+  set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
+  set buffered [odb::dbNet_create $block memory_clock_net_$index]
+  $buffered setSigType CLOCK
+  [$buffer findITerm X] connect $buffered
   foreach pin $pins {
-    [$inst findITerm $pin] connect $net
+    [$inst findITerm $pin] connect $buffered
   }
-  utl::info FLW 962 [format "%s clocked from %s of %s's tree, arriving %.3f ns against a target of %.3f, %.0f um from its clock pin" \
-    $name [$net getName] [$root getName] $arrival $::attach_target $distance]
+  incr index
+
+  # a second choice with the buffer's delay as placed
+  for {set pass 0} {1} {incr pass} {
+    lassign $best net driver score arrival distance
+    [$buffer findITerm A] connect $net
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set memory_arrival [::attach_memory_arrival $inst [lindex $pins 0]]
+    set delay [expr {$memory_arrival - [::attach_arrival $driver]}]
+    set next [::attach_choose $root $x $y 1 $delay]
+    if {$pass == 2 || [lindex $next 0] eq $net} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    set best $next
+  }
+  utl::info FLW 962 [format "%s clocked through %s from %s of %s's tree, arriving %.3f ns (buffer %.3f ns) against a target of %.3f, %.0f um from its clock pin" \
+    $name [$buffer getName] [$net getName] [$root getName] $memory_arrival $delay $::attach_target $distance]
 }
+global_connect
