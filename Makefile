@@ -4,6 +4,7 @@ JOBS ?= 7
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/checks.mk
 
 SIGNOFF_OUT := build/signoff

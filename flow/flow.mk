@@ -359,23 +359,6 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/7_eco.odb
 eco-rx: $(RX_RESULTS)/7_eco.odb
 eco-top: $(TOP_ECO_RESULTS)/6_final.gds
 
-# hand-off to integration
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: final-rx final-top
-	mkdir -p $(HANDOFF)
-	cp $(RX_DIR)/final.gds $(HANDOFF)/chiton_rx.gds
-	cp $(RX_VIEWS_DIR)/chiton_rx.lef $(foreach corner,slow typ fast,$(RX_VIEWS_DIR)/chiton_rx_$(corner).lib) $(HANDOFF)
-	cp $(RX_RESULTS)/6_final.v $(HANDOFF)/chiton_rx.v
-	cp $(RX_RESULTS)/6_final.spef $(HANDOFF)/chiton_rx.spef
-	cp $(RX_RESULTS)/6_final.sdc $(HANDOFF)/chiton_rx.sdc
-	cp $(TOP_DIR)/final.gds $(HANDOFF)/chiton_top.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/chiton_top.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/chiton_top.spef
-	cp $(TOP_ECO_RESULTS)/6_final.sdc $(HANDOFF)/chiton_top.sdc
-	ls -l $(HANDOFF)
-
 # own checks of the routed levels: clock insertion, skew and port registers; spare groups.
 # The clock check runs in the place-and-route tool, since plain OpenROAD took over half an
 # hour on the top.
