@@ -21,10 +21,11 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).gds $(HAN
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
   $(foreach mode,$(FLOW_MODES),$(HANDOFF)/constraints/$(level)/$(mode).sdc))
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check handoff-check-selftest
 handoff: final-rx final-top
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory handoff-views; status=$$?; \
+	$(MAKE) --no-print-directory handoff-views && $(MAKE) --no-print-directory handoff-check-selftest \
+	  && $(MAKE) --no-print-directory handoff-check; status=$$?; \
 	echo "handoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -114,3 +115,76 @@ $(HANDOFF)/constraints/chiton_top/%.sdc: constraints/chiton_top/%.sdc $(TOP_SDC_
 	  VIEWS_SPEF=$(HANDOFF_FINAL_chiton_top).spef VIEWS_MODE_SDC=$< VIEWS_OUT=$@ \
 	  $(call flow_pnr_script,scripts/views_sdc.tcl) > $(HANDOFF_WORK)/chiton_top_$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/chiton_top_$*_sdc.log; exit 1; }
+
+# read-back: every view in a fresh session, judged by handoff_check.py. It builds nothing,
+# so a missing view fails it. A session that fails leaves its description unwritten, and
+# the judge reports that.
+HANDOFF_CHECK := $(HANDOFF_WORK)/check
+HANDOFF_TECH_LEF := $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/chiton_top.gds --top chiton_top --count chiton_rx --count $(HANDOFF_SRAM) \
+	  --out $(HANDOFF_CHECK)/chiton_top_gds.txt > $(HANDOFF_CHECK)/chiton_top_gds.log 2>&1 || tail -5 $(HANDOFF_CHECK)/chiton_top_gds.log; \
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/chiton_rx.gds --top chiton_rx --count $(HANDOFF_SRAM) \
+	  --out $(HANDOFF_CHECK)/chiton_rx_gds.txt > $(HANDOFF_CHECK)/chiton_rx_gds.log 2>&1 || tail -5 $(HANDOFF_CHECK)/chiton_rx_gds.log; \
+	echo "layouts read: $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	for level in $(HANDOFF_LEVELS); do \
+	  env HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(HANDOFF)/$$level.lef HANDOFF_CELL=$$level \
+	    HANDOFF_OUT=$(HANDOFF_CHECK)/$${level}_lef.txt $(call flow_pnr_script,scripts/handoff_lef.tcl) \
+	    > $(HANDOFF_CHECK)/$${level}_lef.log 2>&1 || tail -5 $(HANDOFF_CHECK)/$${level}_lef.log; \
+	done; \
+	echo "abstracts read: $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	for corner in $(HANDOFF_CORNERS); do \
+	  env HANDOFF_LIB=$(HANDOFF)/chiton_rx_$$corner.lib HANDOFF_CELL=chiton_rx HANDOFF_OUT=$(HANDOFF_CHECK)/chiton_rx_$${corner}_lib.txt \
+	    $(call flow_pnr_script,scripts/handoff_liberty.tcl) > $(HANDOFF_CHECK)/chiton_rx_$${corner}_lib.log 2>&1 \
+	    || tail -5 $(HANDOFF_CHECK)/chiton_rx_$${corner}_lib.log; \
+	  $(PYTHON_EXE) scripts/handoff_wrapper.py --netlist $(HANDOFF)/chiton_top.v --cell chiton_top \
+	    --sdc $(HANDOFF_WORK)/chiton_top_model.sdc --ports $(HANDOFF_WORK)/chiton_top_$$corner.ports \
+	    --verilog $(HANDOFF_CHECK)/model_$$corner.v --out-sdc $(HANDOFF_CHECK)/model_$$corner.sdc; \
+	  env HANDOFF_LIB=$(HANDOFF)/chiton_top_$$corner.lib HANDOFF_CELL=chiton_top HANDOFF_OUT=$(HANDOFF_CHECK)/chiton_top_$${corner}_lib.txt \
+	    HANDOFF_WRAPPER=$(HANDOFF_CHECK)/model_$$corner.v HANDOFF_WRAPPER_SDC=$(HANDOFF_CHECK)/model_$$corner.sdc \
+	    HANDOFF_PORTS=$(HANDOFF_WORK)/chiton_top_$$corner.ports \
+	    $(call flow_pnr_script,scripts/handoff_liberty.tcl) > $(HANDOFF_CHECK)/chiton_top_$${corner}_lib.log 2>&1 \
+	    || tail -5 $(HANDOFF_CHECK)/chiton_top_$${corner}_lib.log; \
+	done; \
+	echo "timing views read: $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	env HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_NETLIST=$(HANDOFF)/chiton_rx.v HANDOFF_CELL=chiton_rx \
+	  HANDOFF_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/chiton_rx_$(corner).spef)" \
+	  HANDOFF_SDCS="$(foreach mode,$(FLOW_MODES),$(HANDOFF)/constraints/chiton_rx/$(mode).sdc)" \
+	  HANDOFF_OUT=$(HANDOFF_CHECK)/chiton_rx_netlist.txt $(call flow_pnr_script,scripts/handoff_netlist.tcl) \
+	  > $(HANDOFF_CHECK)/chiton_rx_netlist.log 2>&1 || tail -5 $(HANDOFF_CHECK)/chiton_rx_netlist.log; \
+	env HANDOFF_LIBS="$(HANDOFF_LIBS_slow) $(HANDOFF)/chiton_rx_slow.lib" HANDOFF_NETLIST=$(HANDOFF)/chiton_top.v HANDOFF_CELL=chiton_top \
+	  HANDOFF_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/chiton_top_$(corner).spef)" \
+	  HANDOFF_SDCS="$(foreach mode,$(FLOW_MODES),$(HANDOFF)/constraints/chiton_top/$(mode).sdc)" \
+	  HANDOFF_OUT=$(HANDOFF_CHECK)/chiton_top_netlist.txt $(call flow_pnr_script,scripts/handoff_netlist.tcl) \
+	  > $(HANDOFF_CHECK)/chiton_top_netlist.log 2>&1 || tail -5 $(HANDOFF_CHECK)/chiton_top_netlist.log; \
+	echo "netlists, parasitics and constraints read: $$(( $$(date +%s) - start )) s"
+	python3 scripts/handoff_check.py --report $(HANDOFF)/check_report.txt \
+	  $(foreach view,$(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.txt,--expect $(view)) \
+	  $(foreach level,$(HANDOFF_LEVELS),--lef $(HANDOFF_CHECK)/$(level)_lef.txt:$(level)) \
+	  --sources chiton_top:signoff/chiton_top.toml \
+	  --gds $(HANDOFF_CHECK)/chiton_top_gds.txt:chiton_top:chiton_rx=4,$(HANDOFF_SRAM)=10 \
+	  --gds $(HANDOFF_CHECK)/chiton_rx_gds.txt:chiton_rx:$(HANDOFF_SRAM)=2 \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	    --liberty $(HANDOFF_CHECK)/$(level)_$(corner)_lib.txt:$(HANDOFF)/$(level)_$(corner).lib:$(corner))) \
+	  $(foreach level,$(HANDOFF_LEVELS),--netlist $(HANDOFF_CHECK)/$(level)_netlist.txt:3:4) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--compare $(HANDOFF_WORK)/chiton_top_$(corner).ports:$(HANDOFF_CHECK)/chiton_top_$(corner)_lib.txt:$(corner))
+
+# the read-back must fail on an abstract without supply pins
+handoff-check-selftest:
+	@mkdir -p $(FLOW_BUILD)/selftest
+	env HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=tests/cases/handoff/no_supply.lef HANDOFF_CELL=chiton_top \
+	  HANDOFF_OUT=$(FLOW_BUILD)/selftest/handoff_lef.txt $(call flow_pnr_script,scripts/handoff_lef.tcl) \
+	  > $(FLOW_BUILD)/selftest/handoff_lef.log 2>&1 || { tail -5 $(FLOW_BUILD)/selftest/handoff_lef.log; exit 1; }
+	if python3 scripts/handoff_check.py --report $(FLOW_BUILD)/selftest/handoff.txt \
+	  --lef $(FLOW_BUILD)/selftest/handoff_lef.txt:chiton_top --sources chiton_top:signoff/chiton_top.toml \
+	  > $(FLOW_BUILD)/selftest/handoff.log; then \
+	  cat $(FLOW_BUILD)/selftest/handoff.log; echo "the read-back passed an abstract without supply pins"; exit 1; fi
+	cat $(FLOW_BUILD)/selftest/handoff.log
+	grep -q 'FAIL abstract of chiton_top has no VDD pin of use POWER' $(FLOW_BUILD)/selftest/handoff.log
+	grep -q 'FAIL abstract of chiton_top: no VSS pin on TopMetal2 at (1716.16, 16.02)' $(FLOW_BUILD)/selftest/handoff.log
