@@ -102,14 +102,15 @@ $(HANDOFF)/chiton_top.lef: $(HANDOFF_FINAL_chiton_top).odb scripts/views_abstrac
 
 # each mode's constraints written out whole, with the port budgets measured on the final
 # layout as the flow measured the functional mode's
-$(HANDOFF)/constraints/chiton_rx/%.sdc: constraints/chiton_rx/%.sdc $(RX_SDC_FILES) $(HANDOFF_FINAL_chiton_rx).odb scripts/views_sdc.tcl
+$(HANDOFF)/constraints/chiton_rx/%.sdc: constraints/chiton_rx/%.sdc $(RX_SDC_FILES) $(HANDOFF_FINAL_chiton_rx).odb \
+  $(HANDOFF_FINAL_chiton_rx).spef scripts/views_sdc.tcl
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
 	env VIEWS_LIBS="$(HANDOFF_LIBS_slow)" VIEWS_ODB=$(HANDOFF_FINAL_chiton_rx).odb VIEWS_SPEF=$(HANDOFF_FINAL_chiton_rx).spef \
 	  VIEWS_MODE_SDC=$< VIEWS_OUT=$@ $(call flow_pnr_script,scripts/views_sdc.tcl) > $(HANDOFF_WORK)/chiton_rx_$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/chiton_rx_$*_sdc.log; exit 1; }
 
 $(HANDOFF)/constraints/chiton_top/%.sdc: constraints/chiton_top/%.sdc $(TOP_SDC_FILES) $(HANDOFF_FINAL_chiton_top).odb \
-  $(HANDOFF)/chiton_rx_slow.lib scripts/views_sdc.tcl
+  $(HANDOFF_FINAL_chiton_top).spef $(HANDOFF)/chiton_rx_slow.lib scripts/views_sdc.tcl
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
 	env VIEWS_LIBS="$(HANDOFF_LIBS_slow) $(HANDOFF)/chiton_rx_slow.lib" VIEWS_ODB=$(HANDOFF_FINAL_chiton_top).odb \
 	  VIEWS_SPEF=$(HANDOFF_FINAL_chiton_top).spef VIEWS_MODE_SDC=$< VIEWS_OUT=$@ \

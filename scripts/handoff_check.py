@@ -135,7 +135,9 @@ for item in args.gds:
     for entry in counts.split(","):
         name, wanted = entry.split("=")
         direct, total = found.get(name, (0, 0))
-        note("layout %s: %s placed %d times, %d in the top cell itself" % (top, name, total, direct))
+        origins = " ".join("(%s, %s)" % (row[2], row[3]) for row in rows if row[0] == "placed" and row[1] == name)
+        note("layout %s: %s placed %d times, %d in the top cell itself%s" % (
+            top, name, total, direct, ", at " + origins if origins else ""))
         if total != int(wanted):
             fail("layout %s: %d of %s, expected %s" % (top, total, name, wanted))
 
@@ -215,6 +217,10 @@ def figures(rows):
     return result
 
 
+if args.compare:
+    note("")
+    note("port arcs in ns: the layout's own paths against the model timed as a cell, both with port delays of zero,")
+    note("no uncertainty and the level's derating; the worst five of each arc type, then the largest differences")
 for item in args.compare:
     own_path, model_path, corner = item.split(":")
     own_rows = read_lines(own_path, "own port timing")

@@ -17,13 +17,32 @@ if {[info exists ::env(HANDOFF_WRAPPER)] && $::env(HANDOFF_WRAPPER) ne ""} {
   read_sdc $::env(HANDOFF_WRAPPER_SDC)
   set_propagated_clock [all_clocks]
   set ports [open $::env(HANDOFF_PORTS)]
+  set port_clocks {}
   foreach line [split [read $ports] "\n"] {
-    if {$line eq ""} continue
-    lassign $line direction port clock period
-    set port_object [get_ports $port]
-    puts $out [format "%s %s %s %.4f %s %s" $direction $port $clock $period \
-      [get_property $port_object slack_max] [get_property $port_object slack_min]]
+    if {$line ne ""} {
+      lassign $line direction port clock period
+      dict set port_clocks "$direction $port" [list $clock $period]
+    }
   }
   close $ports
+  foreach measured {input output} {
+    dict for {key value} $port_clocks {
+      lassign $key direction port
+      lassign $value clock period
+      if {$direction eq $measured} {
+        set_${direction}_delay 0 -clock [get_clocks $clock] [get_ports $port]
+      } else {
+        unset_${direction}_delay -clock [get_clocks $clock] [get_ports $port]
+      }
+    }
+    dict for {key value} $port_clocks {
+      lassign $key direction port
+      lassign $value clock period
+      if {$direction ne $measured} continue
+      set port_object [get_ports $port]
+      puts $out [format "%s %s %s %.4f %s %s" $direction $port $clock $period \
+        [get_property $port_object slack_max] [get_property $port_object slack_min]]
+    }
+  }
 }
 close $out

@@ -37,13 +37,14 @@ with open(args.verilog, "w") as out:
     out.write("  %s u_model (%s);\n" % (args.cell, ", ".join(".%s(%s)" % (name, name) for name in names)))
     out.write("endmodule\n")
 
-# clocks at ports and output loads of the level's constraints, port delays of zero
+# clocks at ports, output loads, derating and the exceptions that name only ports and
+# clocks. The model's delay arcs carry no derating: it is applied to the model as a cell,
+# as the level above would.
+kept = ("create_clock", "create_generated_clock", "set_load", "set_timing_derate",
+        "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path")
+with open(args.sdc) as sdc:
+    statements = re.sub(r"\\\n\s*", " ", sdc.read()).splitlines()
 with open(args.out_sdc, "w") as out:
-    with open(args.sdc) as sdc:
-        for line in sdc:
-            if line.startswith(("create_clock", "create_generated_clock", "set_load", "set_timing_derate")):
-                out.write(line)
-    with open(args.ports) as ports:
-        for line in ports:
-            direction, port, clock = line.split()[:3]
-            out.write("set_%s_delay 0 -clock [get_clocks {%s}] [get_ports {%s}]\n" % (direction, clock, port))
+    for statement in statements:
+        if statement.startswith(kept) and not re.search(r"get_(pins|cells|nets)", statement):
+            out.write(statement + "\n")

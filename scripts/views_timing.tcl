@@ -14,8 +14,9 @@ if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
 }
 
-# own timing at the ports, in the terms of the model's arcs: every port delay is set to
-# zero against its own clock, and the uncertainty is taken off
+# own timing at the ports, in the terms of the model's arcs: inputs against registers with
+# the outputs free, then outputs from registers with the inputs free, each port delay zero
+# against its own clock and without uncertainty
 set port_clocks {}
 set sdc [open $::env(VIEWS_SDC)]
 foreach line [split [read $sdc] "\n"] {
@@ -25,17 +26,6 @@ foreach line [split [read $sdc] "\n"] {
 }
 close $sdc
 
-foreach key [dict keys $port_clocks] {
-  lassign $key direction port
-  set clock [get_clocks [dict get $port_clocks $key]]
-  if {$direction eq "input"} {
-    unset_input_delay -clock $clock [get_ports $port]
-    set_input_delay 0 -clock $clock [get_ports $port]
-  } else {
-    unset_output_delay -clock $clock [get_ports $port]
-    set_output_delay 0 -clock $clock [get_ports $port]
-  }
-}
 set_clock_uncertainty 0 [all_clocks]
 foreach from [all_clocks] {
   foreach to [all_clocks] {
@@ -45,12 +35,22 @@ foreach from [all_clocks] {
 }
 
 set out [open $::env(VIEWS_PORTS) w]
-foreach key [lsort [dict keys $port_clocks]] {
-  lassign $key direction port
-  set clock [dict get $port_clocks $key]
-  set period [get_property [get_clocks $clock] period]
-  set port_object [get_ports $port]
-  puts $out [format "%s %s %s %.4f %s %s" $direction $port $clock $period \
-    [get_property $port_object slack_max] [get_property $port_object slack_min]]
+foreach measured {input output} {
+  foreach key [dict keys $port_clocks] {
+    lassign $key direction port
+    set clock [get_clocks [dict get $port_clocks $key]]
+    unset_${direction}_delay -clock $clock [get_ports $port]
+    if {$direction eq $measured} {
+      set_${direction}_delay 0 -clock $clock [get_ports $port]
+    }
+  }
+  foreach key [lsort [dict keys $port_clocks]] {
+    lassign $key direction port
+    if {$direction ne $measured} continue
+    set clock [dict get $port_clocks $key]
+    set port_object [get_ports $port]
+    puts $out [format "%s %s %s %.4f %s %s" $direction $port $clock [get_property [get_clocks $clock] period] \
+      [get_property $port_object slack_max] [get_property $port_object slack_min]]
+  }
 }
 close $out
