@@ -37,10 +37,10 @@ ci: ci-function
 
 # every level from its sources to GDS, the whole sign-off of each, then the project's own
 # checks; -k runs them all and fails at the end if any failed
-OWN_CHECKS := check-floorplan-rx check-clocks-rx check-clocks-top check-spares-rx check-spares-top \
+OWN_CHECKS := check-floorplan-rx check-floorplan-top check-clocks-rx check-clocks-top check-spares-rx check-spares-top \
   check-decap-rx check-decap-top check-offgrid-top \
   check-scan-rx check-scan-top check-mbist-rx check-mbist-top flat-timing sim-x \
-  check-selftest check-own-selftest
+  check-selftest check-own-selftest handoff-check-selftest
 
 .PHONY: signoff signoff-rx signoff-top own-checks
 

@@ -332,7 +332,7 @@ define flow_eco
 	  ECO_WORK=$(FLOW_BUILD)/$(1)/eco ECO_OUT=$(2)/7_eco.odb ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
 	  ECO_DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1" \
 	  $(call flow_pnr_script,flow/scripts/eco.tcl) > $(FLOW_BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco.log; exit 1; }
-	grep 'FLW-098[1-8]' $(FLOW_BUILD)/$(1)/eco.log | grep -v 'delay cell at'
+	grep -E 'FLW-0(98[1-8]|992)' $(FLOW_BUILD)/$(1)/eco.log | grep -v 'delay cell at'
 endef
 
 # $(call flow_eco_finish,LEVEL,RESULTS,ECO_RESULTS,EXTRA) writes the stock final views and GDS of
@@ -365,6 +365,11 @@ eco-top: $(TOP_ECO_RESULTS)/6_final.gds
 FLOW_TECH_LEFS := $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(FLOW_PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 CLOCK_LIMIT := 0.3
+
+# $(call flow_clock_case,CASE)
+flow_clock_case = env CHECK_LEFS="$(FLOW_TECH_LEFS)" CHECK_LIBS="$(FLOW_STDCELL_SLOW)" CHECK_DEF=tests/cases/clock/$(1).def \
+  CHECK_SDC=tests/cases/clock/$(1).sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/selftest/clock_$(1).txt \
+  $(call flow_pnr_script,scripts/clock_check.tcl) > $(FLOW_BUILD)/selftest/clock_$(1).log 2>&1
 
 # $(call flow_clock_check,LEVEL,LEFS,LIBS,VIEWS)
 define flow_clock_check
@@ -423,11 +428,16 @@ check-selftest: check-floorplan-selftest
 	  --placed tests/cases/scan/no_lockup.def --only scan > $(FLOW_BUILD)/selftest/scan.log; then \
 	  cat $(FLOW_BUILD)/selftest/scan.log; echo "the scan check passed a crossing without a lockup latch"; exit 1; fi
 	grep -q 'first (clk) feeds second (axil_clk) without a lockup latch' $(FLOW_BUILD)/selftest/scan.log
-	if env CHECK_LEFS="$(FLOW_TECH_LEFS)" CHECK_LIBS="$(FLOW_STDCELL_SLOW)" CHECK_DEF=tests/cases/clock/skewed.def \
-	  CHECK_SDC=tests/cases/clock/skewed.sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/selftest/clock.txt \
-	  $(call flow_pnr_script,scripts/clock_check.tcl) > $(FLOW_BUILD)/selftest/clock.log 2>&1; then \
-	  cat $(FLOW_BUILD)/selftest/clock.txt; echo "the clock check passed a register 0.76 ns late"; exit 1; fi
-	grep -q 'port register ff2 (q) is +0.755 ns' $(FLOW_BUILD)/selftest/clock.txt
+	if $(call flow_clock_case,skewed); then \
+	  cat $(FLOW_BUILD)/selftest/clock_skewed.txt; echo "the clock check passed a register 0.76 ns late"; exit 1; fi
+	grep -q 'port register ff2 (q) is +0.755 ns' $(FLOW_BUILD)/selftest/clock_skewed.txt
+	if $(call flow_clock_case,input_late); then \
+	  cat $(FLOW_BUILD)/selftest/clock_input_late.txt; echo "the clock check passed an input register 0.96 ns late behind a scan mux"; exit 1; fi
+	grep -q 'port register ff_input (d) is +0.963 ns' $(FLOW_BUILD)/selftest/clock_input_late.txt
+	$(call flow_clock_case,scan_late) || { cat $(FLOW_BUILD)/selftest/clock_scan_late.txt; \
+	  echo "the clock check counted a register that only scan_en, scan_in and rst_n reach"; exit 1; }
+	grep -q 'port registers: 2, farthest' $(FLOW_BUILD)/selftest/clock_scan_late.txt
+	grep -q 'reached by resets alone and not counted: 5' $(FLOW_BUILD)/selftest/clock_scan_late.txt
 
 # the checker passes a good case and must fail on a pin on the wrong edge
 .PHONY: check-floorplan-selftest
