@@ -59,7 +59,8 @@
       "+test=triggers",
       "+test=stall",
       "+test=deskew",
-      "+test=reenable"
+      "+test=reenable",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",
