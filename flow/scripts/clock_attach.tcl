@@ -99,8 +99,9 @@ foreach entry $::memory_clock_pins {
   lassign $entry name pin root
   dict lappend memories $name [list $pin $root]
 }
-# the best net for a memory given the buffer's delay: {net driver score arrival distance}
-proc ::attach_choose {root x y slots delay} {
+# the best net for a memory given the buffer's delay, base + slope per um from the driver
+# to the memory: {net driver score arrival distance}
+proc ::attach_choose {root x y slots base slope} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   foreach candidate [::attach_tree $root] {
@@ -114,7 +115,7 @@ proc ::attach_choose {root x y slots delay} {
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $micron}]
-    set score [expr {abs($arrival + $delay - $::attach_target) + 0.0005 * $distance}]
+    set score [expr {abs($arrival + $base + $slope * $distance - $::attach_target) + 0.0005 * $distance}]
     if {$best eq "" || $score < [lindex $best 2]} {
       set best [list $net $driver $score $arrival $distance]
     }
@@ -149,8 +150,10 @@ dict for {name entries} $memories {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # the memory's own buffer, on the best net for a first guess of its delay
-  set best [::attach_choose $root $x $y 1 0.1]
+  # the memory's own buffer, on the best net for a first guess of its delay. Placed buffers
+  # took 0.16 ns at 56 um and 0.36 ns at 691 um from their memories (buf_4, slow corner).
+  set slope 0.0003
+  set best [::attach_choose $root $x $y 1 0.14 $slope]
   if {$best eq ""} {
     utl::error FLW 961 "no net of the tree of [$root getName] has room for $name"
   }
@@ -171,7 +174,7 @@ dict for {name entries} $memories {
     $buffer setPlacementStatus PLACED
     set memory_arrival [::attach_memory_arrival $inst [lindex $pins 0]]
     set delay [expr {$memory_arrival - [::attach_arrival $driver]}]
-    set next [::attach_choose $root $x $y 1 $delay]
+    set next [::attach_choose $root $x $y 1 [expr {$delay - $slope * $distance}] $slope]
     if {$pass == 2 || [lindex $next 0] eq $net} {
       break
     }
