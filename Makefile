@@ -3,6 +3,7 @@ JOBS ?= 7
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/present.mk
 include flow/flow.mk
 include tests/checks.mk
 
