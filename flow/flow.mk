@@ -9,17 +9,27 @@ FLOW_MODES := func mbist scan_shift scan_capture
 
 # scripts that the stock flow runs; a change in one redoes the level from its floorplan.
 # Each level skips the other's own hooks (rx_*, top_*).
-FLOW_HOOKS = $(filter-out flow/scripts/eco.tcl,$(sort $(wildcard flow/scripts/*.tcl)))
+FLOW_OWN_SCRIPTS := eco mode_timing stage_timing write_def
+FLOW_HOOKS = $(filter-out $(FLOW_OWN_SCRIPTS:%=flow/scripts/%.tcl),$(sort $(wildcard flow/scripts/*.tcl)))
 RX_HOOKS = $(filter-out flow/scripts/top_%,$(FLOW_HOOKS))
 TOP_HOOKS = $(filter-out flow/scripts/rx_%,$(FLOW_HOOKS))
 
-# a stamp holds the hashes of its inputs and changes only when their content does
+# A target of the flow depends on its stamp (TARGET.sha) alone, which holds the hashes of
+# the inputs and settings it was last built from. While they match, the stamp is dated
+# 1970, so touched files and the order of dates never redo a stage. A change empties the
+# stamp, and the recipe records the new hashes once it succeeds. Stamps are worked out
+# under make -n too, and each holds its input stage's stamp, so make -n lists every stage
+# that a change redoes.
 define flow_stamp
-	@mkdir -p $(dir $(1))
-	@sha256sum $(2) /dev/null > $(1).new
-	@echo '$(3)' >> $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	+@mkdir -p $(dir $(1))
+	+@{ sha256sum $(2) /dev/null; echo '$(3)'; } > $(1).new
+	+@if cmp -s $(1).new $(1); then rm $(1).new; touch -d @0 $(1); else : > $(1); fi
 endef
+
+# $(call flow_record,STAMP) keeps the new hashes once the target is built; the stamp is
+# TARGET.sha unless named
+flow_stamp_of = $(or $(1),$@.sha)
+flow_record = @! test -e $(flow_stamp_of).new || mv $(flow_stamp_of).new $(flow_stamp_of)
 
 # $(call flow_orfs,LEVEL,TARGETS,EXTRA) runs the stock flow from the project's netlist
 define flow_orfs
@@ -31,19 +41,10 @@ define flow_orfs
 endef
 
 # $(call flow_handoff,LEVEL,NETLIST,SDC) hands netlist and constraints to the stock flow
-# and drops its stages from synthesis on
 define flow_handoff
 	mkdir -p $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 	cp $(2) $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
 	cp $(3) $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
-	rm -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_synth.odb
-	touch $@
-endef
-
-# $(call flow_restart,LEVEL) drops the stages from the floorplan on
-define flow_restart
-	rm -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/2_1_floorplan.odb
-	touch $@
 endef
 
 # $(call flow_def,ODB,DEF)
@@ -107,83 +108,124 @@ $(RX_DIR)/synth.sha: flow-always
 
 $(RX_NETLIST): $(RX_DIR)/synth.sha
 	$(call flow_synthesize,chiton_rx,$(RX_DIR)/synth,constraints/chiton_rx/func.sdc,,$(FLOW_SRAM_SLOW),$(FLOW_RTL),rst_n)
+	$(call flow_record,$<)
 
-$(RX_DIR)/synth.v: $(RX_NETLIST)
-	cp $< $@
+$(RX_DIR)/synth.v.sha: $(RX_NETLIST) flow-always
+	$(call flow_stamp,$@,$(RX_NETLIST))
+
+$(RX_DIR)/synth.v: $(RX_DIR)/synth.v.sha
+	cp $(RX_NETLIST) $@
+	$(flow_record)
 
 .PHONY: synth-rx
 synth-rx: $(RX_DIR)/synth.v
 
-$(RX_DIR)/config.sha: flow-always
-	$(call flow_stamp,$@,flow/chiton_rx/config.mk $(RX_HOOKS),chiton_rx)
+# Every stage of the stock flow reads the level's settings, hooks and constraints. It is
+# asked for by its do- targets, which run exactly that stage, because its plain targets
+# redo any earlier stage whose input looks newer.
+RX_FLOW_FILES = flow/chiton_rx/config.mk $(RX_HOOKS) $(RX_SDC_FILES)
 
-$(RX_DIR)/config.stamp: $(RX_DIR)/config.sha
-	$(call flow_restart,chiton_rx)
+$(RX_RESULTS)/3_place.odb.sha: $(RX_NETLIST) flow-always
+	$(call flow_stamp,$@,$(RX_NETLIST) $(RX_FLOW_FILES),$(FLOW_PNR_VARS))
 
-$(RX_DIR)/handoff.sha: $(RX_NETLIST) flow-always
-	$(call flow_stamp,$@,$(RX_NETLIST) $(RX_SDC_FILES),chiton_rx)
-
-$(RX_DIR)/handoff.stamp: $(RX_DIR)/handoff.sha
+$(RX_RESULTS)/3_place.odb: $(RX_RESULTS)/3_place.odb.sha
 	$(call flow_handoff,chiton_rx,$(RX_NETLIST),constraints/chiton_rx/func.sdc)
+	$(call flow_orfs,chiton_rx,do-1_synth do-floorplan do-place) > $(RX_DIR)/place.log 2>&1 || { tail -30 $(RX_DIR)/place.log; exit 1; }
+	$(flow_record)
 
-$(RX_RESULTS)/3_place.odb: $(RX_DIR)/handoff.stamp $(RX_DIR)/config.stamp flow-always
-	$(call flow_orfs,chiton_rx,place) > $(RX_DIR)/place.log 2>&1 || { tail -30 $(RX_DIR)/place.log; exit 1; }
+$(RX_DIR)/placed.def.sha: $(RX_RESULTS)/3_place.odb flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/3_place.odb.sha $(RX_RESULTS)/3_place.odb flow/scripts/write_def.tcl)
 
-$(RX_DIR)/placed.def: $(RX_RESULTS)/3_place.odb
-	$(call flow_def,$<,$@)
+$(RX_DIR)/placed.def: $(RX_DIR)/placed.def.sha
+	$(call flow_def,$(RX_RESULTS)/3_place.odb,$@)
+	$(flow_record)
 
-$(RX_DIR)/floorplan.def: $(RX_RESULTS)/3_place.odb
+$(RX_DIR)/floorplan.def.sha: $(RX_RESULTS)/3_place.odb flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/3_place.odb.sha $(RX_RESULTS)/2_floorplan.odb flow/scripts/write_def.tcl)
+
+$(RX_DIR)/floorplan.def: $(RX_DIR)/floorplan.def.sha
 	$(call flow_def,$(RX_RESULTS)/2_floorplan.odb,$@)
+	$(flow_record)
 
-$(RX_DIR)/reports/timing.stamp: $(RX_RESULTS)/3_place.odb $(RX_SDC_FILES) flow/scripts/mode_timing.tcl
-	$(call flow_timing,chiton_rx,$<,$(RX_SLOW_LIBS))
+$(RX_DIR)/reports/timing.stamp.sha: $(RX_RESULTS)/3_place.odb flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/3_place.odb.sha $(RX_RESULTS)/3_place.odb $(RX_SDC_FILES) flow/scripts/mode_timing.tcl,$(FLOW_MODES))
+
+$(RX_DIR)/reports/timing.stamp: $(RX_DIR)/reports/timing.stamp.sha
+	$(call flow_timing,chiton_rx,$(RX_RESULTS)/3_place.odb,$(RX_SLOW_LIBS))
 	touch $@
+	$(flow_record)
 
 .PHONY: place-rx
 place-rx: $(RX_DIR)/placed.def $(RX_DIR)/floorplan.def $(RX_DIR)/reports/timing.stamp
 
-# clock tree, routing and the stock GDS, each redone by the stock flow when its input is newer
-$(RX_RESULTS)/4_cts.odb: $(RX_RESULTS)/3_place.odb flow-always
-	$(call flow_orfs,chiton_rx,cts) > $(RX_DIR)/cts.log 2>&1 || { tail -30 $(RX_DIR)/cts.log; exit 1; }
+# clock tree, routing and the stock GDS
+$(RX_RESULTS)/4_cts.odb.sha: $(RX_RESULTS)/3_place.odb flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/3_place.odb.sha $(RX_RESULTS)/3_place.odb $(RX_RESULTS)/3_place.sdc $(RX_FLOW_FILES),$(FLOW_PNR_VARS))
+
+$(RX_RESULTS)/4_cts.odb: $(RX_RESULTS)/4_cts.odb.sha
+	$(call flow_orfs,chiton_rx,do-cts) > $(RX_DIR)/cts.log 2>&1 || { tail -30 $(RX_DIR)/cts.log; exit 1; }
+	$(flow_record)
 
 .PHONY: cts-rx
 cts-rx: $(RX_RESULTS)/4_cts.odb
 
-$(RX_RESULTS)/5_route.odb: $(RX_RESULTS)/4_cts.odb flow-always
-	$(call flow_orfs,chiton_rx,route) > $(RX_DIR)/route.log 2>&1 || { tail -30 $(RX_DIR)/route.log; exit 1; }
+$(RX_RESULTS)/5_route.odb.sha: $(RX_RESULTS)/4_cts.odb flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/4_cts.odb.sha $(RX_RESULTS)/4_cts.odb $(RX_RESULTS)/4_cts.sdc $(RX_FLOW_FILES),$(FLOW_PNR_VARS))
+
+$(RX_RESULTS)/5_route.odb: $(RX_RESULTS)/5_route.odb.sha
+	$(call flow_orfs,chiton_rx,do-route) > $(RX_DIR)/route.log 2>&1 || { tail -30 $(RX_DIR)/route.log; exit 1; }
+	$(flow_record)
 
 .PHONY: route-rx
 route-rx: $(RX_RESULTS)/5_route.odb
 
-# the stock flow's GDS merge depends on a phony target and is redone at every call, so
-# finishing is asked for only when the routed database is newer than its GDS
-$(RX_RESULTS)/6_final.gds: $(RX_RESULTS)/5_route.odb
-	$(call flow_orfs,chiton_rx,finish) > $(RX_DIR)/finish.log 2>&1 || { tail -30 $(RX_DIR)/finish.log; exit 1; }
+# the stock GDS merge is redone at every call of the stock finish, so finishing is only
+# asked for when the routed database or the settings change
+$(RX_RESULTS)/6_final.gds.sha: $(RX_RESULTS)/5_route.odb flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/5_route.odb.sha $(RX_RESULTS)/5_route.odb $(RX_RESULTS)/5_route.sdc $(RX_FLOW_FILES),$(FLOW_PNR_VARS))
+
+$(RX_RESULTS)/6_final.gds: $(RX_RESULTS)/6_final.gds.sha
+	$(call flow_orfs,chiton_rx,do-finish do-gds) > $(RX_DIR)/finish.log 2>&1 || { tail -30 $(RX_DIR)/finish.log; exit 1; }
+	$(flow_record)
 
 .PHONY: gds-rx
 gds-rx: $(RX_DIR)/final.gds
 
-$(RX_DIR)/final.def: $(RX_RESULTS)/6_final.gds
+$(RX_DIR)/final.def.sha: $(RX_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb flow/scripts/write_def.tcl)
+
+$(RX_DIR)/final.def: $(RX_DIR)/final.def.sha
 	$(call flow_def,$(RX_RESULTS)/6_final.odb,$@)
+	$(flow_record)
 
 # TopMetal2 fill in the partition keeps clear of the top's straps, whose pitch repeats
-# at every partition of the column
+# at every partition of the column. Only these settings of the top key the partition's GDS.
 top_setting = $(shell sed -n 's/^export $(1) = //p' flow/chiton_top/config.mk)
+RX_TM2_SETTINGS = $(foreach name,TM2_STRAP_OFFSET TM2_STRAP_WIDTH TM2_STRAP_REPEATS CHANNEL_WIDTH,$(name)=$(call top_setting,$(name)))
 RX_TM2_BANDS = awk -v offset=$(call top_setting,TM2_STRAP_OFFSET) -v width=$(call top_setting,TM2_STRAP_WIDTH) \
   -v repeats=$(call top_setting,TM2_STRAP_REPEATS) -v channel=$(call top_setting,CHANNEL_WIDTH) \
   '/^DIEAREA/ { pitch = (($$8 - $$4) / 1000 + channel) / repeats; \
   printf "TopMetal2:%s:%.4f:%s:%.4f\n", offset, pitch, width, pitch / 2 - width }' $(RX_RESULTS)/6_final.def
 
-$(RX_DIR)/final.gds: $(RX_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py flow/chiton_top/config.mk
-	$(call flow_gds,chiton_rx,$<,$@,--keep-free $$($(RX_TM2_BANDS)))
+$(RX_DIR)/final.gds.sha: $(RX_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.gds $(RX_RESULTS)/6_final.def \
+	  scripts/gds_finish.py scripts/gds_fill.py,$(RX_TM2_SETTINGS))
+
+$(RX_DIR)/final.gds: $(RX_DIR)/final.gds.sha
+	$(call flow_gds,chiton_rx,$(RX_RESULTS)/6_final.gds,$@,--keep-free $$($(RX_TM2_BANDS)))
+	$(flow_record)
 
 # timing at each stage
-$(RX_DIR)/reports/stages.stamp: $(RX_RESULTS)/6_final.gds $(RX_SDC_FILES) flow/scripts/stage_timing.tcl
+$(RX_DIR)/reports/stages.stamp.sha: $(RX_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb $(RX_SDC_FILES) flow/scripts/stage_timing.tcl,$(FLOW_MODES))
+
+$(RX_DIR)/reports/stages.stamp: $(RX_DIR)/reports/stages.stamp.sha
 	$(call flow_stage_timing,chiton_rx,place,$(RX_RESULTS)/3_place.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
 	$(call flow_stage_timing,chiton_rx,cts,$(RX_RESULTS)/4_cts.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
 	$(call flow_stage_timing,chiton_rx,grt,$(RX_RESULTS)/5_1_grt.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS),FLOW_GUIDES=$(RX_RESULTS)/route.guide)
 	$(call flow_stage_timing,chiton_rx,final,$(RX_RESULTS)/6_final.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS),FLOW_SPEF=$(RX_RESULTS)/6_final.spef)
 	touch $@
+	$(flow_record)
 
 .PHONY: timing-rx
 timing-rx: $(RX_DIR)/reports/stages.stamp
@@ -196,7 +238,11 @@ RX_VIEW_C_UNIT_slow := 1.12
 RX_VIEW_C_UNIT_typ := 1
 RX_VIEW_C_UNIT_fast := 0.88
 
-$(RX_VIEWS_DIR)/views.stamp: $(RX_RESULTS)/6_final.gds
+$(RX_VIEWS_DIR)/views.stamp.sha: $(RX_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_final.sdc \
+	  $(RX_RESULTS)/6_final.spef $(RX_FLOW_FILES),$(FLOW_PNR_VARS) $(RX_VIEW_C_UNIT_slow) $(RX_VIEW_C_UNIT_typ) $(RX_VIEW_C_UNIT_fast))
+
+$(RX_VIEWS_DIR)/views.stamp: $(RX_VIEWS_DIR)/views.stamp.sha
 	cp $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_9_abstract.odb
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(RX_RESULTS)/6_final.sdc > $(RX_RESULTS)/6_9_abstract.sdc
 	grep -q '^\*C_UNIT 1 PF$$' $(RX_RESULTS)/6_final.spef || { echo "6_final.spef: no '*C_UNIT 1 PF' line to scale"; exit 1; }
@@ -209,6 +255,7 @@ $(RX_VIEWS_DIR)/views.stamp: $(RX_RESULTS)/6_final.gds
 	mkdir -p $(RX_VIEWS_DIR)
 	cp $(RX_RESULTS)/chiton_rx.lef $(foreach corner,slow typ fast,$(RX_RESULTS)/chiton_rx_$(corner).lib) $(RX_VIEWS_DIR)
 	touch $@
+	$(flow_record)
 
 .PHONY: views-rx
 views-rx: $(RX_VIEWS_DIR)/views.stamp
@@ -216,8 +263,8 @@ views-rx: $(RX_VIEWS_DIR)/views.stamp
 .PHONY: final-rx
 final-rx: $(RX_DIR)/final.def $(RX_DIR)/final.gds $(RX_DIR)/synth.v views-rx
 
-.PHONY: eqcheck-rx
-eqcheck-rx: $(RX_RESULTS)/3_place.odb
+.PHONY: equivalence-rx
+equivalence-rx: $(RX_RESULTS)/3_place.odb
 	$(call flow_equivalence,chiton_rx,$(FLOW_RTL),$(FLOW_SRAM_SLOW),$(RX_RESULTS)/3_3_place_gp.v,$(RX_DIR)/equivalence,clk)
 
 .PHONY: check-floorplan-rx
@@ -238,9 +285,14 @@ $(TOP_DIR)/synth.sha: flow-always
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.sha
 	$(call flow_synthesize,chiton_top,$(TOP_DIR)/synth,constraints/chiton_top/func.sdc,chiton_rx,$(FLOW_SRAM_SLOW) $(RX_SLOW_VIEW),$(FLOW_RTL),rst_n axil_rst_n jtag_trst_n)
+	$(call flow_record,$<)
 
-$(TOP_DIR)/synth.v: $(TOP_NETLIST)
-	cp $< $@
+$(TOP_DIR)/synth.v.sha: $(TOP_NETLIST) flow-always
+	$(call flow_stamp,$@,$(TOP_NETLIST))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.v.sha
+	cp $(TOP_NETLIST) $@
+	$(flow_record)
 
 .PHONY: synth-top
 synth-top: $(TOP_DIR)/synth.v
@@ -249,30 +301,41 @@ TOP_SLOW_LIBS = $(FLOW_STDCELL_SLOW) $(FLOW_SRAM_SLOW) $(RX_VIEWS_DIR)/chiton_rx
 TOP_FAST_LIBS = $(RX_FAST_LIBS) $(RX_VIEWS_DIR)/chiton_rx_fast.lib
 TOP_PARTITION := FLOW_PARTITION_DIR=$(RX_VIEWS_DIR) FLOW_PARTITION_GDS=$(RX_DIR)/final.gds
 
-$(TOP_DIR)/config.sha: $(RX_VIEWS_DIR)/views.stamp flow-always
-	$(call flow_stamp,$@,flow/chiton_top/config.mk $(TOP_HOOKS) $(RX_VIEWS_DIR)/chiton_rx.lef,chiton_top)
+# the partition's views key every stage of the top through its placement, and its GDS
+# keys the two GDS merges
+TOP_FLOW_FILES = flow/chiton_top/config.mk $(TOP_HOOKS) $(TOP_SDC_FILES)
+RX_VIEW_FILES = $(RX_VIEWS_DIR)/views.stamp.sha $(RX_VIEWS_DIR)/chiton_rx.lef \
+  $(foreach corner,slow typ fast,$(RX_VIEWS_DIR)/chiton_rx_$(corner).lib)
 
-$(TOP_DIR)/config.stamp: $(TOP_DIR)/config.sha
-	$(call flow_restart,chiton_top)
+$(TOP_RESULTS)/3_place.odb.sha: $(TOP_NETLIST) $(RX_VIEWS_DIR)/views.stamp flow-always
+	$(call flow_stamp,$@,$(TOP_NETLIST) $(TOP_FLOW_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS) $(TOP_PARTITION))
 
-$(TOP_DIR)/handoff.sha: $(TOP_NETLIST) flow-always
-	$(call flow_stamp,$@,$(TOP_NETLIST) $(TOP_SDC_FILES),chiton_top)
-
-$(TOP_DIR)/handoff.stamp: $(TOP_DIR)/handoff.sha
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_place.odb.sha
 	$(call flow_handoff,chiton_top,$(TOP_NETLIST),constraints/chiton_top/func.sdc)
+	$(call flow_orfs,chiton_top,do-1_synth do-floorplan do-place,$(TOP_PARTITION)) > $(TOP_DIR)/place.log 2>&1 || { tail -30 $(TOP_DIR)/place.log; exit 1; }
+	$(flow_record)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_DIR)/handoff.stamp $(TOP_DIR)/config.stamp $(RX_VIEWS_DIR)/views.stamp flow-always
-	$(call flow_orfs,chiton_top,place,$(TOP_PARTITION)) > $(TOP_DIR)/place.log 2>&1 || { tail -30 $(TOP_DIR)/place.log; exit 1; }
+$(TOP_DIR)/placed.def.sha: $(TOP_RESULTS)/3_place.odb flow-always
+	$(call flow_stamp,$@,$(TOP_RESULTS)/3_place.odb.sha $(TOP_RESULTS)/3_place.odb flow/scripts/write_def.tcl)
 
-$(TOP_DIR)/placed.def: $(TOP_RESULTS)/3_place.odb
-	$(call flow_def,$<,$@)
+$(TOP_DIR)/placed.def: $(TOP_DIR)/placed.def.sha
+	$(call flow_def,$(TOP_RESULTS)/3_place.odb,$@)
+	$(flow_record)
 
-$(TOP_DIR)/floorplan.def: $(TOP_RESULTS)/3_place.odb
+$(TOP_DIR)/floorplan.def.sha: $(TOP_RESULTS)/3_place.odb flow-always
+	$(call flow_stamp,$@,$(TOP_RESULTS)/3_place.odb.sha $(TOP_RESULTS)/2_floorplan.odb flow/scripts/write_def.tcl)
+
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.def.sha
 	$(call flow_def,$(TOP_RESULTS)/2_floorplan.odb,$@)
+	$(flow_record)
 
-$(TOP_DIR)/reports/timing.stamp: $(TOP_RESULTS)/3_place.odb $(TOP_SDC_FILES) flow/scripts/mode_timing.tcl
-	$(call flow_timing,chiton_top,$<,$(TOP_SLOW_LIBS))
+$(TOP_DIR)/reports/timing.stamp.sha: $(TOP_RESULTS)/3_place.odb flow-always
+	$(call flow_stamp,$@,$(TOP_RESULTS)/3_place.odb.sha $(TOP_RESULTS)/3_place.odb $(TOP_SDC_FILES) flow/scripts/mode_timing.tcl,$(FLOW_MODES))
+
+$(TOP_DIR)/reports/timing.stamp: $(TOP_DIR)/reports/timing.stamp.sha
+	$(call flow_timing,chiton_top,$(TOP_RESULTS)/3_place.odb,$(TOP_SLOW_LIBS))
 	touch $@
+	$(flow_record)
 
 .PHONY: place-top
 place-top: $(TOP_DIR)/placed.def $(TOP_DIR)/floorplan.def $(TOP_DIR)/reports/timing.stamp
@@ -282,41 +345,66 @@ check-floorplan-top: place-top
 	python3 scripts/check_floorplan.py --level chiton_top --config flow/chiton_top/config.mk \
 	  --floorplan $(TOP_DIR)/floorplan.def --placed $(TOP_DIR)/placed.def --lef $(RX_VIEWS_DIR)/chiton_rx.lef
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow-always
-	$(call flow_orfs,chiton_top,cts,$(TOP_PARTITION)) > $(TOP_DIR)/cts.log 2>&1 || { tail -30 $(TOP_DIR)/cts.log; exit 1; }
+$(TOP_RESULTS)/4_cts.odb.sha: $(TOP_RESULTS)/3_place.odb flow-always
+	$(call flow_stamp,$@,$(TOP_RESULTS)/3_place.odb.sha $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW_FILES),$(FLOW_PNR_VARS) $(TOP_PARTITION))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_cts.odb.sha
+	$(call flow_orfs,chiton_top,do-cts,$(TOP_PARTITION)) > $(TOP_DIR)/cts.log 2>&1 || { tail -30 $(TOP_DIR)/cts.log; exit 1; }
+	$(flow_record)
 
 .PHONY: cts-top
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow-always
-	$(call flow_orfs,chiton_top,route,$(TOP_PARTITION)) > $(TOP_DIR)/route.log 2>&1 || { tail -30 $(TOP_DIR)/route.log; exit 1; }
+$(TOP_RESULTS)/5_route.odb.sha: $(TOP_RESULTS)/4_cts.odb flow-always
+	$(call flow_stamp,$@,$(TOP_RESULTS)/4_cts.odb.sha $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES),$(FLOW_PNR_VARS) $(TOP_PARTITION))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb.sha
+	$(call flow_orfs,chiton_top,do-route,$(TOP_PARTITION)) > $(TOP_DIR)/route.log 2>&1 || { tail -30 $(TOP_DIR)/route.log; exit 1; }
+	$(flow_record)
 
 .PHONY: route-top
 route-top: $(TOP_RESULTS)/5_route.odb
 
 # the stock GDS merges the partition's finished GDS in place of its abstract
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(RX_DIR)/final.gds
-	$(call flow_orfs,chiton_top,finish,$(TOP_PARTITION)) > $(TOP_DIR)/finish.log 2>&1 || { tail -30 $(TOP_DIR)/finish.log; exit 1; }
+$(TOP_RESULTS)/6_final.gds.sha: $(TOP_RESULTS)/5_route.odb $(RX_DIR)/final.gds flow-always
+	$(call flow_stamp,$@,$(TOP_RESULTS)/5_route.odb.sha $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) \
+	  $(RX_DIR)/final.gds.sha $(RX_DIR)/final.gds,$(FLOW_PNR_VARS) $(TOP_PARTITION))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds.sha
+	$(call flow_orfs,chiton_top,do-finish do-gds,$(TOP_PARTITION)) > $(TOP_DIR)/finish.log 2>&1 || { tail -30 $(TOP_DIR)/finish.log; exit 1; }
+	$(flow_record)
 
 # the top's final layout is the ECO round's (flow variant 'eco')
 TOP_ECO_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
 
-$(TOP_DIR)/final.def: $(TOP_ECO_RESULTS)/6_final.gds
-	$(call flow_def,$(TOP_ECO_RESULTS)/6_final.odb,$@)
+$(TOP_DIR)/final.def.sha: $(TOP_ECO_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(TOP_ECO_RESULTS)/6_final.gds.sha $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/write_def.tcl)
 
-$(TOP_DIR)/final.gds: $(TOP_ECO_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py
-	$(call flow_gds,chiton_top,$<,$@)
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.def.sha
+	$(call flow_def,$(TOP_ECO_RESULTS)/6_final.odb,$@)
+	$(flow_record)
+
+$(TOP_DIR)/final.gds.sha: $(TOP_ECO_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(TOP_ECO_RESULTS)/6_final.gds.sha $(TOP_ECO_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.gds.sha
+	$(call flow_gds,chiton_top,$(TOP_ECO_RESULTS)/6_final.gds,$@)
+	$(flow_record)
 
 .PHONY: gds-top
 gds-top: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/reports/stages.stamp: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_SDC_FILES) flow/scripts/stage_timing.tcl
+$(TOP_DIR)/reports/stages.stamp.sha: $(TOP_ECO_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(TOP_ECO_RESULTS)/6_final.gds.sha $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SDC_FILES) flow/scripts/stage_timing.tcl,$(FLOW_MODES))
+
+$(TOP_DIR)/reports/stages.stamp: $(TOP_DIR)/reports/stages.stamp.sha
 	$(call flow_stage_timing,chiton_top,place,$(TOP_RESULTS)/3_place.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
 	$(call flow_stage_timing,chiton_top,cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
 	$(call flow_stage_timing,chiton_top,grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),FLOW_GUIDES=$(TOP_RESULTS)/route.guide)
 	$(call flow_stage_timing,chiton_top,final,$(TOP_RESULTS)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),FLOW_SPEF=$(TOP_RESULTS)/6_final.spef)
 	$(call flow_stage_timing,chiton_top,eco,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),FLOW_SPEF=$(TOP_ECO_RESULTS)/6_final.spef)
 	touch $@
+	$(flow_record)
 
 .PHONY: timing-top
 timing-top: $(TOP_DIR)/reports/stages.stamp
@@ -346,14 +434,31 @@ define flow_eco_finish
 	  || { tail -30 $(FLOW_BUILD)/$(1)/eco_finish.log; exit 1; }
 endef
 
-$(RX_RESULTS)/7_eco.odb: $(RX_RESULTS)/6_final.gds flow/chiton_rx/eco_edits.tcl flow/scripts/eco.tcl flow/scripts/kit_vias.tcl
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/kit_vias.tcl
+
+$(RX_RESULTS)/7_eco.odb.sha: $(RX_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb flow/chiton_rx/eco_edits.tcl $(ECO_SCRIPTS) \
+	  $(RX_SDC_FILES),$(FLOW_PNR_VARS))
+
+$(RX_RESULTS)/7_eco.odb: $(RX_RESULTS)/7_eco.odb.sha
 	$(call flow_eco,chiton_rx,$(RX_RESULTS),$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
+	$(flow_record)
 
-$(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds flow/chiton_top/eco_edits.tcl flow/scripts/eco.tcl flow/scripts/kit_vias.tcl $(TOP_SDC_FILES)
+$(TOP_RESULTS)/7_eco.odb.sha: $(TOP_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(TOP_RESULTS)/6_final.gds.sha $(TOP_RESULTS)/6_final.odb flow/chiton_top/eco_edits.tcl $(ECO_SCRIPTS) \
+	  $(TOP_SDC_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS))
+
+$(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/7_eco.odb.sha
 	$(call flow_eco,chiton_top,$(TOP_RESULTS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+	$(flow_record)
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/7_eco.odb
+$(TOP_ECO_RESULTS)/6_final.gds.sha: $(TOP_RESULTS)/7_eco.odb flow-always
+	$(call flow_stamp,$@,$(TOP_RESULTS)/7_eco.odb.sha $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc \
+	  $(TOP_FLOW_FILES) $(RX_DIR)/final.gds.sha $(RX_DIR)/final.gds,$(FLOW_PNR_VARS) $(TOP_PARTITION))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds.sha
 	$(call flow_eco_finish,chiton_top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_PARTITION))
+	$(flow_record)
 
 .PHONY: eco-rx eco-top
 eco-rx: $(RX_RESULTS)/7_eco.odb
@@ -459,7 +564,7 @@ check-floorplan-selftest:
 	grep -q 'adc_sample\[0\] on the east edge, expected west' $(FLOW_BUILD)/selftest.log
 
 .PHONY: ci-flow
-ci-flow: synth-rx place-rx eqcheck-rx check-floorplan-rx synth-top
+ci-flow: synth-rx place-rx equivalence-rx check-floorplan-rx synth-top
 
 # pictures of the routed levels for the documentation, drawn by OpenROAD from the final DEFs
 .PHONY: layout-pictures
