@@ -17,13 +17,17 @@ TOP_HOOKS = $(filter-out flow/scripts/rx_%,$(FLOW_HOOKS))
 # A target of the flow depends on its stamp (TARGET.sha) alone, which holds the hashes of
 # the inputs and settings it was last built from. While they match, the stamp is dated
 # 1970, so touched files and the order of dates never redo a stage. A change empties the
-# stamp, and the recipe records the new hashes once it succeeds. Stamps are worked out
-# under make -n too, and each holds its input stage's stamp, so make -n lists every stage
-# that a change redoes.
+# stamp, and the recipe records the new hashes once it succeeds.
+# Stamps are worked out under make -n too, where a change only redates the stamp and
+# leaves its new hashes pending beside it. Each stamp holds its input stage's stamp and
+# pending hashes, so make -n lists every stage that a change redoes and keeps the record.
+flow_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 define flow_stamp
 	+@mkdir -p $(dir $(1))
-	+@{ sha256sum $(2) /dev/null; echo '$(3)'; } > $(1).new
-	+@if cmp -s $(1).new $(1); then rm $(1).new; touch -d @0 $(1); else : > $(1); fi
+	+@{ sha256sum $(2) /dev/null; for file in $(2); do ! test -e $$file.new || sha256sum $$file.new; done; \
+	  echo '$(3)'; } > $(1).new
+	+@if cmp -s $(1).new $(1); then rm $(1).new; touch -d @0 $(1); else $(if $(flow_dry_run),touch,: >) $(1); fi
 endef
 
 # $(call flow_record,STAMP) keeps the new hashes once the target is built; the stamp is
