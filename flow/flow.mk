@@ -106,6 +106,8 @@ RX_SLOW_LIBS := $(FLOW_STDCELL_SLOW) $(FLOW_SRAM_SLOW)
 RX_FAST_LIBS := $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(FLOW_PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 RX_VIEWS_DIR := $(RX_DIR)/views
+# the partition's final layout is the ECO round's (flow variant 'eco')
+RX_ECO_RESULTS := $(RX_DIR)/results/ihp-sg13g2/chiton_rx/eco
 
 $(RX_DIR)/synth.sha: flow-always
 	$(call flow_stamp,$@,$(FLOW_RTL) tools/synth.tcl tools/tools.mk tools/cell_summary.awk $(RX_SDC_FILES),chiton_rx)
@@ -195,11 +197,11 @@ $(RX_RESULTS)/6_final.gds: $(RX_RESULTS)/6_final.gds.sha
 .PHONY: gds-rx
 gds-rx: $(RX_DIR)/final.gds
 
-$(RX_DIR)/final.def.sha: $(RX_RESULTS)/6_final.gds flow-always
-	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb flow/scripts/write_def.tcl)
+$(RX_DIR)/final.def.sha: $(RX_ECO_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(RX_ECO_RESULTS)/6_final.gds.sha $(RX_ECO_RESULTS)/6_final.odb flow/scripts/write_def.tcl)
 
 $(RX_DIR)/final.def: $(RX_DIR)/final.def.sha
-	$(call flow_def,$(RX_RESULTS)/6_final.odb,$@)
+	$(call flow_def,$(RX_ECO_RESULTS)/6_final.odb,$@)
 	$(flow_record)
 
 # TopMetal2 fill in the partition keeps clear of the top's straps, whose pitch repeats
@@ -209,25 +211,26 @@ RX_TM2_SETTINGS = $(foreach name,TM2_STRAP_OFFSET TM2_STRAP_WIDTH TM2_STRAP_REPE
 RX_TM2_BANDS = awk -v offset=$(call top_setting,TM2_STRAP_OFFSET) -v width=$(call top_setting,TM2_STRAP_WIDTH) \
   -v repeats=$(call top_setting,TM2_STRAP_REPEATS) -v channel=$(call top_setting,CHANNEL_WIDTH) \
   '/^DIEAREA/ { pitch = (($$8 - $$4) / 1000 + channel) / repeats; \
-  printf "TopMetal2:%s:%.4f:%s:%.4f\n", offset, pitch, width, pitch / 2 - width }' $(RX_RESULTS)/6_final.def
+  printf "TopMetal2:%s:%.4f:%s:%.4f\n", offset, pitch, width, pitch / 2 - width }' $(RX_ECO_RESULTS)/6_final.def
 
-$(RX_DIR)/final.gds.sha: $(RX_RESULTS)/6_final.gds flow-always
-	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.gds $(RX_RESULTS)/6_final.def \
+$(RX_DIR)/final.gds.sha: $(RX_ECO_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(RX_ECO_RESULTS)/6_final.gds.sha $(RX_ECO_RESULTS)/6_final.gds $(RX_ECO_RESULTS)/6_final.def \
 	  scripts/gds_finish.py scripts/gds_fill.py,$(RX_TM2_SETTINGS))
 
 $(RX_DIR)/final.gds: $(RX_DIR)/final.gds.sha
-	$(call flow_gds,chiton_rx,$(RX_RESULTS)/6_final.gds,$@,--keep-free $$($(RX_TM2_BANDS)))
+	$(call flow_gds,chiton_rx,$(RX_ECO_RESULTS)/6_final.gds,$@,--keep-free $$($(RX_TM2_BANDS)))
 	$(flow_record)
 
 # timing at each stage
-$(RX_DIR)/reports/stages.stamp.sha: $(RX_RESULTS)/6_final.gds flow-always
-	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb $(RX_SDC_FILES) flow/scripts/stage_timing.tcl,$(FLOW_MODES))
+$(RX_DIR)/reports/stages.stamp.sha: $(RX_ECO_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(RX_ECO_RESULTS)/6_final.gds.sha $(RX_ECO_RESULTS)/6_final.odb $(RX_SDC_FILES) flow/scripts/stage_timing.tcl,$(FLOW_MODES))
 
 $(RX_DIR)/reports/stages.stamp: $(RX_DIR)/reports/stages.stamp.sha
 	$(call flow_stage_timing,chiton_rx,place,$(RX_RESULTS)/3_place.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
 	$(call flow_stage_timing,chiton_rx,cts,$(RX_RESULTS)/4_cts.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
 	$(call flow_stage_timing,chiton_rx,grt,$(RX_RESULTS)/5_1_grt.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS),FLOW_GUIDES=$(RX_RESULTS)/route.guide)
 	$(call flow_stage_timing,chiton_rx,final,$(RX_RESULTS)/6_final.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS),FLOW_SPEF=$(RX_RESULTS)/6_final.spef)
+	$(call flow_stage_timing,chiton_rx,eco,$(RX_ECO_RESULTS)/6_final.odb,$(RX_SLOW_LIBS),$(RX_FAST_LIBS),FLOW_SPEF=$(RX_ECO_RESULTS)/6_final.spef)
 	touch $@
 	$(flow_record)
 
@@ -242,17 +245,17 @@ RX_VIEW_C_UNIT_slow := 1.12
 RX_VIEW_C_UNIT_typ := 1
 RX_VIEW_C_UNIT_fast := 0.88
 
-$(RX_VIEWS_DIR)/views.stamp.sha: $(RX_RESULTS)/6_final.gds flow-always
-	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_final.sdc \
-	  $(RX_RESULTS)/6_final.spef $(RX_FLOW_FILES),$(FLOW_PNR_VARS) $(RX_VIEW_C_UNIT_slow) $(RX_VIEW_C_UNIT_typ) $(RX_VIEW_C_UNIT_fast))
+$(RX_VIEWS_DIR)/views.stamp.sha: $(RX_ECO_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(RX_ECO_RESULTS)/6_final.gds.sha $(RX_ECO_RESULTS)/6_final.odb $(RX_ECO_RESULTS)/6_final.sdc \
+	  $(RX_ECO_RESULTS)/6_final.spef $(RX_FLOW_FILES),$(FLOW_PNR_VARS) $(RX_VIEW_C_UNIT_slow) $(RX_VIEW_C_UNIT_typ) $(RX_VIEW_C_UNIT_fast))
 
 $(RX_VIEWS_DIR)/views.stamp: $(RX_VIEWS_DIR)/views.stamp.sha
-	cp $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_9_abstract.odb
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(RX_RESULTS)/6_final.sdc > $(RX_RESULTS)/6_9_abstract.sdc
-	grep -q '^\*C_UNIT 1 PF$$' $(RX_RESULTS)/6_final.spef || { echo "6_final.spef: no '*C_UNIT 1 PF' line to scale"; exit 1; }
+	cp $(RX_ECO_RESULTS)/6_final.odb $(RX_RESULTS)/6_9_abstract.odb
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(RX_ECO_RESULTS)/6_final.sdc > $(RX_RESULTS)/6_9_abstract.sdc
+	grep -q '^\*C_UNIT 1 PF$$' $(RX_ECO_RESULTS)/6_final.spef || { echo "6_final.spef: no '*C_UNIT 1 PF' line to scale"; exit 1; }
 	for corner in slow typ fast; do \
 	  case $$corner in slow) unit=$(RX_VIEW_C_UNIT_slow);; typ) unit=$(RX_VIEW_C_UNIT_typ);; fast) unit=$(RX_VIEW_C_UNIT_fast);; esac; \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$unit PF/" $(RX_RESULTS)/6_final.spef > $(RX_RESULTS)/6_9_abstract.spef; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$unit PF/" $(RX_ECO_RESULTS)/6_final.spef > $(RX_RESULTS)/6_9_abstract.spef; \
 	  $(call flow_orfs,chiton_rx,do-generate_abstract,ABSTRACT_SOURCE=6_9_abstract CORNERS=$$corner) \
 	    > $(RX_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(RX_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -438,7 +441,7 @@ define flow_eco_finish
 	  || { tail -30 $(FLOW_BUILD)/$(1)/eco_finish.log; exit 1; }
 endef
 
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/kit_vias.tcl
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/kit_vias.tcl flow/scripts/decap_runs.tcl
 
 $(RX_RESULTS)/7_eco.odb.sha: $(RX_RESULTS)/6_final.gds flow-always
 	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb flow/chiton_rx/eco_edits.tcl $(ECO_SCRIPTS) \
@@ -446,6 +449,14 @@ $(RX_RESULTS)/7_eco.odb.sha: $(RX_RESULTS)/6_final.gds flow-always
 
 $(RX_RESULTS)/7_eco.odb: $(RX_RESULTS)/7_eco.odb.sha
 	$(call flow_eco,chiton_rx,$(RX_RESULTS),$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
+	$(flow_record)
+
+$(RX_ECO_RESULTS)/6_final.gds.sha: $(RX_RESULTS)/7_eco.odb flow-always
+	$(call flow_stamp,$@,$(RX_RESULTS)/7_eco.odb.sha $(RX_RESULTS)/7_eco.odb $(RX_RESULTS)/6_1_fill.sdc $(RX_RESULTS)/6_final.sdc \
+	  $(RX_FLOW_FILES),$(FLOW_PNR_VARS))
+
+$(RX_ECO_RESULTS)/6_final.gds: $(RX_ECO_RESULTS)/6_final.gds.sha
+	$(call flow_eco_finish,chiton_rx,$(RX_RESULTS),$(RX_ECO_RESULTS))
 	$(flow_record)
 
 $(TOP_RESULTS)/7_eco.odb.sha: $(TOP_RESULTS)/6_final.gds flow-always
@@ -465,7 +476,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds.sha
 	$(flow_record)
 
 .PHONY: eco-rx eco-top
-eco-rx: $(RX_RESULTS)/7_eco.odb
+eco-rx: $(RX_ECO_RESULTS)/6_final.gds
 eco-top: $(TOP_ECO_RESULTS)/6_final.gds
 
 # own checks of the routed levels: clock insertion, skew and port registers; spare groups.

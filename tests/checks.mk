@@ -5,9 +5,9 @@ include tools/checks_tools.mk
 CHECK_DIR := build/checks
 CHECK_RX_DIR := build/flow/chiton_rx
 CHECK_TOP_DIR := build/flow/chiton_top
-CHECK_RX_RESULTS := $(CHECK_RX_DIR)/results/ihp-sg13g2/chiton_rx/base
+# both levels' final layouts are the ECO round's
+CHECK_RX_RESULTS := $(CHECK_RX_DIR)/results/ihp-sg13g2/chiton_rx/eco
 CHECK_TOP_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/base
-# the top's final layout is the ECO round's
 CHECK_TOP_FINAL_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
 CHECK_PARTITIONS := u_rx0 u_rx1 u_rx2 u_rx3
 
