@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 JOBS ?= 7
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include tools/sim.mk
@@ -46,13 +47,21 @@ OWN_CHECKS := check-floorplan-rx check-floorplan-top check-clocks-rx check-clock
 .PHONY: signoff signoff-rx signoff-top own-checks
 
 signoff-rx: final-rx
-	signoff run signoff/chiton_rx.toml -j $(JOBS) --out $(SIGNOFF_OUT)/chiton_rx
+	signoff run signoff/chiton_rx.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chiton_rx
 
-signoff-top: final-top signoff-rx
-	signoff run signoff/chiton_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/chiton_top
+# the top's run reads the partition's report, so make signoff-rx first
+signoff-top: final-top
+	signoff run signoff/chiton_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chiton_top
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
+# each level's run goes on whatever the other's verdict; the target fails at the end if any
+# run or own check failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: handoff
-	$(MAKE) -k signoff-rx signoff-top own-checks
+	rx=0; top=0; own=0; \
+	$(MAKE) signoff-rx || rx=$$?; \
+	$(MAKE) signoff-top || top=$$?; \
+	$(MAKE) own-checks || own=$$?; \
+	echo "signoff: chiton_rx $$rx, chiton_top $$top, own checks $$own (exit codes)"; \
+	test $$rx -eq 0 -a $$top -eq 0 -a $$own -eq 0
