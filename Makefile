@@ -57,11 +57,12 @@ own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
 # each level's run goes on whatever the other's verdict; the target fails at the end if any
-# run or own check failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# run or own check failed. Flat timing reads the runs' parasitics. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 signoff: handoff
 	rx=0; top=0; own=0; \
 	$(MAKE) signoff-rx || rx=$$?; \
 	$(MAKE) signoff-top || top=$$?; \
-	$(MAKE) own-checks || own=$$?; \
+	$(MAKE) own-checks CHECK_SIGNOFF_RX=$(SIGNOFF_OUT)/chiton_rx CHECK_SIGNOFF_TOP=$(SIGNOFF_OUT)/chiton_top || own=$$?; \
 	echo "signoff: chiton_rx $$rx, chiton_top $$top, own checks $$own (exit codes)"; \
 	test $$rx -eq 0 -a $$top -eq 0 -a $$own -eq 0
