@@ -71,6 +71,40 @@ def boxes(free, width, height, spacing):
     return candidates.inside(free)
 
 
+def strip_rows(free, bands, margin, tile, width, height, spacing):
+    """Rows of fill in each strip between the straps of the level above, as many as the
+    strip holds at the full height or less, so that no strip loses a row to the grid's
+    phase. The rows follow the strips, which are the same in every tile."""
+    unit = layout.dbu
+    grid = 5
+    step_x = round((width + spacing) / unit)
+    w = round(width / unit)
+    gap = round(spacing / unit)
+    tallest = round(height / unit)
+    shortest = round(5.0 / unit)
+    edges = sorted(bands, key=lambda band: band[1])
+    limits = [(settings[0][1], edges[0][1] - margin)]
+    limits += [(low[3] + margin, high[1] - margin) for low, high in zip(edges, edges[1:])]
+    limits.append((edges[-1][3] + margin, settings[0][3]))
+    found = []
+    for low, high in limits:
+        low = max(low, tile.bottom)
+        high = min(high, tile.top)
+        if high - low < shortest:
+            continue
+        rows = -(-(high - low + gap) // (tallest + gap))
+        row = (high - low - (rows - 1) * gap) // rows // grid * grid
+        if row < shortest:
+            rows -= 1
+            row = tallest
+        first_x = -(-(tile.left) // step_x) * step_x
+        for index in range(rows):
+            bottom = low + index * (row + gap)
+            for x in range(first_x, tile.right + 1, step_x):
+                found.append(db.Box(x - w // 2, bottom, x - w // 2 + w, bottom + row))
+    return db.Region(found).inside(free)
+
+
 def box_tuple(polygon):
     box = polygon.bbox()
     return (box.left, box.bottom, box.right, box.top)
@@ -100,9 +134,11 @@ def fill_tile(tile):
         if layer in (8, 10, 30, 50):
             keep_out += db.Region([db.Box(*b) for b in memories])
         free = inside - keep_out
-        if name in bands:
-            free -= db.Region([db.Box(*b) for b in bands[name]]).sized(round(distance / unit) + round(1.0 / unit))
         placed = db.Region()
+        if name in bands:
+            margin = round(distance / unit) + round(1.0 / unit)
+            free -= db.Region([db.Box(*b) for b in bands[name]]).sized(margin)
+            placed = strip_rows(free, bands[name], margin, box, *sizes[0])
         for width, height, spacing in sizes:
             new = boxes(free - placed.sized(round(spacing / unit)), width, height, spacing)
             placed += new
