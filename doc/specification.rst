@@ -443,12 +443,16 @@ Power
 Each partition has Metal1 followpins, horizontal Metal5 straps (which also cross the
 SRAMs' upright Metal4 supply pins) and vertical TopMetal1 straps that are its VDD and
 VSS pins. Signals use Metal1 to Metal5 in a partition and up to TopMetal1 at the top.
-The top has horizontal TopMetal2 straps across the whole die, joined to the partitions'
-TopMetal1 pins, and vertical TopMetal1 straps in the top column and channel that carry
-current from the taps. TopMetal2 carries power only. Three VDD and three VSS taps lie on
-TopMetal2 over the top column at each of the north and south edges. Every ampere runs
-north and south in the top column and channel, which needs at least about 100 um of
-TopMetal1 width per rail there.
+The top has horizontal TopMetal2 straps across the whole die, 15 um wide in pairs at six
+to a partition pitch, joined to the partitions' TopMetal1 pins, and vertical TopMetal1
+straps, 20 um of every 48 um per rail, in the top column and channel that carry current
+from the taps. The partitions' own TopMetal1 straps are bridged across the channels
+between partitions, so that the partition column carries current north and south as well.
+TopMetal2 carries power only. Three VDD and three VSS taps lie on TopMetal2 over the top
+column at each of the north and south edges, each reaching 20 um into a TopMetal1 strap of
+its net. Every ampere enters at the two edges and runs towards mid-height, where the
+partitions draw most of it, so the drop is set by the vertical TopMetal1 and by the
+TopMetal2 straps that carry the current west over the partitions.
 
 The limit is 2% static drop per rail at 1.25 times the peak workload. Static drop is
 linear in current, so this is 1.6% at the workload's own power, shared as 0.6% inside a

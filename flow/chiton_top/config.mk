@@ -45,7 +45,7 @@ export REGION_DENSITY = 0.45
 # power grid; TopMetal2 strap pairs from the core's bottom edge, six to each partition
 # and its channel, so that every partition sees them at the same heights
 export TM2_STRAP_OFFSET = 25.2
-export TM2_STRAP_WIDTH = 10.0
+export TM2_STRAP_WIDTH = 15.0
 export TM2_STRAP_REPEATS = 6
 export PDN_TCL = flow/scripts/top_pdn.tcl
 export POST_PDN_TCL = flow/scripts/top_taps.tcl

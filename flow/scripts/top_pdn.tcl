@@ -21,7 +21,9 @@ set tm2_spacing [expr {$tm2_pitch / 2 - $::env(TM2_STRAP_WIDTH)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 set strip [expr {ceil($::env(PORT_STRIP) / 0.48) * 0.48}]
-add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -spacing 12.0 -pitch 48.0 -offset [expr {16.0 + $strip}]
+# every ampere of the partitions runs north and south in these straps, 20 of each 48 um per
+# rail
+add_pdn_stripe -grid core -layer TopMetal1 -width 20.0 -spacing 4.0 -pitch 48.0 -offset [expr {16.0 + $strip}]
 
 # the port strip's rows, which the partitions' halo leaves 5.28 um wide, take a narrow
 # pair of their own
@@ -35,7 +37,9 @@ set pairs [expr {int(floor(($core_height - 2 * $::env(TM2_STRAP_OFFSET) - $pair)
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TM2_STRAP_WIDTH) -spacing $tm2_spacing \
   -pitch $tm2_pitch -offset [expr {$::env(TM2_STRAP_OFFSET) + $::env(TM2_STRAP_WIDTH) / 2}] \
   -number_of_straps $pairs
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# the stacks down to the rails stay narrow under the wide straps, so that Metal2 to Metal5
+# keep their tracks there
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # partitions: their TopMetal1 straps are their supply pins, joined from TopMetal2. Their

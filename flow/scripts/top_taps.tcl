@@ -9,7 +9,8 @@ set via [$tech findVia TopVia2EWNS]
 set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 set column_left [expr {[[[$block findInst u_rx0] getBBox] xMax] + round($::env(CHANNEL_WIDTH) * $micron)}]
-set depth [expr {round(10.0 * $micron)}]
+# each tap reaches 20 um into its strap, 5.2 um short of the first TopMetal2 strap
+set depth [expr {round(20.0 * $micron)}]
 set pitch [expr {round(2.2 * $micron)}]
 
 foreach net_name {VDD VSS} {
@@ -52,3 +53,36 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# the partitions' TopMetal1 straps are bridged across the channels between them, so that
+# the column of partitions also carries current north and south
+set partition_master [[ord::get_db] findMaster chiton_rx]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $partition_master} {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $partitions]
+set bridges 0
+foreach mterm [$partition_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set swire [lindex [[$block findNet [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]] getSWires] 0]
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $tm1} {
+        continue
+      }
+      foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
+        lassign [$lower getLocation] x lower_y
+        lassign [$upper getLocation] upper_x upper_y
+        odb::dbSBox_create $swire $tm1 [expr {$x + [$box xMin]}] [expr {$lower_y + [$box yMax]}] \
+          [expr {$x + [$box xMax]}] [expr {$upper_y + [$box yMin]}] STRIPE
+        incr bridges
+      }
+    }
+  }
+}
+utl::info FLW 944 "$bridges TopMetal1 bridges across the channels between partitions"
