@@ -2,7 +2,39 @@ Integration notes
 =================
 
 Chiton-PPD is delivered as one hardened block, ``chiton_top``, holding four hardened
-``chiton_rx`` partitions. This page states what the block assumes of its surroundings.
+``chiton_rx`` partitions. This page states what the block assumes of its surroundings and
+what integration receives with it.
+
+Outline and pins
+----------------
+
+The die of ``chiton_top`` is 2335.20 x 2797.20 um, with its origin at the lower left
+corner. The four partitions stand in a column against the west edge, and the top's own
+logic and its two readout buffers fill a 649.92 um column on the east. Signal pins lie on
+the edges named in :doc:`interface`, on Metal3 on the east and west edges and on Metal2
+on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - 65 (the ADC samples and the trigger)
+     - Metal3
+   * - east
+     - 181 (stream, register bus, clocks and resets)
+     - Metal3
+   * - north
+     - 144 (``cal_in``)
+     - Metal2
+   * - south
+     - 167 (``cal_out``, JTAG and test ports)
+     - Metal2
+
+Signals use Metal1 to TopMetal1. TopMetal2 carries only the supply straps, so the
+integrator can cross the block on TopMetal2 only where it keeps clear of them.
 
 Clocks
 ------
@@ -114,6 +146,120 @@ Supply
 ------
 
 Power enters through three VDD and three VSS taps on TopMetal2 at each of the north and
-south edges, over the top column. The static drop limit is 2% per rail at 1.25 times the
-peak workload, which is 1.6% at the workload's power, shared as 0.6% inside a partition
-and 1.0% in the top's grid. TopMetal2 carries power only.
+south edges, over the top column. Each tap is a TopMetal2 pin of the abstract, the width
+of the TopMetal1 strap that it feeds, reaching from the die edge 20 um into the core.
+Sign-off feeds the grid at the points below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x, um
+     - y, um (south)
+     - y, um (north)
+   * - VDD
+     - 1692.16, 1932.16, 2124.16
+     - 17.91
+     - 2779.28
+   * - VSS
+     - 1716.16, 1956.16, 2148.16
+     - 16.02
+     - 2781.18
+
+The static drop limit is 2% per rail at 1.25 times the peak workload, which is 1.6% at
+the workload's power, shared as 0.6% inside a partition and 1.0% in the top's grid.
+TopMetal2 carries power only.
+
+At the peak workload the block draws 215.2 mW at the typical corner (1.20 V), 179 mA
+per rail: 47.1 mW in each partition and 26.6 mW in the top's own cells and readout
+buffers. At 1.25 times that workload, as the limit states, it is 224 mA. Sign-off's
+static analysis, fed at the twelve tap points, gives 0.853% drop on VDD and 0.80% on VSS
+in the top's grid and 0.064% inside a partition, 0.92% together at the workload's power
+(run r011). The analysis reports no current for each tap. The grid is symmetric about
+mid-height, so each edge should feed about half of the current, but this share was not
+measured.
+
+Passing bus
+-----------
+
+``cal_in`` enters on the north edge and leaves as ``cal_out`` on the south edge two clk
+cycles later, through two register stages that lie in the north and south thirds of the
+top column. Each side has 3.8 ns of the 7.5 ns period outside the block (input delay on
+``cal_in``, output delay on ``cal_out``), counted from the mean clock arrival at the
+block's registers. The bus is not reset and carries whatever ``cal_in`` carries, also in
+the test modes.
+
+Test access
+-----------
+
+Scan has eight chains at each level. At the top, chain *i* runs from ``scan_in[i]``
+through the top's segment *i* and then through chain *i* of ``u_rx0`` to ``u_rx3`` to
+``scan_out[i]``, 2,534 to 2,542 flops long, with lockup latches where a chain crosses a
+level or a clock domain. The tester holds ``test_mode`` at 1 in both scan modes, drives
+``clk``, ``axil_clk`` and ``jtag_tck`` in phase at the scan rate (25 MHz for shift), holds
+the three resets high, and raises ``scan_en`` only for shift. ``scan_out`` reads 0 while
+``scan_en`` is low.
+
+Memory test runs from the TAP, in the functional mode: shift ``MBIST_CTRL`` (code 1000)
+into the instruction register and write 1 into its data register. The controller stops
+the runs at a boundary, tests all ten SRAMs with March C- and two data backgrounds, and
+reports in ``MBIST_STATUS`` (code 1001): busy, done, passed and one fault bit for each of
+the five engines. A partition's engine finishes in 5,136 clk cycles on the final netlist.
+The instruction codes and the status bits are given in :doc:`interface`.
+
+Views
+-----
+
+``make handoff`` builds the views below into ``build/handoff/`` from the final layouts,
+writes ``MANIFEST.txt`` (size and SHA-256 of every file, with the commit that made them)
+and reads each view back in a fresh session (``check_report.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - corners
+   * - merged layout
+     - ``chiton_top.gds`` (four partitions and ten SRAMs inside), ``chiton_rx.gds``
+     -
+   * - abstracts
+     - ``chiton_top.lef``, ``chiton_rx.lef``
+     -
+   * - timing models
+     - ``chiton_top_CORNER.lib``, ``chiton_rx_CORNER.lib``
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+   * - netlists
+     - ``chiton_top.v``, ``chiton_rx.v``
+     -
+   * - parasitics
+     - ``chiton_top_CORNER.spef``, ``chiton_rx_CORNER.spef``
+     - as the timing models
+   * - constraints
+     - ``constraints/LEVEL/MODE.sdc`` for func, mbist, scan_shift and scan_capture
+     -
+
+Each timing model is written in a session with only its own corner loaded, from the
+final constraints without the driving cell on the clock port, and with the final
+extraction, whose capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast
+one as sign-off scales it. The models carry no on-chip variation: the integrator applies
+the 5% derate of the specification to them as cells. The top's setup figure on
+``scan_en`` at the typical and fast corners is smaller than the layout's own, because in
+the layout that path borrows time into the lockup latches. The mode constraints are
+written out whole from the final layout, so they stand without the project's constraint
+sources.
+
+Estimates
+---------
+
+These figures rest on an abstract or on an estimate rather than on the final layout
+alone:
+
+- the top's power and its static drop count each partition at the power of the
+  partition's own run under the same workload, spread over the partition's supply pins;
+- power is taken from a simulation without cell delays, so glitch power is left out;
+- the 0 to 0.3 ns offset of ``axil_clk`` behind ``clk`` is an assumption of these notes,
+  modelled as clock uncertainty on the crossings that it shortens;
+- flat timing across the hierarchy is the project's own run (``make flat-timing``) on
+  sign-off's parasitics of both levels; sign-off itself times the top with the
+  partitions' timing models.

@@ -128,3 +128,39 @@ main figures with it.
      - 0
      - 0
      - die 2335.20 x 2797.20 um
+   * - :doc:`r010-closure`
+     - chiton_rx
+     - slack, clocks and electrical ``rx_slack3`` after the partition's ECO stage
+     - +0.162
+     - 0
+     - +0.105
+     - 0
+     -
+     -
+   * - :doc:`r010-closure`
+     - chiton_top
+     - drc ``top_drc4`` on the layout of r009
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - :doc:`r011-make-signoff`
+     - chiton_rx
+     - whole sign-off in ``make signoff``, SIGNOFF PASS
+     - +0.162
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - cell area 381,541 um2
+   * - :doc:`r011-make-signoff`
+     - chiton_top
+     - whole sign-off in ``make signoff``, SIGNOFF PASS
+     - +0.115
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - cell area 547,611 um2
