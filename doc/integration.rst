@@ -186,8 +186,8 @@ Passing bus
 cycles later, through two register stages that lie in the north and south thirds of the
 top column. Each side has 3.8 ns of the 7.5 ns period outside the block (input delay on
 ``cal_in``, output delay on ``cal_out``), counted from the mean clock arrival at the
-block's registers. The bus is not reset and carries whatever ``cal_in`` carries, also in
-the test modes.
+block's registers. The bus is not reset. Its registers are scan flops, so ``cal_out``
+carries chain data while ``scan_en`` is high.
 
 Test access
 -----------
