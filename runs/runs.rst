@@ -164,3 +164,21 @@ main figures with it.
      - 0
      - 0
      - cell area 547,611 um2
+   * - :doc:`r012-release`
+     - chiton_rx
+     - release bars, SIGNOFF PASS
+     - +0.162
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - release 1.0
+   * - :doc:`r012-release`
+     - chiton_top
+     - release bars, SIGNOFF PASS
+     - +0.115
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - release 1.0

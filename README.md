@@ -27,8 +27,7 @@ north edge.
 hand-off views, and gave SIGNOFF PASS at `chiton_rx` (29 checks) and at `chiton_top`
 (30 checks); every own check passed. `signoff/pending` is empty. The figures below come
 from that run; the [checklist](doc/checklist.rst) gives every target of the
-specification with its figure. The release run with sign-off's release bars, the last
-step of release 1.0, is not recorded yet.
+specification with its figure. Release 1.0 is described below.
 
 The RTL is frozen (see [the specification](doc/specification.rst), section RTL freeze).
 Runs are recorded in [runs/](runs/runs.rst) and excerpted in [runs/signoff/](runs/signoff/).
@@ -61,8 +60,6 @@ of both levels; the hand-off views and their read-back; the whole sign-off of bo
 in one `make signoff`; the project's own checks, each seen to fail on a bad case.
 
 Open and noticed:
-- the release run (`signoff run --release` at both levels) and the release section of
-  this file;
 - four mutants of the partition's draw survive; none is seen at a port, for the reasons
   in run record r010, and the score passes;
 - the top's timing models carry no on-chip variation, and their setup figure on
@@ -70,6 +67,29 @@ Open and noticed:
   time into the lockup latches (see the [integration notes](doc/integration.rst));
 - the static analysis reports no current for each supply tap;
 - the kit's extra DRC rules were not run at either level.
+
+## Release 1.0
+
+Release 1.0 is built from commit 885f245 (run r011). Sign-off's release bars, run at
+both levels in a clean clone of commit d375212 with the build of r011 (run r012), gave
+SIGNOFF PASS at `chiton_rx` (30 checks) and at `chiton_top` (31 checks), with every
+recorded figure within 2% of `runs/signoff.csv`. The hand-off views are built by `make handoff` into `build/handoff/`
+(or by `make signoff`, which builds them too):
+
+| view | files |
+|---|---|
+| merged layout | `chiton_top.gds` (four partitions and ten SRAMs inside), `chiton_rx.gds` |
+| abstracts | `chiton_top.lef` (six VDD and six VSS TopMetal2 supply pins), `chiton_rx.lef` |
+| timing models | `chiton_top_CORNER.lib`, `chiton_rx_CORNER.lib` at slow, typ and fast |
+| netlists, parasitics | `chiton_top.v`, `chiton_rx.v`, `LEVEL_CORNER.spef` |
+| constraints | `constraints/LEVEL/MODE.sdc` for func, mbist, scan_shift and scan_capture |
+| manifest, read-back | `MANIFEST.txt`, `check_report.txt` |
+
+The manifest and read-back of r011 are in [runs/handoff/](runs/handoff/); the
+[integration notes](doc/integration.rst) say how to place, feed, clock and test the block
+and what each view holds, and the [checklist](doc/checklist.rst) gives every target with
+its figure. To build it: link `build/` to a large disk, then run `make signoff` (about
+80 minutes on 15 cores with `JOBS=14`).
 
 ## Using it
 
