@@ -231,6 +231,6 @@ Test and function
 Open items
 ----------
 
-No target misses. ``signoff/pending`` is empty. Four mutants of the partition's draw
+No target misses, and no item is pending (``signoff/pending`` went with its last row). Four mutants of the partition's draw
 survive, each argued in run record r010, and the partition's score passes. The release
 run with sign-off's release bars is recorded apart from this table.

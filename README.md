@@ -25,7 +25,7 @@ north edge.
 **Signed off at both levels.** One `make signoff` in a clean clone of commit 885f245
 (run r011) rebuilt both levels from the sources to GDS, with the ECO stage and the
 hand-off views, and gave SIGNOFF PASS at `chiton_rx` (29 checks) and at `chiton_top`
-(30 checks); every own check passed. `signoff/pending` is empty. The figures below come
+(30 checks); every own check passed. No item is pending: `signoff/pending` went with its last row. The figures below come
 from that run; the [checklist](doc/checklist.rst) gives every target of the
 specification with its figure. Release 1.0 is described below.
 
