@@ -95,6 +95,7 @@ module chiton_top (
   logic [15:0]       trigger_ignored;
   logic [15:0]       profile_drops;
   logic [15:0]       result_drops;
+  logic              dropped;
   logic              merge_idle;
   logic              mbist_active;
 
@@ -231,6 +232,7 @@ module chiton_top (
     .trigger_ignored  (trigger_ignored),
     .profile_drops    (profile_drops),
     .result_drops     (result_drops),
+    .dropped          (dropped),
     .run              (run),
     .trigger_external (trigger_external),
     .window_delay     (window_delay),
@@ -463,7 +465,8 @@ module chiton_top (
     .read_data_1     (buffer_read_data_1),
     .idle            (merge_idle),
     .profile_drops   (profile_drops),
-    .result_drops    (result_drops)
+    .result_drops    (result_drops),
+    .dropped         (dropped)
   );
 
   top_pass_bus u_pass_bus (

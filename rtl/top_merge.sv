@@ -36,7 +36,8 @@ module top_merge (
   // status
   output logic              idle,
   output logic [15:0]       profile_drops,
-  output logic [15:0]       result_drops
+  output logic [15:0]       result_drops,
+  output logic              dropped
 );
 
   localparam int QUEUE_DEPTH = 5;
@@ -213,6 +214,17 @@ module top_merge (
           result_drops <= result_drops + 16'd1;
         end
       end
+    end
+  end
+
+  // DROPPED (STATUS[3], since 1.1): set at every event that RESULT_DROPS or PROFILE_DROPS
+  // counts, in the cycle that the counter counts it, also once the counter has saturated;
+  // only a core reset clears it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+    end else if (result_drop || drops_counted != 3'd0) begin
+      dropped <= 1'b1;
     end
   end
 

@@ -22,6 +22,7 @@ module top_regs (
   input  logic [15:0]      trigger_ignored,
   input  logic [15:0]      profile_drops,
   input  logic [15:0]      result_drops,
+  input  logic             dropped,
 
   // settings
   output logic             run,
@@ -241,7 +242,7 @@ module top_regs (
       case (read_address)
         ADDRESS_ID: read_data = IDENTITY;
         ADDRESS_CTRL: read_data = ctrl_word;
-        ADDRESS_STATUS: read_data = {24'd0, profile_half, 1'b0, half, mbist_active, running};
+        ADDRESS_STATUS: read_data = {24'd0, profile_half, dropped, half, mbist_active, running};
         ADDRESS_RUN_COUNT: read_data = run_count;
         ADDRESS_PERIOD: read_data = period_word;
         ADDRESS_WIN_DELAY: read_data = delay_word;
