@@ -7,6 +7,7 @@ include tools/sim.mk
 include tools/present.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/base.mk
 include tests/checks.mk
 
 SIGNOFF_OUT := build/signoff

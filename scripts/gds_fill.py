@@ -232,7 +232,10 @@ def main():
         print(f"{name}: {count} fill shapes, density {100 * drawn.area() / die_area:.1f}% "
               f"to {100 * filled.area() / die_area:.1f}%")
 
-    layout.write(args.target)
+    # no dates in the headers, so that a rebuild writes the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.target, options)
     print(f"{args.top}: fill done in {time.time() - started:.0f} s")
     return 0
 

@@ -34,7 +34,10 @@ def main():
             if shape.is_box() or shape.is_polygon() or shape.is_path():
                 top.shapes(drawing).insert(shape)
                 copied += 1
-    layout.write(args.target)
+    # no dates in the headers, so that a rebuild writes the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.target, options)
     print(f"{args.top}: {copied} pin shapes copied to drawn metal")
     return 0
 
