@@ -107,6 +107,10 @@ drop are taken at typ_1p20V_25C.
      - 0
      - one capture at speed (clk 7.5 ns)
 
+The memory test is started from the TAP inside the block, and no port or case analysis
+tells mbist from func. Both modes are therefore timed with the same constraints, and in each
+of them the functional and the BIST paths into the SRAMs are timed.
+
 In the test modes the integrator drives axil_clk and jtag_tck at the scan clock's rate,
 in phase with clk, and ``test_mode`` bypasses every reset synchroniser.
 
