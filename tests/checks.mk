@@ -5,10 +5,12 @@ include tools/checks_tools.mk
 CHECK_DIR := build/checks
 CHECK_RX_DIR := build/flow/chiton_rx
 CHECK_TOP_DIR := build/flow/chiton_top
-# both levels' final layouts are the ECO round's
+# the partition's final layout is its ECO round's, the top's release 1.0's with the metal-only
+# ECO; the top's scan chains are release 1.0's
 CHECK_RX_RESULTS := $(CHECK_RX_DIR)/results/ihp-sg13g2/chiton_rx/eco
 CHECK_TOP_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/base
-CHECK_TOP_FINAL_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
+CHECK_TOP_FINAL_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/metal
+CHECK_TOP_CHAINS := build/base-1.0/build/flow/chiton_top/scan_chains.txt
 CHECK_PARTITIONS := u_rx0 u_rx1 u_rx2 u_rx3
 
 # the top's checks take its final netlist. While the top is being routed, CHECK_TOP_STAGE=placed
@@ -78,7 +80,7 @@ check-scan-rx: check-netlist-rx
 
 check-scan-top: check-netlist-rx check-netlist-top
 	$(call check_scan,scan_top_$(CHECK_TOP_STAGE),chiton_top,$(CHECK_RX_NETLIST) $(CHECK_TOP_NETLIST),\
-	  --chains $(CHECK_TOP_DIR)/scan_chains.txt --partition-chains $(CHECK_RX_DIR)/scan_chains.txt)
+	  --chains $(CHECK_TOP_CHAINS) --partition-chains $(CHECK_RX_DIR)/scan_chains.txt)
 
 # memory test
 
@@ -202,3 +204,18 @@ check-own-selftest:
 	$(call check_must_fail,flat-timing-rx,^func +slow_1p08V_125C +-[0-9.]+ +-[0-9.]+,\
 	  CHECK_DIR=$(CHECK_SELFTEST) CHECK_MODES=func CHECK_CORNERS=slow_1p08V_125C \
 	  CHECK_RX_SDC_DIR=tests/cases/flat_timing/slow_path)
+
+# current of each supply tap, summed from a sign-off run's IR files
+CHECK_IR_DIR = $(or $(strip $(CHECK_SIGNOFF_TOP)),build/signoff/chiton_top)/ir
+
+.PHONY: tap-currents tap-currents-selftest
+tap-currents:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/tap_currents.py --folder $(CHECK_IR_DIR) --net VDD --net VSS --report $(CHECK_DIR)/tap_currents.txt
+
+# the sum must fail on a row that does not parse
+tap-currents-selftest:
+	@mkdir -p $(CHECK_DIR)
+	if python3 scripts/tap_currents.py --folder tests/cases/taps --net VDD --report $(CHECK_DIR)/tap_case.txt \
+	  > $(CHECK_DIR)/tap_case.log; then cat $(CHECK_DIR)/tap_case.log; echo "the tap sum passed a cut-short row"; exit 1; fi
+	grep -q 'FAIL VDD.current.csv: unparsed row' $(CHECK_DIR)/tap_case.log
