@@ -5,9 +5,9 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include tools/sim.mk
 include tools/present.mk
+include flow/base.mk
 include flow/flow.mk
 include flow/handoff.mk
-include flow/base.mk
 include tests/checks.mk
 
 SIGNOFF_OUT := build/signoff
@@ -43,7 +43,8 @@ ci: ci-function
 OWN_CHECKS := check-floorplan-rx check-floorplan-top check-clocks-rx check-clocks-top check-spares-rx check-spares-top \
   check-decap-rx check-decap-top check-offgrid-top \
   check-scan-rx check-scan-top check-mbist-rx check-mbist-top flat-timing sim-x \
-  check-selftest check-own-selftest handoff-check-selftest
+  check-metal-eco mask-list partition-compare tap-currents \
+  check-selftest check-own-selftest handoff-check-selftest metal-eco-selftest base-compare-selftest tap-currents-selftest
 
 .PHONY: signoff signoff-rx signoff-top own-checks
 

@@ -36,6 +36,13 @@ base-compare: $(BASE_DIR)/base.stamp
 	python3 scripts/release_compare.py --manifest $(BASE_MANIFEST) --layouts $(BASE_LAYOUTS) \
 	  --report $(BASE_DIR)/compare.txt $(BASE_HANDOFF)
 
+# the partition's views equal release 1.0's, its GDS at least by its layout hash
+.PHONY: partition-compare
+partition-compare:
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/release_compare.py --manifest $(BASE_MANIFEST) --layouts $(BASE_LAYOUTS) --only 'chiton_rx*' \
+	  --only 'constraints/chiton_rx/*' --report $(HANDOFF_WORK)/partition_compare.txt $(HANDOFF)
+
 # the compare must fail on a view that differs and on a GDS whose layout differs
 .PHONY: base-compare-selftest
 base-compare-selftest:

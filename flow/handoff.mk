@@ -13,7 +13,7 @@ HANDOFF_LIBS_fast := $(RX_FAST_LIBS)
 # the final databases; the views are made from these files alone, so that no rule here
 # can start a level's flow again
 HANDOFF_FINAL_chiton_rx := $(RX_ECO_RESULTS)/6_final
-HANDOFF_FINAL_chiton_top := $(TOP_ECO_RESULTS)/6_final
+HANDOFF_FINAL_chiton_top := $(TOP_METAL_RESULTS)/6_final
 HANDOFF_GDS_chiton_rx := $(RX_DIR)/final.gds
 HANDOFF_GDS_chiton_top := $(TOP_DIR)/final.gds
 
@@ -37,6 +37,11 @@ handoff-views: $(HANDOFF_VIEWS)
 	    while read -r file; do \
 	      printf '%-40s %12d %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d' ' -f1)"; \
 	    done; \
+	  echo; \
+	  echo "# layout hashes: SHA-256 of each GDS with the dates of its headers zeroed (scripts/gds_layout_hash.py)"; \
+	  for file in *.gds; do \
+	    printf 'layout %-33s %s\n' "$$file" "$$(python3 $(CURDIR)/scripts/gds_layout_hash.py "$$file" | cut -d' ' -f1)"; \
+	  done; \
 	} > MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
 

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Hold every flop of a placed level to its distance from the nearest spare group."""
+"""Hold every flop of a placed level to its distance from the nearest spare group that still
+has a free cell, and count the spare cells that an ECO has not taken. A spare gate is free
+while its inputs are on its group's tie nets, a spare flop while its D and RESET_B are."""
 
 import argparse
 import math
@@ -13,6 +15,8 @@ REACH_UM = 150.0
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 FLOP = re.compile(r"^sg13g2_s?df")
 GROUP_ROLES = {"nand", "nor", "inv", "flop"}
+TIED_PINS = {"nand": {"A", "B"}, "nor": {"A", "B"}, "inv": {"A"}, "flop": {"D", "RESET_B"}}
+TIE_NET = re.compile(r"^spare_(\d+)_(low|high)$")
 
 
 def main():
@@ -23,6 +27,20 @@ def main():
     args = parser.parse_args()
 
     layout = Def(args.def_file)
+    tied = defaultdict(set)
+    text = open(args.def_file, errors="replace").read()
+    for statement in Def.section(text, "NETS"):
+        name = statement.split(None, 1)[0]
+        match = TIE_NET.match(name)
+        if not match:
+            continue
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0]):
+            owner = SPARE.match(instance)
+            if owner and owner.group(1) == match.group(1):
+                tied[instance].add(pin)
+    if not tied:
+        print("FAIL no tie net of a spare group found")
+        return 1
     groups = defaultdict(dict)
     flops = []
     cells = 0
@@ -41,15 +59,25 @@ def main():
     failures = 0
     centres = []
     spare_cells = 0
+    used = []
     for group, members in sorted(groups.items()):
         missing = GROUP_ROLES - set(members)
         if missing:
             print(f"FAIL spare group {group} lacks {', '.join(sorted(missing))}")
             failures += 1
-        spare_cells += len(members)
-        xs = [location[0] for _, location in members.values()]
-        ys = [location[1] for _, location in members.values()]
-        centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+        free = 0
+        for role, (master, _) in members.items():
+            name = f"spare_{group}_{role}"
+            if role in TIED_PINS and not TIED_PINS[role] <= tied[name]:
+                used.append(name)
+            elif role in TIED_PINS:
+                free += 1
+        # a group counts with its tie cells while one of its cells is free
+        if free:
+            spare_cells += free + len(members) - len(TIED_PINS)
+            xs = [location[0] for _, location in members.values()]
+            ys = [location[1] for _, location in members.values()]
+            centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
     if not centres:
         print("FAIL no spare groups")
         return 1
@@ -70,7 +98,9 @@ def main():
     failures += far
 
     share = spare_cells / cells
-    print(f"spare groups {len(centres)}, spare cells {spare_cells} of {cells} ({100 * share:.2f}%)")
+    print(f"spare cells in use: {len(used)}{(' (' + ' '.join(used) + ')') if used else ''}")
+    print(f"spare groups with a free cell {len(centres)} of {len(groups)}, "
+          f"free spare cells {spare_cells} of {cells} ({100 * share:.2f}%)")
     print(f"flops {len(flops)}, farthest {worst[0]:.1f} um ({worst[1]}), limit {args.reach:.0f} um")
     if share < args.cells:
         print(f"FAIL spare cells are {100 * share:.2f}% of the cells, under {100 * args.cells:.1f}%")

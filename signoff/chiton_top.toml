@@ -11,6 +11,14 @@ synth = "build/flow/chiton_top/synth.v"
 def = "build/flow/chiton_top/final.def"
 gds = "build/flow/chiton_top/final.gds"
 
+# release 1.1 is a metal-only change of release 1.0, whose top is rebuilt from its commit
+# into build/base-1.0 (make base-1.0): spare cells take the new logic through their pins
+[frozen]
+start = "build/base-1.0/build/flow/chiton_top/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 adds STATUS.DROPPED in the metal and via layers on the base layers of release 1.0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chiton_top/func.sdc"]

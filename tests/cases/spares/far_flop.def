@@ -19,7 +19,9 @@ END COMPONENTS
 PINS 0 ;
 END PINS
 
-NETS 0 ;
+NETS 2 ;
+- spare_0_low ( spare_0_tie_low L_LO ) ( spare_0_nand A ) ( spare_0_nand B ) ( spare_0_nor A ) ( spare_0_nor B ) ( spare_0_inv A ) ( spare_0_flop D ) + USE SIGNAL ;
+- spare_0_high ( spare_0_tie_high L_HI ) ( spare_0_flop RESET_B ) + USE SIGNAL ;
 END NETS
 
 END DESIGN
