@@ -416,7 +416,7 @@ TOP_ECO_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
 TOP_METAL_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/chiton_top/metal
 TOP_METAL_WORK := $(TOP_DIR)/metal_eco
 BASE_TOP_ECO := $(BASE_TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
-METAL_ECO_FILES := flow/scripts/metal_eco.tcl flow/scripts/kit_vias.tcl flow/chiton_top/metal_eco_edits.tcl
+METAL_ECO_FILES := flow/scripts/metal_eco.tcl flow/scripts/kit_vias.tcl flow/chiton_top/metal_eco_edits.tcl $(FLOW_PNR_TRIAL)
 # routed nets within this distance of a touched net's cells are held while it is routed (um)
 METAL_ECO_HOLD_MARGIN := 20
 METAL_ECO_ATTEMPTS := 12
@@ -430,7 +430,8 @@ $(TOP_METAL_RESULTS)/7_metal.odb: $(TOP_METAL_RESULTS)/7_metal.odb.sha
 	env METAL_ECO_ODB=$(BASE_TOP_ECO)/6_final.odb METAL_ECO_EDITS=flow/chiton_top/metal_eco_edits.tcl \
 	  METAL_ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" METAL_ECO_FAST_LIBS="$(TOP_FAST_LIBS)" METAL_ECO_SDC_DIR=constraints/chiton_top \
 	  METAL_ECO_RCX_RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules METAL_ECO_WORK=$(TOP_METAL_WORK) METAL_ECO_OUT=$@ \
-	  METAL_ECO_HOLD_MARGIN=$(METAL_ECO_HOLD_MARGIN) METAL_ECO_ATTEMPTS=$(METAL_ECO_ATTEMPTS) FLOW_HOME=$(FLOW_HOME) \
+	  METAL_ECO_HOLD_MARGIN=$(METAL_ECO_HOLD_MARGIN) METAL_ECO_ATTEMPTS=$(METAL_ECO_ATTEMPTS) METAL_ECO_TRIAL=$(FLOW_PNR_TRIAL) \
+	  FLOW_HOME=$(FLOW_HOME) \
 	  $(call flow_pnr_script,flow/scripts/metal_eco.tcl) > $(TOP_DIR)/metal_eco.log 2>&1 || { tail -20 $(TOP_DIR)/metal_eco.log; exit 1; }
 	grep -E 'FLW-10(03|10|11|14|18)' $(TOP_DIR)/metal_eco.log
 	$(flow_record)

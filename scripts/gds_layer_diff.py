@@ -67,28 +67,31 @@ def main():
 
     differs = {}
     notes = []
-    # cells present in one file only, and cells whose instances moved: every layer below
-    # them differs
+
+    def mark(layout, name, owner):
+        cell = layout.cell(name)
+        for index in layout.layer_indexes():
+            if not db.Region(cell.begin_shapes_rec(index)).is_empty():
+                info = layout.get_info(index)
+                differs.setdefault((info.layer, info.datatype), set()).add(owner)
+
+    # cells present in one file only, and instances placed in one file only: every layer
+    # of the placed cell differs
     for name in cells:
         in_before = name in reached[0]
         in_after = name in reached[1]
-        moved = []
-        if in_before and in_after:
-            if instances(before.cell(name)) != instances(after.cell(name)):
-                moved = [name]
-                notes.append(f"instances differ in cell {name}")
-        else:
-            moved = [name]
+        if not (in_before and in_after):
             notes.append(f"cell {name} only in {'the first' if in_before else 'the second'} file")
-        for changed in moved:
-            for layout in layouts:
-                cell = layout.cell(changed)
-                if cell is None:
-                    continue
-                for index in layout.layer_indexes():
-                    if not db.Region(cell.begin_shapes_rec(index)).is_empty():
-                        info = layout.get_info(index)
-                        differs.setdefault((info.layer, info.datatype), set()).add(changed)
+            continue
+        first = set(instances(before.cell(name)))
+        second = set(instances(after.cell(name)))
+        for label, layout, extra in (("first", before, first - second), ("second", after, second - first)):
+            if extra:
+                children = sorted({entry[0] for entry in extra})
+                notes.append(f"{len(extra)} instances in cell {name} only in the {label} file, of "
+                             + ", ".join(children))
+                for child in children:
+                    mark(layout, child, name)
 
     # each cell's own shapes, layer by layer
     for name in cells:

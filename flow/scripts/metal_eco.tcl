@@ -3,10 +3,12 @@
 # resized; only the nets whose pins change lose their wires and are routed again.
 #
 # Environment: METAL_ECO_ODB, METAL_ECO_EDITS, METAL_ECO_SLOW_LIBS, METAL_ECO_FAST_LIBS,
-# METAL_ECO_SDC_DIR, METAL_ECO_RCX_RULES, METAL_ECO_WORK, METAL_ECO_OUT, FLOW_HOME
+# METAL_ECO_SDC_DIR, METAL_ECO_RCX_RULES, METAL_ECO_WORK, METAL_ECO_OUT, METAL_ECO_HOLD_MARGIN,
+# METAL_ECO_ATTEMPTS, METAL_ECO_TRIAL (procedures trial_open, trial_keep, trial_undo), FLOW_HOME
 
 set work $::env(METAL_ECO_WORK)
 file mkdir $work
+source $::env(METAL_ECO_TRIAL)
 
 define_corners slow fast
 foreach lib $::env(METAL_ECO_SLOW_LIBS) {
@@ -281,7 +283,7 @@ proc ::blamed_spares {message report} {
 # again from the start, on the next nearest spare
 set attempts $::env(METAL_ECO_ATTEMPTS)
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  begin_trial
+  ::trial_open
   set ::used {}
   set ::pins {}
   set ::touched [dict create]
@@ -305,7 +307,7 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   ::release_neighbours $held
   set blamed [::blamed_spares $output $report]
   if {!$failed && ![llength $blamed]} {
-    end_trial -keep
+    ::trial_keep
     file copy -force $report $work/route_drc.rpt
     break
   }
@@ -316,7 +318,7 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     utl::error FLW 1017 "metal eco: the route left violations by no spare in use; see $report"
   }
   utl::info FLW 1018 "metal eco: attempt $attempt: no clean route to [join $blamed {, }]; they are left out"
-  end_trial -undo
+  ::trial_undo
   lappend ::skipped {*}$blamed
 }
 if {$attempt > $attempts} {
