@@ -433,7 +433,7 @@ $(TOP_METAL_RESULTS)/7_metal.odb: $(TOP_METAL_RESULTS)/7_metal.odb.sha
 	  METAL_ECO_HOLD_MARGIN=$(METAL_ECO_HOLD_MARGIN) METAL_ECO_ATTEMPTS=$(METAL_ECO_ATTEMPTS) METAL_ECO_TRIAL=$(FLOW_PNR_TRIAL) \
 	  FLOW_HOME=$(FLOW_HOME) \
 	  $(call flow_pnr_script,flow/scripts/metal_eco.tcl) > $(TOP_DIR)/metal_eco.log 2>&1 || { tail -20 $(TOP_DIR)/metal_eco.log; exit 1; }
-	grep -E 'FLW-10(03|10|11|14|18)' $(TOP_DIR)/metal_eco.log
+	grep -E 'FLW-10(03|10|11|14|18|20)' $(TOP_DIR)/metal_eco.log
 	$(flow_record)
 
 # the stock final report and GDS of the ECO's database, with release 1.0's constraints

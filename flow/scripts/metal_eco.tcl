@@ -402,5 +402,16 @@ foreach mode {func mbist scan_capture scan_shift} {
     [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
   report_checks -path_delay max -format end -group_path_count 3
   report_checks -path_delay min -format end -group_path_count 3
+
+  # the new paths: the worst through each touched net that carries one
+  foreach name [lsort [dict keys $::touched]] {
+    set setup [find_timing_paths -through [get_nets $name] -path_delay max]
+    set hold [find_timing_paths -through [get_nets $name] -path_delay min]
+    if {[llength $setup] && [llength $hold]} {
+      utl::info FLW 1020 [format "metal eco %s: through %s setup %.4f ns to %s, hold %.4f ns to %s" $mode $name \
+        [get_property [lindex $setup 0] slack] [get_full_name [get_property [lindex $setup 0] endpoint]] \
+        [get_property [lindex $hold 0] slack] [get_full_name [get_property [lindex $hold 0] endpoint]]]
+    }
+  }
 }
 write_db $::env(METAL_ECO_OUT)
