@@ -81,7 +81,8 @@
       "+test=stall",
       "+test=deskew",
       "+test=reenable",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=dropped"
     ]
   },
   "spec": "doc/specification.rst",
