@@ -332,8 +332,10 @@ is 0 keep their value. Bits not listed read 0 and ignore writes.
      - 0
      - [0] ``RUNNING``: a run is in progress or waits for its first trigger;
        [1] ``MBIST_ACTIVE``: the memory test holds the core; [2] ``HALF``: receiver 0's half
-       in its current or last run; [7:4] ``PROFILE_HALF``: for each receiver, the
-       half of its last finished profile (``prof_done_half`` at its last ``prof_done``)
+       in its current or last run; [3] ``DROPPED``: a profile or a point-in-pulse result
+       has been dropped since the last core reset; [7:4] ``PROFILE_HALF``: for each
+       receiver, the half of its last finished profile (``prof_done_half`` at its last
+       ``prof_done``)
    * - 0x00C
      - ``RUN_COUNT``
      - RO
@@ -393,6 +395,11 @@ is 0 keep their value. Bits not listed read 0 and ignore writes.
 The status counters and ``RUN_COUNT`` live in the clk domain and are cleared by a core
 reset. ``STATUS``, ``RUN_COUNT`` and the counters are read directly across the
 synchronous clk to axil_clk boundary.
+
+``STATUS.DROPPED`` is set at the clk edge at which ``PROFILE_DROPS`` or ``RESULT_DROPS``
+counts a drop, and also at every drop that a saturated counter no longer counts. Only a
+core reset clears it. Reads, AXI resets, TAP resets and memory tests leave it set, so
+software can poll ``STATUS`` alone and read the counters only when ``DROPPED`` is 1.
 
 Write rules
 ~~~~~~~~~~~

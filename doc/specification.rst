@@ -544,5 +544,19 @@ run r008). Until run r009 the top's outline was computed from its synthesized ar
 this table first gave 2335.68 um and a 650.40 um column; the netlist of r009 gave a
 column 0.48 um narrower, and that outline was the one fixed.
 
+Release 1.1 changes the top alone, by one register bit (``STATUS.DROPPED``) and the
+register in ``top_merge`` that holds it (see `Changes in 1.1`_). The RTL of
+``chiton_rx`` is that of release 1.0.
+
 Later changes to the function are made as ECOs: a script on the routed database, with
 any RTL or test change as a patch in ``eco/`` that is applied to a copy.
+
+Changes in 1.1
+--------------
+
+* ``STATUS`` bit 3 reads ``DROPPED``, which is 1 once a profile or a point-in-pulse
+  result has been dropped since the last core reset. In 1.0 the bit read 0.
+* The merger sets it at every drop that ``PROFILE_DROPS`` or ``RESULT_DROPS`` counts,
+  also once that counter has saturated, and only a core reset clears it (see
+  :doc:`interface`).
+* Nothing else in the function changes.
