@@ -44,7 +44,7 @@ OWN_CHECKS := check-floorplan-rx check-floorplan-top check-clocks-rx check-clock
   check-decap-rx check-decap-top check-offgrid-top \
   check-scan-rx check-scan-top check-mbist-rx check-mbist-top flat-timing sim-x \
   check-metal-eco mask-list partition-compare tap-currents \
-  check-selftest check-own-selftest handoff-check-selftest metal-eco-selftest base-compare-selftest tap-currents-selftest
+  check-selftest check-own-selftest handoff-check-selftest metal-eco-selftest base-compare-selftest tap-currents-selftest drc-extra-selftest
 
 .PHONY: signoff signoff-rx signoff-top own-checks
 

@@ -372,6 +372,33 @@ metal-eco-selftest:
 	grep -q 'differs BASE  Activ 1/0' $(FLOW_BUILD)/selftest/masks.log
 	grep -q 'differs metal Metal2 10/0' $(FLOW_BUILD)/selftest/masks.log
 
+# The kit's extra DRC rules (its maximal rule deck), which sign-off leaves out as a release
+# does; a run on one GDS, summarised by rule. The partition's took 53 minutes on 4 threads.
+DRC_EXTRA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+DRC_EXTRA_THREADS ?= 4
+
+# $(call drc_extra,TOP,GDS,FOLDER)
+define drc_extra
+	@rm -rf $(3) && mkdir -p $(3)
+	cd $(3) && klayout -b -r $(DRC_EXTRA_DECK) -rd input=$(abspath $(2)) -rd topcell=$(1) -rd report=maximal.lyrdb \
+	  -rd run_mode=deep -rd threads=$(DRC_EXTRA_THREADS) -rd log=maximal.log > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	python3 scripts/drc_summary.py $(3)/maximal.lyrdb | tee $(3)/summary.txt
+endef
+
+.PHONY: drc-extra-rx drc-extra-top drc-extra-selftest
+drc-extra-rx: $(RX_DIR)/final.gds
+	$(call drc_extra,chiton_rx,$<,$(RX_DIR)/drc_extra)
+
+drc-extra-top: $(TOP_DIR)/final.gds
+	$(call drc_extra,chiton_top,$<,$(TOP_DIR)/drc_extra)
+
+# the summary must fail on a report with one violation
+drc-extra-selftest:
+	mkdir -p $(FLOW_BUILD)/selftest
+	if python3 scripts/drc_summary.py tests/cases/drc/one_violation.lyrdb > $(FLOW_BUILD)/selftest/drc_extra.log; then \
+	  cat $(FLOW_BUILD)/selftest/drc_extra.log; echo "the DRC summary passed a violation"; exit 1; fi
+	grep -q 'FAIL M1.j: 1' $(FLOW_BUILD)/selftest/drc_extra.log
+
 # the top's placement is release 1.0's
 .PHONY: check-floorplan-top
 check-floorplan-top: $(BASE_DIR)/base.stamp
