@@ -104,11 +104,15 @@ SG13G2 PDK at `$PDK_ROOT`.
 | `make tools-present` | fails if a tool that the flow needs is missing (the list is in [tools/](tools/README.rst)) |
 | `make bench` | every testbench run in Verilator; `make sim-x` the four-state check of the control outputs |
 | `make synth-rx`, `make place-rx`, `make final-rx` | the partition from synthesis to placement, or through routing and its ECO stage to GDS with its LEF and Liberty views |
-| `make final-top` | the top through routing and its ECO stage to the merged GDS |
+| `make base-1.0`, `make base-compare` | release 1.0 rebuilt from its commit 885f245 in `build/base-1.0/` (a clone of this repository running its own `make handoff place-top`), and its views compared with `runs/handoff/r011-MANIFEST.txt`, each GDS by its layout hash |
+| `make final-top` | release 1.1's top: release 1.0's routed top with the metal-only ECO (`make metal-eco-top`), then the merged GDS |
+| `make check-metal-eco`, `mask-list`, `partition-compare` | the ECO against its start (no cell changed, no other net rerouted), the GDS layers that differ from release 1.0's (a base layer among them fails), and the partition's views against release 1.0's |
+| `make drc-extra-rx`, `drc-extra-top` | the kit's extra DRC rules on a level's GDS, which sign-off leaves out (about an hour for the partition) |
+| `make tap-currents` | the current through each supply tap, summed from the top's sign-off IR files |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC of every mode at three corners) in `build/handoff/` with `MANIFEST.txt`, read back by `make handoff-check` |
 | `make check-scan-rx`, `check-scan-top`, `check-mbist-rx`, `check-mbist-top`, `flat-timing` | the project's own post-layout checks; `flat-timing CHECK_SIGNOFF_TOP=DIR CHECK_SIGNOFF_RX=DIR` takes the parasitics of those sign-off runs' folders instead of the flow's |
 | `make check-floorplan-rx`, `check-floorplan-top`, `check-clocks-rx`, `check-clocks-top`, `check-spares-top`, `check-decap-top`, `check-offgrid-top` | floorplan, clock, spare-cell, decap and channel, and off-grid checks of the final layouts |
-| `make check-selftest`, `check-own-selftest`, `handoff-check-selftest` | each own check failing on its bad case |
+| `make check-selftest`, `check-own-selftest`, `handoff-check-selftest`, `metal-eco-selftest`, `base-compare-selftest`, `tap-currents-selftest`, `drc-extra-selftest` | each own check failing on its bad case |
 | `make layout-pictures` | the pictures in `doc/images/` from the final DEFs |
 | `make signoff` | both levels from the sources to GDS, the hand-off views, the whole sign-off of each level (`signoff run signoff/chiton_rx.toml`, then `signoff/chiton_top.toml`) and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `JOBS=N` sets sign-off's threads |
 
