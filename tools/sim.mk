@@ -18,7 +18,7 @@ BENCH_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_SIM := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-poppy sim-x
+.PHONY: bench bench-poppy bench-random sim-x
 
 $(BENCH_SIM): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) design.json tools/sim.mk
 	mkdir -p $(BENCH_DIR)
@@ -56,6 +56,26 @@ bench-poppy: $(BENCH_DIR)/files.f
 	  last=$$(grep 'BENCH' $(BENCH_DIR)/poppy_$$run.log | tail -1); \
 	  printf '%-9s %s\n' $$run "$$last"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+# every run with each chiton_rx instance in two states from a random start of each seed,
+# so that a register whose reset matters fails a run
+BENCH_RANDOM_SEEDS ?= 1 2 3
+
+bench-random: $(BENCH_DIR)/files.f
+	@failed=0; \
+	for start in $(BENCH_RANDOM_SEEDS); do \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/random_$${start}_$$run.log; \
+	    poppy sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --threads $(BENCH_THREADS) --seed 1 \
+	      --two-state=random:$$start --two-state-module chiton_rx \
+	      +test=$$run $(if $(BENCH_SEED),+seed=$(BENCH_SEED)) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep 'BENCH' $$log | tail -1); \
+	    printf 'start %-3s %-9s %s\n' $$start $$run "$$last"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; fi; \
+	  done; \
 	done; \
 	exit $$failed
 
