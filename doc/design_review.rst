@@ -139,3 +139,58 @@ covers it. Bench runs are named as in ``design.json``.
        stored by bin number; one bin per cycle on average
      - bench run ``shortest``: four back-to-back runs of the shortest legal length with
        no profile dropped
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (runs r011 and r012) was read again before release 1.1. Each row gives the
+finding, what was done in release 1.1 and where it is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 38 17
+
+   * - #
+     - finding
+     - action in 1.1
+     - recorded in
+   * - F1
+     - A clean rebuild reproduced every hand-off view of 1.0 but the two GDS files,
+       whose bytes differed at the same sizes.
+     - The cause is the time of writing in each GDS header. Both GDS writers now write
+       no dates, and ``scripts/gds_layout_hash.py`` hashes a stream with its dates
+       zeroed; the rebuilt 1.0 equals the release by that hash, and the manifest lists
+       each GDS's layout hash.
+     - run record r013, ``make base-compare``
+   * - F2
+     - The partition's surviving mutants remove the resets of ``bin_count``,
+       ``readout_half`` and ``prof_rd_ready``; whether those resets matter was not
+       shown.
+     - ``make bench-random`` runs every bench run with the four partitions started from
+       random register values (seeds 1 to 3): all 36 runs pass, and so do the three
+       mutants from random starts (36 runs each in the four-state simulator, and 88
+       runs of the mutant check's own build). The run fails on a partition whose
+       readout queue count loses its reset, so the random start takes effect. It
+       catches no survivor, so the mutant check's runs are unchanged.
+     - ``tools/sim.mk`` (``bench-random``), run record r013
+   * - F3
+     - The integration notes said that the current of each supply tap was not
+       measured.
+     - Sign-off's IR analysis writes the current in each resistor of the grid
+       (``NET.current.csv``) but no current per source point. ``make tap-currents``
+       sums the current that leaves each tap's feed box; the sum over the taps equals
+       the rail current. Each tap's current and each edge's share are in the
+       integration notes and the checklist.
+     - :doc:`integration`, :doc:`checklist`
+   * - F4
+     - The kit's extra DRC rules had not been run at either level.
+     - ``make drc-extra-rx`` and ``drc-extra-top`` run the kit's maximal rule deck on a
+       level's GDS and list the violations by rule.
+     - run record r013
+   * - F5
+     - The mbist mode's constraints are those of func, since the memory test is chosen
+       inside the block.
+     - The constraints and the mode table of :doc:`specification` say that both the
+       functional and the BIST paths to the SRAMs are timed in both modes.
+     - ``constraints/*/mbist.sdc``
+

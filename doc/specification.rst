@@ -552,8 +552,10 @@ Release 1.1 changes the top alone, by one register bit (``STATUS.DROPPED``) and 
 register in ``top_merge`` that holds it (see `Changes in 1.1`_). The RTL of
 ``chiton_rx`` is that of release 1.0.
 
-Later changes to the function are made as ECOs: a script on the routed database, with
-any RTL or test change as a patch in ``eco/`` that is applied to a copy.
+A later change to the function is made in ``rtl/`` and taken into the layout as an ECO
+of the last release's routed database. Release 1.1 is such a change, made in the metal and
+via layers alone with the top's spare cells (run record r013); release 1.0 stays buildable
+from its commit (``make base-1.0``).
 
 Changes in 1.1
 --------------
