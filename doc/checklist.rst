@@ -2,9 +2,11 @@ Checklist results
 =================
 
 Each target of the specification against its measured figure on the final layouts of
-both levels. Every figure comes from run r011: ``make signoff`` in a clean clone of
-commit 885f245, whose sign-off runs are ``chiton_rx`` and ``chiton_top`` (verdicts
-SIGNOFF PASS at both levels) and whose own checks ran on the same layouts. Slack is the
+both levels of release 1.1. Every figure comes from run r013: ``make signoff`` in a clean
+clone of commit 8de1cf2, whose sign-off runs are ``chiton_rx`` and ``chiton_top`` (verdicts
+SIGNOFF PASS at both levels) and whose own checks ran on the same layouts. The top is
+release 1.0's with a metal-only ECO; where a figure differs from release 1.0's (run r011),
+the row says so. Slack is the
 worst over every path of the mode, with 5% on-chip variation, the specification's clock
 uncertainty and the extraction's parasitics. Timing of the top treats the partitions as
 their timing models; flat timing reads both netlists with their own parasitics.
@@ -28,9 +30,10 @@ Timing
      - ``chiton_rx`` slack
    * - core clock, func, top
      - as above
-     - setup +0.115 ns, hold +0.090 ns
+     - setup +0.115 ns, hold +0.090 ns (as in 1.0); the new paths of 1.1 have at least
+       +3.19 ns of setup and +0.31 ns of hold
      - pass
-     - ``chiton_top`` slack
+     - ``chiton_top`` slack, the ECO's log
    * - mbist mode, partition and top
      - as above
      - partition +0.162 / +0.105 ns, top +0.115 / +0.090 ns
@@ -139,6 +142,13 @@ Layout
      - VDD 0.853%, VSS 0.80% from the six VDD and six VSS taps
      - pass
      - ``chiton_top`` ir
+   * - supply current at each tap
+     - 
+     - VDD south 33.05, 29.25, 29.44 mA and north 31.27, 28.05, 28.18 mA (south edge 51.2%);
+       VSS south 36.15, 29.47, 29.76 mA and north 31.44, 26.48, 25.93 mA (south edge 53.2%);
+       the six taps of a rail carry its 179.3 mA
+     - 
+     - ``make tap-currents``
    * - static IR drop, both levels together
      - 1.6% at the workload (2% at 1.25 times)
      - 0.917% (0.853% + 0.064%)
@@ -161,7 +171,8 @@ Layout
      - ``make check-decap-rx``, ``check-decap-top``
    * - spare cells
      - about 1% of cells, every flop within 150 um
-     - partition 1.24%, 112.2 um; top 1.41%, 125.3 um
+     - partition 1.24%, 112.2 um; top 1.39% still free after the ECO took 6 cells (1.41% in
+       1.0), 125.3 um
      - pass
      - ``make check-spares-rx``, ``check-spares-top``
    * - DRC, merged GDS
@@ -174,6 +185,17 @@ Layout
      - partition 10 of 10, top 11 of 11 items
      - pass
      - lvs checks
+   * - metal-only change of release 1.1
+     - no cell added, removed, moved or resized; base layers unchanged
+     - 0 cells added, removed, resized or moved; 16 nets rerouted (5 new); masks Metal1 to
+       Metal5 and Via1 to Via4, no base layer
+     - pass
+     - ``chiton_top`` frozen, ``make check-metal-eco``, ``mask-list``
+   * - the partition's views
+     - those of release 1.0
+     - 13 of 13 files equal, the GDS by its layout hash
+     - pass
+     - ``make partition-compare``
    * - shapes off the 5 nm grid
      - none outside the kit's cells
      - only in the kit's SRAM cells, none in the project's cells
@@ -199,7 +221,7 @@ Test and function
      - ``make check-mbist-rx``, ``check-mbist-top``
    * - scan
      - full scan, eight chains a level
-     - every flop a scan flop; eight chains of 463 to 464 flops in a partition and of 2,533 to 2,541 at the top through the partitions, shifted and captured on the final netlists
+     - every flop a scan flop; eight chains of 463 to 464 flops in a partition and of 2,533 to 2,541 at the top through the partitions, shifted and captured on the final netlists; the spare flop that holds ``DROPPED`` keeps its place in its chain
      - pass
      - ``make check-scan-rx``, ``check-scan-top``
    * - throughput
@@ -209,7 +231,7 @@ Test and function
      - bench ``workload``
    * - cell counts
      - about 15,000 a partition and 14,000 in the top's logic, 74,000 in all
-     - partition 14,612, top's own logic 13,793, all levels 72,241 (logic cells without buffers from synthesis)
+     - partition 14,612, top's own logic 13,826, all levels 72,274 (logic cells without buffers from synthesis of the 1.1 RTL; 13,793 and 72,241 in 1.0, whose cells the layout keeps)
      - pass
      - size checks
    * - mutants
@@ -219,7 +241,7 @@ Test and function
      - mutants checks
    * - coverage
      - 90% of lines and branches
-     - partition 98.7% and 99.1%, top 98.7% and 96.8%
+     - partition 98.7% and 99.1%, top 98.7% and 96.9%
      - pass
      - coverage checks
    * - four-state check of the control outputs after reset
@@ -231,6 +253,8 @@ Test and function
 Open items
 ----------
 
-No target misses, and no item is pending (``signoff/pending`` went with its last row). Four mutants of the partition's draw
-survive, each argued in run record r010, and the partition's score passes. The release
-run with sign-off's release bars is recorded apart from this table.
+No target misses, and no item is pending. Four mutants of the partition's draw survive,
+each argued in run record r010, and the partition's score passes; runs from random
+register values do not catch them either (``make bench-random``). Sign-off's draw put no
+mutant on the new lines of 1.1. The release run with sign-off's release bars is recorded
+apart from this table (run r014).

@@ -171,13 +171,50 @@ the workload's power, shared as 0.6% inside a partition and 1.0% in the top's gr
 TopMetal2 carries power only.
 
 At the peak workload the block draws 215.2 mW at the typical corner (1.20 V), 179 mA
-per rail: 47.1 mW in each partition and 26.6 mW in the top's own cells and readout
+per rail: 47.1 mW in each partition and the rest in the top's own cells and readout
 buffers. At 1.25 times that workload, as the limit states, it is 224 mA. Sign-off's
-static analysis, fed at the twelve tap points, gives 0.853% drop on VDD and 0.80% on VSS
-in the top's grid and 0.064% inside a partition, 0.92% together at the workload's power
-(run r011). The analysis reports no current for each tap. The grid is symmetric about
-mid-height, so each edge should feed about half of the current, but this share was not
-measured.
+static analysis, fed at the twelve tap points, gives 0.853% drop on VDD and 0.80% on VSS in the top's grid and
+0.064% inside a partition (run r013).
+
+Sign-off's IR analysis writes the current in each resistor of the grid but no current for
+each source point. ``make tap-currents`` sums, for each tap, the current in the resistors
+that leave its feed box (20 x 20 um on TopMetal2, on the strap or down a via); the six
+taps of a rail add up to the rail's current. The south edge feeds a little more than half,
+and the westmost tap of each edge, nearest the partitions, the most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap x, um
+     - VDD south, mA
+     - VDD north, mA
+     - tap x, um
+     - VSS south, mA
+     - VSS north, mA
+   * - 1692.16
+     - 33.05
+     - 31.27
+     - 1716.16
+     - 36.15
+     - 31.44
+   * - 1932.16
+     - 29.25
+     - 28.05
+     - 1956.16
+     - 29.47
+     - 26.48
+   * - 2124.16
+     - 29.44
+     - 28.18
+     - 2148.16
+     - 29.76
+     - 25.93
+   * - edge
+     - 91.74 (51.2%)
+     - 87.51 (48.8%)
+     - edge
+     - 95.38 (53.2%)
+     - 83.85 (46.8%)
 
 Passing bus
 -----------
@@ -211,8 +248,16 @@ Views
 -----
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the final layouts,
-writes ``MANIFEST.txt`` (size and SHA-256 of every file, with the commit that made them)
-and reads each view back in a fresh session (``check_report.txt``).
+writes ``MANIFEST.txt`` (size and SHA-256 of every file, with the commit that made them,
+and the layout hash of each GDS) and reads each view back in a fresh session
+(``check_report.txt``). The GDS files are written without dates in their headers, so a
+rebuild gives the same bytes; a GDS of release 1.0, which carries the time at which it was
+written, compares with a rebuild by its layout hash (``scripts/gds_layout_hash.py``).
+
+In release 1.1 the partition's views are release 1.0's, and ``make partition-compare``
+shows it. The top's views are new: its outline, pins, supply taps and timing budgets are
+release 1.0's, and its layout differs from release 1.0's in Metal1 to Metal5 and Via1 to
+Via4 alone (:doc:`release-notes`).
 
 .. list-table::
    :header-rows: 1

@@ -447,6 +447,8 @@ METAL_ECO_FILES := flow/scripts/metal_eco.tcl flow/scripts/kit_vias.tcl flow/chi
 # routed nets within this distance of a touched net's cells are held while it is routed (um)
 METAL_ECO_HOLD_MARGIN := 20
 METAL_ECO_ATTEMPTS := 12
+# the part of the top that the picture of the ECO shows (um)
+METAL_ECO_PICTURE_AREA := 1740 930 2300 1260
 
 $(TOP_METAL_RESULTS)/7_metal.odb.sha: $(BASE_DIR)/base.stamp $(RX_VIEWS_DIR)/views.stamp flow-always
 	$(call flow_stamp,$@,$(BASE_DIR)/base.stamp.sha $(BASE_TOP_ECO)/6_final.odb $(METAL_ECO_FILES) $(TOP_SDC_FILES) \
@@ -686,3 +688,7 @@ layout-pictures: $(RX_DIR)/final.def $(TOP_DIR)/final.def
 	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef" LAYOUT_DEF=$(TOP_DIR)/final.def \
 	  LAYOUT_PNG=doc/images/chiton_top_routed.png LAYOUT_WIDTH=480 \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }
+	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef" LAYOUT_DEF=$(TOP_DIR)/final.def \
+	  LAYOUT_PNG=doc/images/chiton_top_eco.png LAYOUT_WIDTH=900 LAYOUT_AREA="$(METAL_ECO_PICTURE_AREA)" \
+	  LAYOUT_NETS="$$(awk '$$1 == "net" { print $$2 }' $(TOP_METAL_WORK)/changes.txt | tr '\n' ' ')" \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(TOP_DIR)/picture_eco.log 2>&1 || { tail $(TOP_DIR)/picture_eco.log; exit 1; }

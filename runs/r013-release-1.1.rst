@@ -92,3 +92,190 @@ spare group's tie nets are routed again with it, since they run over its cells' 
 
 Fill and decap cells are those of release 1.0. The metal fill is drawn in 250 um tiles on
 a grid fixed to the origin, so it is redone only where a new wire takes its place.
+
+The new paths, on the stage's own extraction (each corner's capacitance scaled as sign-off
+scales it), in the functional mode:
+
+::
+
+  metal eco func: through eco_dropped_next setup 4.1838 ns to spare_28_flop/D, hold 0.3081 ns to spare_28_flop/D
+  metal eco func: through eco_read3_low setup 3.1908 ns to u_axil.s_axil_rdata[3]$_DFFE_PP_/D, hold 0.4658 ns to u_axil.s_axil_rdata[3]$_DFFE_PP_/D
+  metal eco func: through spare_28_q setup 3.2919 ns to u_axil.s_axil_rdata[3]$_DFFE_PP_/D, hold 0.6295 ns to u_axil.s_axil_rdata[3]$_DFFE_PP_/D
+  metal eco func: setup 0.1366 ns, hold 0.0923 ns, slew misses 0
+
+No repair was needed, so no spare went to timing.
+
+make signoff
+------------
+
+``make signoff JOBS=14 SIGNOFF_FLAGS=--record`` was run in a clean clone of commit
+8de1cf2 with an empty ``build/`` link. It rebuilt release 1.0 (``make base-1.0``), built
+the partition from the sources, took the ECO on release 1.0's top and finished its GDS,
+wrote and read back the hand-off views, ran the whole sign-off of the partition and then
+of the top, and ran every own check. It ended with exit code 0 after 6,329 s:
+
+::
+
+  SIGNOFF PASS chiton_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS  frozen       10 of 10 items passed, 349 s
+  SIGNOFF PASS chiton_top: 31 passed; not applicable: rebuilt, faults, record
+  signoff: chiton_rx 0, chiton_top 0, own checks 0 (exit codes)
+
+Report lines are in ``runs/signoff/chiton_rx-r013.txt`` and
+``runs/signoff/chiton_top-r013.txt``; the hand-off manifest and read-back in
+``runs/handoff/r013-MANIFEST.txt`` and ``r013-check_report.txt``; the change list, the
+DEF compare, the mask list, the tap currents and the compare of the rebuilt release 1.0
+in ``runs/eco/``. ``make base-compare`` was not yet among the own checks of commit
+8de1cf2; it was run afterwards on this run's build, with the result above.
+
+The frozen check compared the final DEF with release 1.0's rebuilt top (start
+``build/base-1.0/build/flow/chiton_top/final.def``), holding base layers, ports, pins,
+pin order, outline, clock tree and TopVia1 to TopMetal2: 0 cells added, 0 removed, 0
+resized, 0 moved, 16 nets rerouted (the 5 new nets and the 11 whose pins changed). The
+equivalence checks compared the ECO's netlist with the synthesized 1.1 RTL (equiv, 6 of 6
+items) and with the 1.1 RTL (rtl, 6 of 6 items).
+
+The three worst setup paths (slow corner) and hold paths (fast corner) of the top are
+those of release 1.0; the ECO's paths lie far from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r013 (1.1)
+     - r011 (1.0)
+     - mode
+     - path
+   * - setup
+     - +0.115
+     - +0.115
+     - func, mbist, scan_capture
+     - ``u_merge.u_buf0.u_sram`` to ``u_merge.u_buf0.read_data[57]``
+   * - setup
+     - +0.225
+     - +0.227
+     - func
+     - ``u_reset.core_hold`` to ``u_rx2`` (its reset pin)
+   * - setup
+     - +0.346
+     - +0.346
+     - func
+     - ``u_merge.u_buf0.u_sram`` to ``u_merge.u_buf0.read_data[40]``
+   * - hold
+     - +0.090
+     - +0.090
+     - every mode
+     - ``s_axil_wdata[1]`` to ``u_axil.write_data[1]``
+   * - hold
+     - +0.097
+     - +0.097
+     - every mode
+     - ``s_axil_wdata[16]`` to ``u_axil.write_data[16]``
+   * - hold
+     - +0.098
+     - +0.098
+     - every mode
+     - ``s_axil_wdata[7]`` to ``u_axil.write_data[7]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r013 (1.1)
+     - r011 (1.0)
+   * - partition setup, hold (ns)
+     - +0.162, +0.105
+     - +0.162, +0.105
+   * - top setup, hold (ns)
+     - +0.115, +0.090
+     - +0.115, +0.090
+   * - flat setup, hold over every mode (ns)
+     - +0.115, +0.090
+     - +0.115, +0.090
+   * - power (mW)
+     - 215.15
+     - 215.15
+   * - static drop at the top, VDD and VSS
+     - 0.853%, 0.80%
+     - 0.853%, 0.80%
+   * - logic cells, top and all levels (synthesis)
+     - 13,826, 72,274
+     - 13,793, 72,241
+   * - top wire length (um), timed endpoints
+     - 3,091,408, 48,904
+     - 3,090,140, 48,898
+   * - free spare cells at the top
+     - 366 (1.39%)
+     - 372 (1.41%)
+   * - mutants, top and partition
+     - 28/30 and 17/20, 26/30 and 16/20
+     - the same
+   * - coverage of the top, lines and branches
+     - 98.7%, 96.9%
+     - 98.7%, 96.8%
+   * - clock check, port registers
+     - +0.044 ns (239), -0.080 ns (773)
+     - the same
+   * - MBIST on the top's netlist
+     - 0x06
+     - 0x06
+
+Masks
+-----
+
+``make mask-list`` compares the merged GDS of the rebuilt release 1.0 with release
+1.1's, each layer and datatype over every cell and every placed instance. Thirteen of 47
+differ, all of them metal, via or metal fill: the masks to be made again are Metal1 to
+Metal5 and Via1 to Via4. The metal fill of Metal2 to Metal5 differs where new wires took
+its place; Metal1's fill and every other layer are unchanged.
+
+::
+
+  13 of 47 layers differ: Metal1 8/0, Metal2 10/0, Metal2 10/22, Via1 19/0, Via2 29/0, Metal3 30/0, Metal3 30/22, Via3 49/0, Metal4 50/0, Metal4 50/22, Via4 66/0, Metal5 67/0, Metal5 67/22
+  0 base layers differ
+
+A first version of the compare marked every layer as different, because it took the
+differing via instances of the top cell as a change of the whole cell; it now marks only
+the layers of the instances that differ.
+
+The partition
+-------------
+
+The partition was built from the sources of this commit, whose RTL of ``chiton_rx`` is
+that of release 1.0. ``make partition-compare`` found its 13 views equal to release 1.0's
+(the GDS by its layout hash, since it is now written without dates), and its sign-off
+passed with the figures of r011.
+
+Other findings of the review of release 1.0
+-------------------------------------------
+
+- **Extra DRC rules.** The kit's maximal rule deck ran on the partition's GDS (release
+  1.0's handoff file, whose layout hash is that of release 1.1's) with the command that
+  ``make drc-extra-rx`` holds, on 4 threads: 272 rules, 0 violations, 3,169 s. As that
+  ended within two hours, the same deck was started on the top's merged GDS of release
+  1.1 (layout hash 573b98e5, that of this run) on 3 threads. It had not ended when this record was written, after two hours; its
+  result is not part of this release.
+- **Random starts.** ``make bench-random`` runs all twelve bench runs with the four
+  partitions started from random register values, seeds 1 to 3: 36 of 36 pass. With the
+  reset of ``bin_count``, ``readout_half`` or ``prof_rd_ready`` removed, the 36 runs pass
+  as well, and so do 88 runs of sign-off's own mutant build from random starts; a
+  partition whose readout queue count loses its reset fails, which shows that the random
+  start takes effect. No survivor is caught, so the mutant check's runs are unchanged.
+- **Tap currents.** Sign-off's IR analysis writes the current in each resistor of the
+  grid but none per source point. ``make tap-currents`` sums the current leaving each
+  tap's feed box: VDD 179.3 mA, 51.2% through the south taps; VSS 179.2 mA, 53.2% south
+  (``runs/eco/r013-tap-currents.txt``).
+- **mbist constraints.** Both modes time the functional and the BIST paths to the SRAMs
+  with the same constraints, as the constraints and the specification now say.
+
+Not run or not checked
+----------------------
+
+- Sign-off's mutant draw put no mutant on the new lines. Fifteen mutants of those lines,
+  applied by hand to scratch copies, were each caught by the bench run ``dropped``; that
+  work was not committed.
+- ``PROFILE_DROPS`` is not driven to saturation in the bench (about 24 million cycles);
+  ``DROPPED`` after that counter saturates rests on the RTL, which sets it on the same
+  condition as before saturation.
+- Five of the nearest spare outputs had no free Metal2 track over them; the inverter that
+  was used stands 180 um from the read mux, on a path with over 3 ns of slack.

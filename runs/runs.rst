@@ -182,3 +182,21 @@ main figures with it.
      - 0
      - 0
      - release 1.0
+   * - :doc:`r013-release-1.1`
+     - chiton_rx
+     - make signoff, SIGNOFF PASS; views equal release 1.0's
+     - +0.162
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - release 1.1 (partition of 1.0)
+   * - :doc:`r013-release-1.1`
+     - chiton_top
+     - metal-only ECO of 1.0, make signoff, SIGNOFF PASS with frozen
+     - +0.115
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - release 1.1

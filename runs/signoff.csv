@@ -18,11 +18,11 @@ chiton_top,core_area_um2,6.35741e+06
 chiton_top,die_area_um2,6.53202e+06
 chiton_top,excepted_endpoints,378
 chiton_top,exceptions,9
-chiton_top,hold_slack_ns,0.090181
+chiton_top,hold_slack_ns,0.09021
 chiton_top,max_delays_ns,14.5
 chiton_top,period_ns,7.5
-chiton_top,power_mw,215.152
-chiton_top,setup_slack_ns,0.114943
+chiton_top,power_mw,215.154
+chiton_top,setup_slack_ns,0.114905
 chiton_top,synth_cells,14740
-chiton_top,timed_endpoints,48898
-chiton_top,wire_length_um,3.09014e+06
+chiton_top,timed_endpoints,48904
+chiton_top,wire_length_um,3.09141e+06

@@ -22,51 +22,98 @@ north edge.
 
 ## Status
 
-**Signed off at both levels.** One `make signoff` in a clean clone of commit 885f245
-(run r011) rebuilt both levels from the sources to GDS, with the ECO stage and the
-hand-off views, and gave SIGNOFF PASS at `chiton_rx` (29 checks) and at `chiton_top`
-(30 checks); every own check passed. No item is pending: `signoff/pending` went with its last row. The figures below come
-from that run; the [checklist](doc/checklist.rst) gives every target of the
-specification with its figure. Release 1.0 is described below.
+**Release 1.1 is signed off at both levels.** It adds `STATUS.DROPPED` as a metal-only
+ECO of the top on the base layers of release 1.0. One `make signoff` in a clean clone of
+commit 8de1cf2 (run r013) rebuilt release 1.0 from its commit, took the ECO on its routed
+top, rebuilt the partition from the sources, wrote the hand-off views and gave
+SIGNOFF PASS at `chiton_rx` (29 checks) and at `chiton_top` (31 checks, the frozen check
+against release 1.0 among them), with every own check passing, in 6,329 s. No item is pending. The figures below come from that run; the
+[checklist](doc/checklist.rst) gives every target of the specification with its figure.
+Releases 1.1 and 1.0 are described below, and the [release notes](doc/release-notes.rst)
+list what changed.
 
-The RTL is frozen (see [the specification](doc/specification.rst), section RTL freeze).
-Runs are recorded in [runs/](runs/runs.rst) and excerpted in [runs/signoff/](runs/signoff/).
+The RTL of release 1.1 is frozen (see [the specification](doc/specification.rst), section
+RTL freeze). Runs are recorded in [runs/](runs/runs.rst) and excerpted in
+[runs/signoff/](runs/signoff/).
 
-| target | specification | measured (r011) | source |
+| target | specification | measured (r013) | source |
 |---|---|---|---|
 | timing, partition | 7.5 ns; setup at slow, hold at fast, in all four modes | setup +0.162 ns, hold +0.105 ns; 84 of 84 slack items | `chiton_rx` |
-| timing, top | as above | setup +0.115 ns, hold +0.090 ns; 84 of 84 slack items | `chiton_top` |
+| timing, top | as above | setup +0.115 ns, hold +0.090 ns; 84 of 84 slack items; the new paths have at least +3.19 ns of setup and +0.31 ns of hold | `chiton_top`, the ECO's log |
 | flat timing across the hierarchy | every mode at both corners | setup +0.115 ns, hold +0.090 ns, no net unannotated | `make flat-timing` on the runs' parasitics |
 | other clocks | AXI4-Lite 66.7 MHz, JTAG 20 MHz, scan shift 25 MHz | met; clocks 44 of 44, crossings 10 of 10 | `chiton_top` |
 | port registers against the mean clock | within 300 ps | partition +0.044 ns, top -0.080 ns | `make check-clocks-rx`, `check-clocks-top` |
-| cells | about 15,000 a partition, 14,000 in the top, 74,000 in all | 14,612, 13,793, 72,241 | size checks |
+| cells | about 15,000 a partition, 14,000 in the top, 74,000 in all | 14,612, 13,826, 72,274 (synthesis of the 1.1 RTL; the layout's cells are release 1.0's) | size checks |
 | partition outline and utilization | 52% at the start, frozen | 1614.72 x 665.28 um, 0.520 at the floorplan | goals, `make check-floorplan-rx` |
 | top outline, channels | frozen; channels at most 30 um | 2335.20 x 2797.20 um; 30.00 um | goals, `make check-decap-top` |
 | throughput | four 133 MS/s streams | 533.3 input samples per us | bench `workload` |
 | static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.064%, top 0.853% (VDD) with each partition's 47.1 mW counted | ir checks |
-| power at the peak workload | | 215.2 mW at typical, 179 mA a rail | `chiton_top` power |
+| power at the peak workload | | 215.2 mW at typical, 179 mA a rail, 51% of it through the south taps | `chiton_top` power, `make tap-currents` |
 | DRC, LVS | clean on the merged GDS | clean at both levels (the kit's extra rules left out, as at a release) | drc, lvs checks |
 | antennas, fill, decap | none; density on every layer; decap in every gap | none; density rules met; no gap | antenna, drc, `make check-decap-rx`, `check-decap-top` |
-| spare cells | about 1%, every flop within 150 um | partition 1.24%, 112.2 um; top 1.41%, 125.3 um | `make check-spares-rx`, `check-spares-top` |
+| spare cells | about 1%, every flop within 150 um | partition 1.24%, 112.2 um; top 1.39% free after the ECO took 6 cells, 125.3 um | `make check-spares-rx`, `check-spares-top` |
 | MBIST | all ten SRAMs from the TAP, on the final netlist | passes, status 0x06 | `make check-mbist-rx`, `check-mbist-top` |
-| scan | eight chains a level | shift and capture pass on both final netlists | `make check-scan-rx`, `check-scan-top` |
+| scan | eight chains a level | shift and capture pass on both final netlists; the flop that holds `DROPPED` keeps its place in its chain | `make check-scan-rx`, `check-scan-top` |
 | mutants | 85% and 70% | partition 26 of 30 and 16 of 20, top 28 of 30 and 17 of 20 | mutants checks |
-| coverage | 90% of lines and branches | partition 98.7% and 99.1%, top 98.7% and 96.8% | coverage checks |
+| coverage | 90% of lines and branches | partition 98.7% and 99.1%, top 98.7% and 96.9% | coverage checks |
 
 Closed: the specification, interface and integration notes; the reference model and
-the self-checking testbench (eleven runs, bit-exact); the RTL of both levels, frozen;
-constraints in four modes; synthesis, scan, clock trees, routing, the ECO stage and GDS
-of both levels; the hand-off views and their read-back; the whole sign-off of both levels
+the self-checking testbench (twelve runs, bit-exact); the RTL of both levels, frozen;
+constraints in four modes; synthesis, scan, clock trees, routing, the ECO stages and GDS
+of both levels; release 1.0 rebuilt from its commit and equal to it; the metal-only ECO
+of release 1.1; the hand-off views and their read-back; the whole sign-off of both levels
 in one `make signoff`; the project's own checks, each seen to fail on a bad case.
 
 Open and noticed:
 - four mutants of the partition's draw survive; none is seen at a port, for the reasons
-  in run record r010, and the score passes;
+  in run record r010, and runs from random register values (`make bench-random`) pass
+  with the three reset mutants among them, so those resets do not show at a port;
+- sign-off's mutant draw put no mutant on the new lines of 1.1; fifteen mutants of those
+  lines, applied by hand in scratch copies, were each caught by the bench run `dropped`
+  (not committed);
+- the bench drives `RESULT_DROPS` to saturation but not `PROFILE_DROPS` (about 24 million
+  cycles), and checks the cycle in which `DROPPED` rises only to within the 8 to 16
+  cycles between two reads; the twelve runs take about 47 s in sign-off, over the 40 s
+  at which it notes that its gate-level and mutant checks grow slow;
 - the top's timing models carry no on-chip variation, and their setup figure on
   `scan_en` at the typical and fast corners is smaller than the layout's, which borrows
   time into the lockup latches (see the [integration notes](doc/integration.rst));
-- the static analysis reports no current for each supply tap;
-- the kit's extra DRC rules were not run at either level.
+- the kit's extra DRC rules: the partition's GDS has no violation of them (272 rules,
+  53 minutes); their run on the top's merged GDS of release 1.1 had not ended when
+  this was written (started at the end of the ECO's first build, on 3 threads);
+- sign-off's `[frozen] layers` holds the layers that it names unchanged, so the top's
+  configuration names TopVia1 to TopMetal2, which the ECO leaves alone, rather than the
+  layers that it may change.
+
+## Release 1.1
+
+Release 1.1 adds `STATUS.DROPPED` (see the [release notes](doc/release-notes.rst)). It
+is built from commit 8de1cf2 (run r013), as a metal-only ECO of release 1.0's top:
+
+- **Verdicts:** SIGNOFF PASS at `chiton_rx` (29 checks) and `chiton_top` (31 checks) in `make signoff`
+  (run r013); the release bars are run in run r014.
+- **Frozen against release 1.0** (sign-off's frozen check, start `build/base-1.0/build/flow/chiton_top/final.def`):
+  0 cells added, 0 removed, 0 resized, 0 moved; 16 nets rerouted (5 new and 11 whose
+  pins changed, the used spare groups' tie nets among them); base layers, ports, pins,
+  pin order, outline, clock tree and TopVia1 to TopMetal2 unchanged. Six spare cells
+  were used (a scan flop, three NAND gates, a NOR gate and an inverter), with 1,266 um of
+  new wire.
+- **Masks to be made again:** Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+  Metal5 (`make mask-list` on the merged GDS of both releases). No base layer and no top
+  metal differs.
+- **Views:** `make handoff` writes the 1.1 views into `build/handoff/` as for release
+  1.0 (table below), with `MANIFEST.txt`, which now also gives each GDS's layout hash,
+  and `check_report.txt`. The manifest and read-back of r013 are in
+  [runs/handoff/](runs/handoff/). The partition's views equal release 1.0's
+  (`make partition-compare`).
+- **To build release 1.1:** link `build/` to a large disk (about 10 GB), then run
+  `make signoff` (about 105 minutes on 15 cores with `JOBS=14`). It rebuilds
+  release 1.0 first, so git must hold commit 885f245, as a clone of this repository does.
+- **To build release 1.0:** `make base-1.0` clones this repository into
+  `build/base-1.0/src`, checks out commit 885f245 and runs its own `make handoff
+  place-top` there (about 20 minutes); `make base-compare` then compares its views with
+  `runs/handoff/r011-MANIFEST.txt`, each GDS by its layout hash. A clean clone of commit
+  885f245 with its own `make signoff` builds and signs off release 1.0 as in run r011.
 
 ## Release 1.0
 
@@ -114,7 +161,7 @@ SG13G2 PDK at `$PDK_ROOT`.
 | `make check-floorplan-rx`, `check-floorplan-top`, `check-clocks-rx`, `check-clocks-top`, `check-spares-top`, `check-decap-top`, `check-offgrid-top` | floorplan, clock, spare-cell, decap and channel, and off-grid checks of the final layouts |
 | `make check-selftest`, `check-own-selftest`, `handoff-check-selftest`, `metal-eco-selftest`, `base-compare-selftest`, `tap-currents-selftest`, `drc-extra-selftest` | each own check failing on its bad case |
 | `make layout-pictures` | the pictures in `doc/images/` from the final DEFs |
-| `make signoff` | both levels from the sources to GDS, the hand-off views, the whole sign-off of each level (`signoff run signoff/chiton_rx.toml`, then `signoff/chiton_top.toml`) and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `JOBS=N` sets sign-off's threads |
+| `make signoff` | release 1.0 rebuilt from its commit, the partition from the sources, the top's metal-only ECO to GDS, the hand-off views, the whole sign-off of each level (`signoff run signoff/chiton_rx.toml`, then `signoff/chiton_top.toml`) and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `JOBS=N` sets sign-off's threads |
 
 Every stage is redone only when the content of its inputs changes, so a second `make`
 rebuilds nothing. A change to the top's settings leaves the partition as it is, but for its
