@@ -12,13 +12,16 @@ of a passing 144-bit calibration bus.
 
 ![routed top level](doc/images/chiton_top_routed.png)
 
-The picture shows the routed top level (run r011, drawn by `make layout-pictures`):
+The picture shows the routed top level of release 1.1 (run r013, drawn by
+`make layout-pictures`):
 the four partitions in the west column with the TopMetal2 supply straps across them and
 the TopMetal1 bridges in the channels between them, the top's own column on the east
 with its TopMetal1 straps and the supply taps at its north and south ends, and the two
 readout buffers in its north-east and south-east corners.
 [The routed partition](doc/images/chiton_rx_routed.png) has its two SRAMs along the
-north edge.
+north edge. [The ECO of release 1.1](doc/images/chiton_top_eco.png) shows the part of the
+top column between x 1740 and 2300 um and y 930 and 1260 um, with the nets that the ECO
+touched highlighted over the cells.
 
 ## Status
 
@@ -132,11 +135,12 @@ recorded figure within 2% of `runs/signoff.csv`. The hand-off views are built by
 | constraints | `constraints/LEVEL/MODE.sdc` for func, mbist, scan_shift and scan_capture |
 | manifest, read-back | `MANIFEST.txt`, `check_report.txt` |
 
-The manifest and read-back of r011 are in [runs/handoff/](runs/handoff/); the
-[integration notes](doc/integration.rst) say how to place, feed, clock and test the block
-and what each view holds, and the [checklist](doc/checklist.rst) gives every target with
-its figure. To build it: link `build/` to a large disk, then run `make signoff` (about
-80 minutes on 15 cores with `JOBS=14`).
+The manifest and read-back of r011 are in [runs/handoff/](runs/handoff/). Release 1.0 is
+rebuilt by `make base-1.0` (see Release 1.1), or by `make signoff` in a clean clone of
+commit 885f245 (about 80 minutes on 15 cores with `JOBS=14`), whose README and documents
+describe it. The [integration notes](doc/integration.rst) say how to place, feed, clock
+and test the block and what each view holds, and the [checklist](doc/checklist.rst) gives
+every target of release 1.1 with its figure.
 
 ## Using it
 
