@@ -200,3 +200,21 @@ main figures with it.
      - 0
      - 0
      - release 1.1
+   * - :doc:`r014-release-1.1`
+     - chiton_rx
+     - release bars, SIGNOFF PASS
+     - +0.162
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - release 1.1
+   * - :doc:`r014-release-1.1`
+     - chiton_top
+     - release bars, SIGNOFF PASS with frozen
+     - +0.115
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - release 1.1

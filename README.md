@@ -94,7 +94,9 @@ Release 1.1 adds `STATUS.DROPPED` (see the [release notes](doc/release-notes.rst
 is built from commit 8de1cf2 (run r013), as a metal-only ECO of release 1.0's top:
 
 - **Verdicts:** SIGNOFF PASS at `chiton_rx` (29 checks) and `chiton_top` (31 checks) in `make signoff`
-  (run r013); the release bars are run in run r014.
+  (run r013); with sign-off's release bars (run r014, a clean clone of commit 734bab0
+  with a copy of r013's build), SIGNOFF PASS at `chiton_rx` (30 checks, record 15 of 15)
+  and at `chiton_top` (32 checks, frozen among them, record 16 of 16).
 - **Frozen against release 1.0** (sign-off's frozen check, start `build/base-1.0/build/flow/chiton_top/final.def`):
   0 cells added, 0 removed, 0 resized, 0 moved; 16 nets rerouted (5 new and 11 whose
   pins changed, the used spare groups' tie nets among them); base layers, ports, pins,
