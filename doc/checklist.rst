@@ -180,6 +180,12 @@ Layout
      - partition 0 markers; top 3 of 3 items with the partitions from their own run
      - pass
      - drc checks
+   * - the kit's extra DRC rules (left out by sign-off, as at a release)
+     - 
+     - partition none of 272 rules; top one violation of TM1Fil.b, two TopMetal1 fill
+       boxes 1.9 um apart where two fill tiles meet, also in release 1.0
+     - open
+     - ``make drc-extra-rx``, ``drc-extra-top`` (run record r013)
    * - LVS, merged GDS
      - clean
      - partition 10 of 10, top 11 of 11 items
@@ -253,7 +259,9 @@ Test and function
 Open items
 ----------
 
-No target misses, and no item is pending. Four mutants of the partition's draw survive,
+No target of the specification misses, and no sign-off item is pending. The kit's extra
+DRC rules, which sign-off leaves out, find one fill spacing at the top (above), which is
+open. Four mutants of the partition's draw survive,
 each argued in run record r010, and the partition's score passes; runs from random
 register values do not catch them either (``make bench-random``). Sign-off's draw put no
 mutant on the new lines of 1.1. The release run with sign-off's release bars is recorded

@@ -185,7 +185,9 @@ finding, what was done in release 1.1 and where it is recorded.
    * - F4
      - The kit's extra DRC rules had not been run at either level.
      - ``make drc-extra-rx`` and ``drc-extra-top`` run the kit's maximal rule deck on a
-       level's GDS and list the violations by rule.
+       level's GDS and list the violations by rule. The partition has none. The top has
+       one, TM1Fil.b: two TopMetal1 fill boxes 1.9 um apart where two fill tiles meet,
+       as in release 1.0. It stays open, since a fix changes the TopMetal1 mask.
      - run record r013
    * - F5
      - The mbist mode's constraints are those of func, since the memory test is chosen

@@ -71,6 +71,14 @@ GatPoly, Cont, the implants and the wells are unchanged. The masks to be made ag
 therefore Metal1 to Metal5 and Via1 to Via4. The list is written by ``make mask-list``,
 which compares the rebuilt release 1.0 with release 1.1 layer by layer.
 
+Known issue
+~~~~~~~~~~~
+
+The kit's extra DRC rules, which sign-off leaves out as a release does, find one
+violation in the top's merged GDS: two TopMetal1 fill boxes 1.9 um apart (TM1Fil.b wants
+3.00 um) at x 2250 um, y 40 um, where two fill tiles meet. Release 1.0 has the same
+boxes. The partition has no violation of those rules.
+
 Views
 ~~~~~
 

@@ -253,8 +253,17 @@ Other findings of the review of release 1.0
   1.0's handoff file, whose layout hash is that of release 1.1's) with the command that
   ``make drc-extra-rx`` holds, on 4 threads: 272 rules, 0 violations, 3,169 s. As that
   ended within two hours, the same deck was started on the top's merged GDS of release
-  1.1 (layout hash 573b98e5, that of this run) on 3 threads. It had not ended when this record was written, after two hours; its
-  result is not part of this release.
+  1.1 (layout hash 573b98e5, that of this run) on 3 threads. It ended after 9,506 s
+  with one violation of 272 rules, TM1Fil.b (TopMetal1 fill spaced at least 3.00 um):
+  two TopMetal1 fill boxes 1.9 um apart at x 2249.6 to 2251.5 um, y 37.8 to 42.8 um.
+  The cause is the fill's tiling. ``scripts/gds_fill.py`` fills 250 um tiles apart and
+  spaces each box only from the boxes of its own tile, so two boxes of different sizes
+  from tiles that meet at x 2250 um can stand closer than the rule. Release 1.0 has the
+  same two boxes (the mask list finds TopMetal1's fill unchanged), and sign-off's deck
+  without the extra rules does not hold this rule. It is listed, not fixed, in release
+  1.1: a fix changes the TopMetal1 mask (its fill) and needs another whole sign-off and
+  release run, which did not fit in the time left. The fix is a pass after the tiles that
+  removes the boxes that stand too close to a box of a neighbouring tile.
 - **Random starts.** ``make bench-random`` runs all twelve bench runs with the four
   partitions started from random register values, seeds 1 to 3: 36 of 36 pass. With the
   reset of ``bin_count``, ``readout_half`` or ``prof_rd_ready`` removed, the 36 runs pass

@@ -82,8 +82,11 @@ Open and noticed:
   `scan_en` at the typical and fast corners is smaller than the layout's, which borrows
   time into the lockup latches (see the [integration notes](doc/integration.rst));
 - the kit's extra DRC rules: the partition's GDS has no violation of them (272 rules,
-  53 minutes); their run on the top's merged GDS of release 1.1 had not ended when
-  this was written (started at the end of the ECO's first build, on 3 threads);
+  53 minutes); the top's merged GDS of release 1.1 has one, TM1Fil.b, two TopMetal1
+  fill boxes 1.9 um apart (3.00 um required) at x 2250 um, y 40 um, where two fill tiles
+  meet. Release 1.0 has the same boxes. It is listed and not fixed: the fill spaces each
+  box only from its own tile's boxes, and a fix changes the TopMetal1 mask and needs
+  another whole sign-off (run record r013);
 - sign-off's `[frozen] layers` holds the layers that it names unchanged, so the top's
   configuration names TopVia1 to TopMetal2, which the ECO leaves alone, rather than the
   layers that it may change.
