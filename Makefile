@@ -43,8 +43,8 @@ ci: ci-function
 OWN_CHECKS := check-floorplan-rx check-floorplan-top check-clocks-rx check-clocks-top check-spares-rx check-spares-top \
   check-decap-rx check-decap-top check-offgrid-top \
   check-scan-rx check-scan-top check-mbist-rx check-mbist-top flat-timing sim-x \
-  base-compare check-metal-eco mask-list partition-compare tap-currents \
-  check-selftest check-own-selftest handoff-check-selftest metal-eco-selftest base-compare-selftest tap-currents-selftest drc-extra-selftest
+  tap-currents \
+  check-selftest check-own-selftest handoff-check-selftest base-compare-selftest tap-currents-selftest drc-extra-selftest
 
 .PHONY: signoff signoff-rx signoff-top own-checks
 

@@ -1,16 +1,14 @@
-# release 1.0, rebuilt from its commit: the base layers of release 1.1 and the start of its
-# metal-only ECO. The release's own make builds it in a clone of this repository, with a
-# build folder of its own, and its hand-off views are compared with the release's manifest.
+# release 1.1, rebuilt from its commit. The release's own make builds it in a clone of this
+# repository, with a build folder of its own; its make in turn rebuilds release 1.0 from
+# 885f245, the start of 1.1's metal-only ECO. Its hand-off views are then compared with the
+# release's manifest, each GDS by its layout hash where the bytes differ.
 
-BASE_COMMIT := 885f2459b2f256017d03ca0875a17248d55df71e
-BASE_DIR := build/base-1.0
+BASE_COMMIT := 8de1cf2911d5a01adacdd8cee0b9d664391cba5d
+BASE_DIR := build/release-1.1
 BASE_SRC := $(BASE_DIR)/src
 BASE_BUILD := $(BASE_DIR)/build
-BASE_TOP_DIR := $(BASE_BUILD)/flow/chiton_top
-BASE_TOP_FINAL := $(BASE_TOP_DIR)/results/ihp-sg13g2/chiton_top/eco/6_final
 BASE_HANDOFF := $(BASE_BUILD)/handoff
-BASE_MANIFEST := runs/handoff/r011-MANIFEST.txt
-BASE_LAYOUTS := runs/handoff/r011-layouts.txt
+BASE_MANIFEST := runs/handoff/r013-MANIFEST.txt
 
 # the stamp holds the commit alone: the release's sources are fixed by it
 $(BASE_DIR)/base.stamp.sha: flow-always
@@ -22,26 +20,20 @@ $(BASE_DIR)/base.stamp: $(BASE_DIR)/base.stamp.sha
 	git clone --quiet --no-checkout . $(BASE_SRC)
 	git -C $(BASE_SRC) checkout --quiet --detach $(BASE_COMMIT)
 	ln -s $(abspath $(BASE_BUILD)) $(BASE_SRC)/build
-	@echo "release 1.0: make handoff in $(BASE_SRC) (log $(BASE_DIR)/make.log)"
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_SRC) handoff place-top > $(BASE_DIR)/make.log 2>&1 \
-	  || { tail -30 $(BASE_DIR)/make.log; exit 1; }
+	@echo "release 1.1: make handoff in $(BASE_SRC) (log $(BASE_DIR)/make.log)"
+	@start=$$(date +%s); \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_SRC) handoff > $(BASE_DIR)/make.log 2>&1 \
+	  || { tail -30 $(BASE_DIR)/make.log; exit 1; }; \
+	echo "release 1.1: built in $$(( $$(date +%s) - start )) s"
 	touch $@
 	$(flow_record)
 
-.PHONY: base-1.0 base-compare
-base-1.0: $(BASE_DIR)/base.stamp
+.PHONY: release-1.1 release-1.1-compare
+release-1.1: $(BASE_DIR)/base.stamp
 
 # every view of the rebuilt release equals the release's, a GDS at least by its layout hash
-base-compare: $(BASE_DIR)/base.stamp
-	python3 scripts/release_compare.py --manifest $(BASE_MANIFEST) --layouts $(BASE_LAYOUTS) \
-	  --report $(BASE_DIR)/compare.txt $(BASE_HANDOFF)
-
-# the partition's views equal release 1.0's, its GDS at least by its layout hash
-.PHONY: partition-compare
-partition-compare:
-	@mkdir -p $(HANDOFF_WORK)
-	python3 scripts/release_compare.py --manifest $(BASE_MANIFEST) --layouts $(BASE_LAYOUTS) --only 'chiton_rx*' \
-	  --only 'constraints/chiton_rx/*' --report $(HANDOFF_WORK)/partition_compare.txt $(HANDOFF)
+release-1.1-compare: $(BASE_DIR)/base.stamp
+	python3 scripts/release_compare.py --manifest $(BASE_MANIFEST) --report $(BASE_DIR)/compare.txt $(BASE_HANDOFF)
 
 # the compare must fail on a view that differs and on a GDS whose layout differs
 .PHONY: base-compare-selftest

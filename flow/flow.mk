@@ -9,7 +9,7 @@ FLOW_MODES := func mbist scan_shift scan_capture
 
 # scripts that the stock flow runs; a change in one redoes the level from its floorplan.
 # Each level skips the other's own hooks (rx_*, top_*).
-FLOW_OWN_SCRIPTS := eco metal_eco mode_timing stage_timing write_def
+FLOW_OWN_SCRIPTS := eco mode_timing stage_timing write_def
 FLOW_HOOKS = $(filter-out $(FLOW_OWN_SCRIPTS:%=flow/scripts/%.tcl),$(sort $(wildcard flow/scripts/*.tcl)))
 RX_HOOKS = $(filter-out flow/scripts/top_%,$(FLOW_HOOKS))
 TOP_HOOKS = $(filter-out flow/scripts/rx_%,$(FLOW_HOOKS))
@@ -347,31 +347,6 @@ $(TOP_DIR)/reports/timing.stamp: $(TOP_DIR)/reports/timing.stamp.sha
 .PHONY: place-top
 place-top: $(TOP_DIR)/placed.def $(TOP_DIR)/floorplan.def $(TOP_DIR)/reports/timing.stamp
 
-# masks of release 1.1: each GDS layer of the merged top that differs from release 1.0's;
-# a base layer among them fails
-.PHONY: mask-list
-mask-list: $(TOP_DIR)/final.gds $(BASE_DIR)/base.stamp
-	@mkdir -p $(TOP_DIR)/reports
-	$(PYTHON_EXE) scripts/gds_layer_diff.py --top chiton_top --report $(TOP_DIR)/reports/mask_list.txt \
-	  $(BASE_HANDOFF)/chiton_top.gds $(TOP_DIR)/final.gds
-
-# the ECO's compare must fail on a moved cell and a rerouted net that the change list does
-# not name, and the mask list on a changed base layer
-.PHONY: metal-eco-selftest
-metal-eco-selftest:
-	mkdir -p $(FLOW_BUILD)/selftest
-	if python3 scripts/def_compare.py --touched tests/cases/eco/changes.txt --report $(FLOW_BUILD)/selftest/eco.txt \
-	  tests/cases/eco/start.def tests/cases/eco/final.def > $(FLOW_BUILD)/selftest/eco.log; then \
-	  cat $(FLOW_BUILD)/selftest/eco.log; echo "the ECO compare passed a moved cell and a rerouted net"; exit 1; fi
-	grep -q 'FAIL cell moved: u2' $(FLOW_BUILD)/selftest/eco.log
-	grep -q 'FAIL net b changed but is not in the change list' $(FLOW_BUILD)/selftest/eco.log
-	$(PYTHON_EXE) tests/cases/masks/make_case.py $(FLOW_BUILD)/selftest/masks
-	if $(PYTHON_EXE) scripts/gds_layer_diff.py --top case --report $(FLOW_BUILD)/selftest/masks.txt \
-	  $(FLOW_BUILD)/selftest/masks/before.gds $(FLOW_BUILD)/selftest/masks/after.gds > $(FLOW_BUILD)/selftest/masks.log; then \
-	  cat $(FLOW_BUILD)/selftest/masks.log; echo "the mask list passed a changed Activ shape"; exit 1; fi
-	grep -q 'differs BASE  Activ 1/0' $(FLOW_BUILD)/selftest/masks.log
-	grep -q 'differs metal Metal2 10/0' $(FLOW_BUILD)/selftest/masks.log
-
 # The kit's extra DRC rules (its maximal rule deck), which sign-off leaves out as a release
 # does; a run on one GDS, summarised by rule. The partition's took 53 minutes on 4 threads.
 DRC_EXTRA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
@@ -399,11 +374,10 @@ drc-extra-selftest:
 	  cat $(FLOW_BUILD)/selftest/drc_extra.log; echo "the DRC summary passed a violation"; exit 1; fi
 	grep -q 'FAIL M1.j: 1' $(FLOW_BUILD)/selftest/drc_extra.log
 
-# the top's placement is release 1.0's
 .PHONY: check-floorplan-top
-check-floorplan-top: $(BASE_DIR)/base.stamp
+check-floorplan-top: place-top
 	python3 scripts/check_floorplan.py --level chiton_top --config flow/chiton_top/config.mk \
-	  --floorplan $(BASE_TOP_DIR)/floorplan.def --placed $(BASE_TOP_DIR)/placed.def --lef $(RX_VIEWS_DIR)/chiton_rx.lef
+	  --floorplan $(TOP_DIR)/floorplan.def --placed $(TOP_DIR)/placed.def --lef $(RX_VIEWS_DIR)/chiton_rx.lef
 
 $(TOP_RESULTS)/4_cts.odb.sha: $(TOP_RESULTS)/3_place.odb flow-always
 	$(call flow_stamp,$@,$(TOP_RESULTS)/3_place.odb.sha $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW_FILES),$(FLOW_PNR_VARS) $(TOP_PARTITION))
@@ -434,73 +408,22 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds.sha
 	$(call flow_orfs,chiton_top,do-finish do-gds,$(TOP_PARTITION)) > $(TOP_DIR)/finish.log 2>&1 || { tail -30 $(TOP_DIR)/finish.log; exit 1; }
 	$(flow_record)
 
-# the top's own ECO round of the full flow (flow variant 'eco'), which gave release 1.0
+# the top's final layout is its ECO round's (flow variant 'eco')
 TOP_ECO_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
 
-# Release 1.1: the top's final layout is release 1.0's, rebuilt from its commit, with the
-# metal-only ECO of flow/chiton_top/metal_eco_edits.tcl (flow variant 'metal'). The
-# partition is this tree's, whose views equal release 1.0's.
-TOP_METAL_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/chiton_top/metal
-TOP_METAL_WORK := $(TOP_DIR)/metal_eco
-BASE_TOP_ECO := $(BASE_TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
-METAL_ECO_FILES := flow/scripts/metal_eco.tcl flow/scripts/kit_vias.tcl flow/chiton_top/metal_eco_edits.tcl $(FLOW_PNR_TRIAL)
-# routed nets within this distance of a touched net's cells are held while it is routed (um)
-METAL_ECO_HOLD_MARGIN := 20
-METAL_ECO_ATTEMPTS := 12
-# the part of the top that the picture of the ECO shows (um)
-METAL_ECO_PICTURE_AREA := 1740 930 2300 1260
-
-$(TOP_METAL_RESULTS)/7_metal.odb.sha: $(BASE_DIR)/base.stamp $(RX_VIEWS_DIR)/views.stamp flow-always
-	$(call flow_stamp,$@,$(BASE_DIR)/base.stamp.sha $(BASE_TOP_ECO)/6_final.odb $(METAL_ECO_FILES) $(TOP_SDC_FILES) \
-	  $(RX_VIEW_FILES),$(FLOW_PNR_VARS) $(METAL_ECO_HOLD_MARGIN) $(METAL_ECO_ATTEMPTS))
-
-$(TOP_METAL_RESULTS)/7_metal.odb: $(TOP_METAL_RESULTS)/7_metal.odb.sha
-	mkdir -p $(TOP_METAL_RESULTS)
-	env METAL_ECO_ODB=$(BASE_TOP_ECO)/6_final.odb METAL_ECO_EDITS=flow/chiton_top/metal_eco_edits.tcl \
-	  METAL_ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" METAL_ECO_FAST_LIBS="$(TOP_FAST_LIBS)" METAL_ECO_SDC_DIR=constraints/chiton_top \
-	  METAL_ECO_RCX_RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules METAL_ECO_WORK=$(TOP_METAL_WORK) METAL_ECO_OUT=$@ \
-	  METAL_ECO_HOLD_MARGIN=$(METAL_ECO_HOLD_MARGIN) METAL_ECO_ATTEMPTS=$(METAL_ECO_ATTEMPTS) METAL_ECO_TRIAL=$(FLOW_PNR_TRIAL) \
-	  FLOW_HOME=$(FLOW_HOME) \
-	  $(call flow_pnr_script,flow/scripts/metal_eco.tcl) > $(TOP_DIR)/metal_eco.log 2>&1 || { tail -20 $(TOP_DIR)/metal_eco.log; exit 1; }
-	grep -E 'FLW-10(03|10|11|14|18|20)' $(TOP_DIR)/metal_eco.log
-	$(flow_record)
-
-# the stock final report and GDS of the ECO's database, with release 1.0's constraints
-$(TOP_METAL_RESULTS)/6_final.gds.sha: $(TOP_METAL_RESULTS)/7_metal.odb $(RX_DIR)/final.gds flow-always
-	$(call flow_stamp,$@,$(TOP_METAL_RESULTS)/7_metal.odb.sha $(TOP_METAL_RESULTS)/7_metal.odb $(BASE_TOP_ECO)/6_1_fill.sdc \
-	  $(BASE_TOP_ECO)/6_final.sdc $(TOP_FLOW_FILES) $(RX_DIR)/final.gds.sha $(RX_DIR)/final.gds,$(FLOW_PNR_VARS) $(TOP_PARTITION))
-
-$(TOP_METAL_RESULTS)/6_final.gds: $(TOP_METAL_RESULTS)/6_final.gds.sha
-	cp $(TOP_METAL_RESULTS)/7_metal.odb $(TOP_METAL_RESULTS)/6_1_fill.odb
-	cp $(BASE_TOP_ECO)/6_1_fill.sdc $(TOP_METAL_RESULTS)/6_1_fill.sdc
-	cp $(BASE_TOP_ECO)/6_final.sdc $(TOP_METAL_RESULTS)/6_final.sdc
-	$(call flow_orfs,chiton_top,do-6_report do-gds,$(TOP_PARTITION) FLOW_VARIANT=metal) > $(TOP_DIR)/metal_finish.log 2>&1 \
-	  || { tail -30 $(TOP_DIR)/metal_finish.log; exit 1; }
-	$(flow_record)
-
-.PHONY: metal-eco-top
-metal-eco-top: $(TOP_METAL_RESULTS)/6_final.gds
-
-$(TOP_DIR)/final.def.sha: $(TOP_METAL_RESULTS)/6_final.gds flow-always
-	$(call flow_stamp,$@,$(TOP_METAL_RESULTS)/6_final.gds.sha $(TOP_METAL_RESULTS)/6_final.odb flow/scripts/write_def.tcl)
+$(TOP_DIR)/final.def.sha: $(TOP_ECO_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(TOP_ECO_RESULTS)/6_final.gds.sha $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/write_def.tcl)
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.def.sha
-	$(call flow_def,$(TOP_METAL_RESULTS)/6_final.odb,$@)
+	$(call flow_def,$(TOP_ECO_RESULTS)/6_final.odb,$@)
 	$(flow_record)
 
-$(TOP_DIR)/final.gds.sha: $(TOP_METAL_RESULTS)/6_final.gds flow-always
-	$(call flow_stamp,$@,$(TOP_METAL_RESULTS)/6_final.gds.sha $(TOP_METAL_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py)
+$(TOP_DIR)/final.gds.sha: $(TOP_ECO_RESULTS)/6_final.gds flow-always
+	$(call flow_stamp,$@,$(TOP_ECO_RESULTS)/6_final.gds.sha $(TOP_ECO_RESULTS)/6_final.gds scripts/gds_finish.py scripts/gds_fill.py)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.gds.sha
-	$(call flow_gds,chiton_top,$(TOP_METAL_RESULTS)/6_final.gds,$@)
+	$(call flow_gds,chiton_top,$(TOP_ECO_RESULTS)/6_final.gds,$@)
 	$(flow_record)
-
-# the ECO against its start: no cell changed, and no net rerouted that the change list
-# does not name
-.PHONY: check-metal-eco
-check-metal-eco: $(TOP_DIR)/final.def $(BASE_DIR)/base.stamp
-	python3 scripts/def_compare.py --touched $(TOP_METAL_WORK)/changes.txt --report $(TOP_DIR)/reports/metal_eco_compare.txt \
-	  $(BASE_TOP_DIR)/final.def $(TOP_DIR)/final.def
 
 .PHONY: gds-top
 gds-top: $(TOP_DIR)/final.gds
@@ -688,7 +611,3 @@ layout-pictures: $(RX_DIR)/final.def $(TOP_DIR)/final.def
 	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef" LAYOUT_DEF=$(TOP_DIR)/final.def \
 	  LAYOUT_PNG=doc/images/chiton_top_routed.png LAYOUT_WIDTH=480 \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }
-	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef" LAYOUT_DEF=$(TOP_DIR)/final.def \
-	  LAYOUT_PNG=doc/images/chiton_top_eco.png LAYOUT_WIDTH=900 LAYOUT_AREA="$(METAL_ECO_PICTURE_AREA)" \
-	  LAYOUT_NETS="$$(awk '$$1 == "net" { print $$2 }' $(TOP_METAL_WORK)/changes.txt | tr '\n' ' ')" \
-	  openroad -exit -no_init scripts/layout_picture.tcl > $(TOP_DIR)/picture_eco.log 2>&1 || { tail $(TOP_DIR)/picture_eco.log; exit 1; }

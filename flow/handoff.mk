@@ -13,7 +13,7 @@ HANDOFF_LIBS_fast := $(RX_FAST_LIBS)
 # the final databases; the views are made from these files alone, so that no rule here
 # can start a level's flow again
 HANDOFF_FINAL_chiton_rx := $(RX_ECO_RESULTS)/6_final
-HANDOFF_FINAL_chiton_top := $(TOP_METAL_RESULTS)/6_final
+HANDOFF_FINAL_chiton_top := $(TOP_ECO_RESULTS)/6_final
 HANDOFF_GDS_chiton_rx := $(RX_DIR)/final.gds
 HANDOFF_GDS_chiton_top := $(TOP_DIR)/final.gds
 

@@ -16,13 +16,19 @@ LAYOUT = re.compile(r"^(\S+)\s+([0-9a-f]{64})$")
 
 
 def read_manifest(path):
+    """Files with size and SHA-256, and the layout hashes that the manifest lists itself."""
     files = {}
+    layouts = {}
     with open(path) as manifest:
         for number, line in enumerate(manifest, 1):
             line = line.rstrip("\n")
             if not line or line.startswith("#") or line.startswith("target ") or line.startswith("commit "):
                 continue
             if line.startswith("layout "):
+                match = LAYOUT.match(line[len("layout "):].strip())
+                if not match:
+                    raise ValueError(f"{path}:{number}: unparsed line '{line}'")
+                layouts[match.group(1)] = match.group(2)
                 continue
             match = LINE.match(line)
             if not match:
@@ -30,7 +36,7 @@ def read_manifest(path):
             files[match.group(1)] = (int(match.group(2)), match.group(3))
     if not files:
         raise ValueError(f"{path}: no files listed")
-    return files
+    return files, layouts
 
 
 def read_layouts(path):
@@ -58,7 +64,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--manifest", required=True, help="the release's MANIFEST.txt")
-    parser.add_argument("--layouts", required=True, help="layout hashes of the release's GDS files")
+    parser.add_argument("--layouts", help="layout hashes of the release's GDS files, where the manifest lists none")
     parser.add_argument("--only", action="append", default=[], help="compare only files matching this pattern")
     parser.add_argument("--report", required=True)
     parser.add_argument("folder", help="the hand-off folder to compare")
@@ -67,8 +73,9 @@ def main():
     lines = []
     failures = 0
     try:
-        files = read_manifest(args.manifest)
-        layouts = read_layouts(args.layouts)
+        files, layouts = read_manifest(args.manifest)
+        if args.layouts:
+            layouts.update(read_layouts(args.layouts))
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1

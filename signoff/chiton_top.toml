@@ -11,16 +11,6 @@ synth = "build/flow/chiton_top/synth.v"
 def = "build/flow/chiton_top/final.def"
 gds = "build/flow/chiton_top/final.gds"
 
-# Release 1.1 is a metal-only change of release 1.0, whose top is rebuilt from its commit
-# into build/base-1.0 (make base-1.0): spare cells take the new logic through their pins.
-# The ECO may change Metal1 to Metal5 and Via1 to Via4; the layers named here are the ones
-# held unchanged, since the check holds every layer that it names.
-[frozen]
-start = "build/base-1.0/build/flow/chiton_top/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 adds STATUS.DROPPED in Metal1 to Metal5 and Via1 to Via4, on the base layers of release 1.0"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/chiton_top/func.sdc"]

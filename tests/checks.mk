@@ -5,12 +5,11 @@ include tools/checks_tools.mk
 CHECK_DIR := build/checks
 CHECK_RX_DIR := build/flow/chiton_rx
 CHECK_TOP_DIR := build/flow/chiton_top
-# the partition's final layout is its ECO round's, the top's release 1.0's with the metal-only
-# ECO; the top's scan chains are release 1.0's
+# both levels' final layouts are the ECO round's
 CHECK_RX_RESULTS := $(CHECK_RX_DIR)/results/ihp-sg13g2/chiton_rx/eco
 CHECK_TOP_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/base
-CHECK_TOP_FINAL_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/metal
-CHECK_TOP_CHAINS := build/base-1.0/build/flow/chiton_top/scan_chains.txt
+CHECK_TOP_FINAL_RESULTS := $(CHECK_TOP_DIR)/results/ihp-sg13g2/chiton_top/eco
+CHECK_TOP_CHAINS := $(CHECK_TOP_DIR)/scan_chains.txt
 CHECK_PARTITIONS := u_rx0 u_rx1 u_rx2 u_rx3
 
 # the top's checks take its final netlist. While the top is being routed, CHECK_TOP_STAGE=placed
