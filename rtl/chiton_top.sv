@@ -57,6 +57,7 @@ module chiton_top (
 
   // resets
   logic              core_rst_n;
+  logic [3:0]        rx_rst_n;
   logic              core_active;
   logic              axil_reset_n;
   logic              slave_enable;
@@ -174,6 +175,7 @@ module chiton_top (
     .axil_rst_n   (axil_rst_n),
     .test_mode    (test_mode),
     .core_rst_n   (core_rst_n),
+    .rx_rst_n     (rx_rst_n),
     .core_active  (core_active),
     .axil_reset_n (axil_reset_n),
     .slave_enable (slave_enable),
@@ -293,7 +295,7 @@ module chiton_top (
   // receiver partitions
   chiton_rx u_rx0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rx_rst_n[0]),
     .adc_sample      (adc_sample[0]),
     .tg_gate         (tg_gate[0]),
     .tg_window_start (tg_window_start[0]),
@@ -329,7 +331,7 @@ module chiton_top (
 
   chiton_rx u_rx1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rx_rst_n[1]),
     .adc_sample      (adc_sample[1]),
     .tg_gate         (tg_gate[1]),
     .tg_window_start (tg_window_start[1]),
@@ -365,7 +367,7 @@ module chiton_top (
 
   chiton_rx u_rx2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rx_rst_n[2]),
     .adc_sample      (adc_sample[2]),
     .tg_gate         (tg_gate[2]),
     .tg_window_start (tg_window_start[2]),
@@ -401,7 +403,7 @@ module chiton_top (
 
   chiton_rx u_rx3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rx_rst_n[3]),
     .adc_sample      (adc_sample[3]),
     .tg_gate         (tg_gate[3]),
     .tg_window_start (tg_window_start[3]),

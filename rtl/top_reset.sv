@@ -6,6 +6,7 @@ module top_reset (
   input  logic test_mode,
 
   output logic core_rst_n,
+  output logic [3:0] rx_rst_n,
   output logic core_active,
   output logic axil_reset_n,
   output logic slave_enable,
@@ -40,6 +41,16 @@ module top_reset (
     core_hold <= core_pin_clk | core_pin_axil;
   end
 
+  // One more stage for each partition's core reset, placed beside that partition's rst_n
+  // pin, since the wire from the reset block to the farthest partition does not fit one
+  // 6.667 ns period. Every partition takes its reset in the same cycle, one clk edge after
+  // the top's own logic.
+  logic [3:0] rx_hold;
+
+  always_ff @(posedge clk) begin
+    rx_hold <= {4{core_hold}};
+  end
+
   // register bus reset, applied synchronously by its users
   cell_sync u_axil_request (
     .clk   (axil_clk),
@@ -50,6 +61,9 @@ module top_reset (
 
   // synchronisers bypassed in test_mode
   assign core_rst_n = test_mode ? rst_n : core_hold;
+  // the bypass follows the partitions' stage, so that a scan flop there never resets a
+  // partition during a shift
+  assign rx_rst_n = test_mode ? {4{rst_n}} : rx_hold;
   assign axil_reset_n = test_mode ? axil_rst_n : axil_pin_axil;
 
   // core out of reset as seen by the slave: off from the axil_clk sample of the pin

@@ -1,5 +1,6 @@
 # clocks, ns
-set clk_period 7.5
+# the period of clk in func, mbist and scan capture; axil_clk is clk divided by two
+set clk_period 6.667
 set axil_divide 2
 set tck_period 50.0
 set shift_period 40.0
@@ -32,7 +33,7 @@ set jtag_output_max 10.0
 
 # asynchronous resets and jtag_tck crossings, ns
 set reset_max 7.0
-set crossing_max 7.5
+set crossing_max $clk_period
 
 # scan ports take this share of the period in every mode
 set scan_share 0.4
