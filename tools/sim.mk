@@ -7,7 +7,8 @@ BENCH_DIR := build/bench
 BENCH_TOP := chiton_tb
 BENCH_FILES := model/chiton_model_pkg.sv tb/chiton_tb.sv
 BENCH_RUNS := workload resets mbist longest shortest windows triggers stall deskew reenable testmode dropped
-BENCH_PERIOD ?= 7.5
+# the period of clk, from design.json (its first clock)
+BENCH_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_SEED ?=
 BENCH_THREADS ?= 4
 

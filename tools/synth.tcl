@@ -38,7 +38,7 @@ read_rtl {*}$read_args {*}$::env(SYNTH_RTL)
 link_design
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_netlist $out/$top.v
 
 report_results > $out/results.txt

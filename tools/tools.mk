@@ -12,8 +12,6 @@ FLOW_THREADS := 8
 FLOW_PNR_EXE := /usr/local/bin/laypnr
 FLOW_PNR_VARS := OPENROAD_EXE=$(FLOW_PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 flow_pnr_script = $(FLOW_PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(1)
-# procedures that open, keep and undo a trial of a change, sourced by flow scripts that need one
-FLOW_PNR_TRIAL := tools/trial.tcl
 
 # $(call flow_synthesize,TOP,OUT,SDC,BLACKBOXES,MACRO_LIBS,RTL,RESETS)
 define flow_synthesize
