@@ -2,6 +2,7 @@ module sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // functional port
   input  logic        read,
@@ -141,10 +142,19 @@ module sram_256x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_seen) begin
-      read_data <= memory_out;
-    end
+  // The read register loads A_DOUT with no gate in front, since the macro's access time
+  // leaves no room for a load enable at 6.667 ns; a clock gate takes the enable instead.
+  logic read_clock;
+
+  cell_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_seen),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= memory_out;
   end
 
   // port switch rule
