@@ -446,12 +446,16 @@ timing-top: $(TOP_DIR)/reports/stages.stamp
 .PHONY: final-top
 final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v
 
+# hold margins of the ECO round, which keep each level's hold slack at release 1.1's or more
+ECO_HOLD_MARGIN_chiton_rx := 0.12
+ECO_HOLD_MARGIN_chiton_top := 0.10
+
 # $(call flow_eco,LEVEL,RESULTS,SLOW_LIBS,FAST_LIBS) runs the ECO round on the routed database:
 # repairs on the kit's extraction, then the level's edit list
 define flow_eco
 	env ECO_ODB=$(2)/6_final.odb ECO_SDC_DIR=constraints/$(1) ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" \
 	  ECO_EDITS=flow/$(1)/eco_edits.tcl ECO_RCX_RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
-	  ECO_WORK=$(FLOW_BUILD)/$(1)/eco ECO_OUT=$(2)/7_eco.odb ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
+	  ECO_WORK=$(FLOW_BUILD)/$(1)/eco ECO_OUT=$(2)/7_eco.odb ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
 	  ECO_DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1" \
 	  $(call flow_pnr_script,flow/scripts/eco.tcl) > $(FLOW_BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco.log; exit 1; }
 	grep -E 'FLW-0(98[1-8]|992)' $(FLOW_BUILD)/$(1)/eco.log | grep -v 'delay cell at'
@@ -472,7 +476,7 @@ ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/kit_vias.tcl flow/scripts/decap
 
 $(RX_RESULTS)/7_eco.odb.sha: $(RX_RESULTS)/6_final.gds flow-always
 	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb flow/chiton_rx/eco_edits.tcl $(ECO_SCRIPTS) \
-	  $(RX_SDC_FILES),$(FLOW_PNR_VARS))
+	  $(RX_SDC_FILES),$(FLOW_PNR_VARS) $(ECO_HOLD_MARGIN_chiton_rx))
 
 $(RX_RESULTS)/7_eco.odb: $(RX_RESULTS)/7_eco.odb.sha
 	$(call flow_eco,chiton_rx,$(RX_RESULTS),$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
@@ -488,7 +492,7 @@ $(RX_ECO_RESULTS)/6_final.gds: $(RX_ECO_RESULTS)/6_final.gds.sha
 
 $(TOP_RESULTS)/7_eco.odb.sha: $(TOP_RESULTS)/6_final.gds flow-always
 	$(call flow_stamp,$@,$(TOP_RESULTS)/6_final.gds.sha $(TOP_RESULTS)/6_final.odb flow/chiton_top/eco_edits.tcl $(ECO_SCRIPTS) \
-	  $(TOP_SDC_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS))
+	  $(TOP_SDC_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS) $(ECO_HOLD_MARGIN_chiton_top))
 
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/7_eco.odb.sha
 	$(call flow_eco,chiton_top,$(TOP_RESULTS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))

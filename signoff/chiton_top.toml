@@ -30,10 +30,10 @@ sdc = ["constraints/chiton_top/scan_capture.sdc"]
 # the six VDD and six VSS taps on TopMetal2 at the top column's north and south edges,
 # placed by flow/scripts/top_taps.tcl; they are the supplies' only feed points
 [power]
-sources.VDD = [["TopMetal2", 1692.16, 17.91], ["TopMetal2", 1932.16, 17.91], ["TopMetal2", 2124.16, 17.91],
-  ["TopMetal2", 1692.16, 2779.28], ["TopMetal2", 1932.16, 2779.28], ["TopMetal2", 2124.16, 2779.28]]
-sources.VSS = [["TopMetal2", 1716.16, 16.02], ["TopMetal2", 1956.16, 16.02], ["TopMetal2", 2148.16, 16.02],
-  ["TopMetal2", 1716.16, 2781.18], ["TopMetal2", 1956.16, 2781.18], ["TopMetal2", 2148.16, 2781.18]]
+sources.VDD = [["TopMetal2", 1692.16, 17.91], ["TopMetal2", 1740.16, 17.91], ["TopMetal2", 1788.16, 17.91],
+  ["TopMetal2", 1692.16, 2764.16], ["TopMetal2", 1740.16, 2764.16], ["TopMetal2", 1788.16, 2764.16]]
+sources.VSS = [["TopMetal2", 1716.16, 16.02], ["TopMetal2", 1764.16, 16.02], ["TopMetal2", 1812.16, 16.02],
+  ["TopMetal2", 1716.16, 2766.06], ["TopMetal2", 1764.16, 2766.06], ["TopMetal2", 1812.16, 2766.06]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -148,3 +148,56 @@ reason = "the register bus reset pin is sampled by a two-flop synchroniser on ax
 scheme = "other"
 from = ["jtag_trst_n"]
 reason = "IEEE 1149.1 test reset: it clears the TAP asynchronously, and the TAP leaves Test-Logic-Reset only on TMS low at a later jtag_tck edge, so its release needs no synchroniser"
+
+# mutants of STATUS.DROPPED for the dropped run of the bench
+[[fault]]
+name = "dropped_not_sticky"
+build = '''
+sed -i "s/end else if (result_drop || drops_counted != 3'd0) begin/end else begin/; s/dropped <= 1'b1;/dropped <= result_drop || drops_counted != 3'd0;/" rtl/top_merge.sv
+grep -qF "dropped <= result_drop || drops_counted != 3'd0;" rtl/top_merge.sv
+'''
+fails = "bench:run/test=dropped"
+
+[[fault]]
+name = "dropped_cleared_by_status_read"
+build = '''
+sed -i "s/^  top_regs u_regs (/  logic dropped_seen;\n\n  always_ff @(posedge axil_clk) begin\n    if (!axil_reset_n) begin\n      dropped_seen <= 1'b0;\n    end else begin\n      dropped_seen <= dropped \&\& (dropped_seen || (s_axil_arready \&\& s_axil_arvalid \&\& register_read_address == 10'h002));\n    end\n  end\n\n  top_regs u_regs (/; s/^    .dropped          (dropped),/    .dropped          (dropped \&\& !dropped_seen),/" rtl/chiton_top.sv
+grep -qF "(dropped && !dropped_seen)," rtl/chiton_top.sv
+'''
+fails = "bench:run/test=dropped"
+
+[[fault]]
+name = "dropped_cleared_by_axil_reset"
+build = '''
+sed -i "s/^  output logic              dropped\$/  output logic              dropped,\n  input  logic              axil_reset_n/; s/end else if (result_drop || drops_counted != 3'd0) begin/end else if (!axil_reset_n) begin\n      dropped <= 1'b0;\n    end else if (result_drop || drops_counted != 3'd0) begin/" rtl/top_merge.sv
+sed -i "s/^    .dropped         (dropped)\$/    .dropped         (dropped),\n    .axil_reset_n    (axil_reset_n)/" rtl/chiton_top.sv
+grep -qF "end else if (!axil_reset_n) begin" rtl/top_merge.sv
+grep -qF ".axil_reset_n    (axil_reset_n)" rtl/chiton_top.sv
+'''
+fails = "bench:run/test=dropped"
+
+[[fault]]
+name = "dropped_cleared_by_tap_reset"
+build = '''
+sed -i "s/^  output logic              dropped\$/  output logic              dropped,\n  input  logic              tap_reset_n/; s/end else if (result_drop || drops_counted != 3'd0) begin/end else if (!tap_reset_n) begin\n      dropped <= 1'b0;\n    end else if (result_drop || drops_counted != 3'd0) begin/" rtl/top_merge.sv
+sed -i "s/^    .dropped         (dropped)\$/    .dropped         (dropped),\n    .tap_reset_n     (jtag_trst_n)/" rtl/chiton_top.sv
+grep -qF "end else if (!tap_reset_n) begin" rtl/top_merge.sv
+grep -qF ".tap_reset_n     (jtag_trst_n)" rtl/chiton_top.sv
+'''
+fails = "bench:run/test=dropped"
+
+[[fault]]
+name = "dropped_result_drops_only"
+build = '''
+sed -i "s/end else if (result_drop || drops_counted != 3'd0) begin/end else if (result_drop) begin/" rtl/top_merge.sv
+grep -qF "end else if (result_drop) begin" rtl/top_merge.sv
+'''
+fails = "bench:run/test=dropped"
+
+[[fault]]
+name = "dropped_profile_drops_only"
+build = '''
+sed -i "s/end else if (result_drop || drops_counted != 3'd0) begin/end else if (drops_counted != 3'd0) begin/" rtl/top_merge.sv
+grep -qF "end else if (drops_counted != 3'd0) begin" rtl/top_merge.sv
+'''
+fails = "bench:run/test=dropped"

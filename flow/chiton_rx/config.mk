@@ -20,10 +20,11 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # floorplan
 # frozen outline: two memories side by side along the north edge with SRAM_GAP at each
-# side and between them; the height was set at 52% utilization of the synthesized area
+# side and between them; the height is the whole number of rows nearest to 52% utilization
+# of the synthesized area (171 rows, 0.519)
 export FLOORPLAN_UTILIZATION = 0.52
-export DIE_AREA = 0 0 1614.72 665.28
-export CORE_AREA = 7.68 7.56 1607.04 657.72
+export DIE_AREA = 0 0 1614.72 661.50
+export CORE_AREA = 7.68 7.56 1607.04 653.94
 export SRAM_GAP = 10.08
 export CORE_EDGE = 7.56
 export PRE_FLOORPLAN_TCL = flow/scripts/rx_outline.tcl

@@ -26,9 +26,10 @@ export TOP_COLUMN_UTILIZATION = 0.36
 export BUFFER_EDGE_GAP = 20.16
 export CORE_EDGE = 20.16
 # frozen outline: the partition column with its port strip and channel, and the top column
-# (649.92 um), set at TOP_COLUMN_UTILIZATION from the synthesized netlist of this layout
-export DIE_AREA = 0 0 2335.20 2797.20
-export CORE_AREA = 4.80 22.68 2315.04 2774.52
+# (649.92 um), whose width is set by the vertical wires that cross its middle; the core
+# holds the four partitions and three channels in whole rows
+export DIE_AREA = 0 0 2335.20 2782.08
+export CORE_AREA = 4.80 22.68 2315.04 2759.40
 export PRE_FLOORPLAN_TCL = flow/scripts/top_outline.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/top_floorplan.tcl
 export IO_CONSTRAINTS = flow/scripts/top_pins.tcl

@@ -175,7 +175,11 @@ report_checks -path_delay min -format end -group_path_count 5
 
 set edits [string trim [read [set file [open $::env(ECO_EDITS)]]]]
 close $file
-set work [expr {$edits ne "" || $setup < 0 || $hold < 0 || $slews > 0 || $caps > 0 || $shift_hold < 0}]
+# a level whose slack lies under its margins is repaired too, so that it keeps that margin
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set work [expr {$edits ne "" || $setup < $setup_margin || $hold < $hold_margin || $slews > 0 || $caps > 0 \
+  || $shift_hold < $hold_margin}]
 
 if {!$work} {
   utl::info FLW 982 "eco: nothing to repair and no edits; the database is written unchanged"

@@ -44,3 +44,44 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R270
   $inst setPlacementStatus FIRM
 }
+
+# each partition's reset stage in a small fence on the column's west edge, level with the
+# partition's rst_n pin: the stage's flop and the driver of the pin
+set region_width 20.16
+set region_height 11.34
+foreach index {0 1 2 3} {
+  set partition [$block findInst u_rx$index]
+  set net [[$partition findITerm rst_n] getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set stage [$block findInst "u_reset.rx_hold\[$index\]\$_DFF_P_"]
+  if {$driver eq "NULL" || $stage eq "NULL"} {
+    utl::error FLW 937 "no reset stage or driver for u_rx$index"
+  }
+
+  set pin_y 0
+  foreach mpin [[[$partition getMaster] findMTerm rst_n] getMPins] {
+    set pin_y [[lindex [$mpin getGeometry] 0] yMin]
+  }
+  lassign [$partition getLocation] partition_x partition_y
+  set left [expr {[[$partition getBBox] xMax] + round($channel * $micron)}]
+  set middle [expr {$partition_y + $pin_y}]
+  set bottom [expr {$middle - round($region_height / 2 * $micron)}]
+  set bottom [expr {[$core yMin] + (($bottom - [$core yMin]) / round(3.78 * $micron)) * round(3.78 * $micron)}]
+
+  set region [odb::dbRegion_create $block reset_stage_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $left $bottom [expr {$left + round($region_width * $micron)}] \
+    [expr {$bottom + round($region_height * $micron)}]
+  set group [odb::dbGroup_create $region reset_stage_$index]
+  $group addInst $stage
+  if {$driver ne $stage} {
+    $group addInst $driver
+  }
+  utl::info FLW 938 [format "reset stage of u_rx%d: %s and %s at x %.2f um, y %.2f um" $index [$stage getName] \
+    [$driver getName] [expr {double($left) / $micron}] [expr {double($bottom) / $micron}]]
+}

@@ -75,3 +75,46 @@ foreach {name pattern west_half centre} [list \
   utl::info FLW 933 [format "region %s: %d registers in %.1f x %.1f um" $name [llength $members] \
     [expr {double($width) / $micron}] [expr {double($region_height) / $micron}]]
 }
+
+# Each readout buffer's read register stands in a band along the buffer's pin side, since
+# the macro's access time leaves under 1 ns for the wire at 6.667 ns.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "chiton_rx"} {
+    continue
+  }
+  set members {}
+  set area 0.0
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [[$cell getMaster] isSequential] && [lsearch -exact $members $cell] < 0} {
+        lappend members $cell
+        set area [expr {$area + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
+      }
+    }
+  }
+  if {![llength $members]} {
+    utl::error FLW 939 "no read registers at the pins of [$inst getName]"
+  }
+  set box [$inst getBBox]
+  set site [expr {round(0.48 * $micron)}]
+  set width [expr {int(ceil($area / $::env(REGION_DENSITY) / ([$box yMax] - [$box yMin]) / $site)) * $site}]
+  # two registers side by side at least, or rows narrower than a scan flop stay empty
+  set widest [tcl::mathfunc::max {*}[lmap cell $members {[$cell getMaster] getWidth}]]
+  set width [expr {int(ceil(max($width, 2 * $widest) / double($site))) * $site}]
+  set right [expr {[$core xMin] + (([$box xMin] - round($halo_y * $micron) - [$core xMin]) / $site) * $site}]
+  set name "capture_[lindex [split [$inst getName] .] 1]"
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$right - $width}] [$box yMin] $right [$box yMax]
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $members {
+    $group addInst $cell
+  }
+  utl::info FLW 936 [format "region %s: %d read registers in %.2f x %.1f um" $name [llength $members] \
+    [expr {double($width) / $micron}] [expr {double([$box yMax] - [$box yMin]) / $micron}]]
+}
