@@ -24,6 +24,19 @@ NO_METAL_FILL, TRANS = (160, 0), (26, 0)
 DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (31, 0), (14, 0), (7, 21), (28, 0)]
 ACTIV_FILL = (1, (3.4, 3.4, 1.6))
 GATPOLY_FILL = (5, (5.0, 1.4, 3.6))
+# least space between fill boxes of one layer, by the rule of that name in the kit's
+# sg13g2_maximal.drc
+FILL_SPACING = {
+    8: ("M1Fil.b", 0.42),
+    10: ("M2Fil.b", 0.42),
+    30: ("M3Fil.b", 0.42),
+    50: ("M4Fil.b", 0.42),
+    67: ("M5Fil.b", 0.42),
+    126: ("TM1Fil.b", 3.00),
+    134: ("TM2Fil.b", 3.00),
+    1: ("AFil.b", 0.42),
+    5: ("GFil.c", 0.80),
+}
 DEVICE_DISTANCE = 1.2
 EDGE = 1.0
 TILE = 250.0
@@ -155,6 +168,48 @@ def fill_tile(tile):
     return out
 
 
+def space_across_tiles(results, tiles, rows):
+    """Drops every box that stands closer than its layer's fill spacing to a box kept in a
+    neighbouring tile that comes earlier in the list, so the later tile always yields."""
+    unit = layout.dbu
+    dropped = {}
+    for layer, (_, value) in FILL_SPACING.items():
+        space = round(value / unit)
+        kept = []
+        for index, tile in enumerate(tiles):
+            mine = db.Region([db.Box(*b) for b in results[index][layer]])
+            mine.merged_semantics = False
+            kept.append(mine)
+            column, row = divmod(index, rows)
+            reach = db.Region(db.Box(*tile).enlarged(space, space))
+            near = db.Region()
+            near.merged_semantics = False
+            earlier = ((column - 1, row - 1), (column - 1, row), (column - 1, row + 1), (column, row - 1))
+            for other_column, other_row in earlier:
+                if other_column >= 0 and 0 <= other_row < rows:
+                    near += kept[other_column * rows + other_row].interacting(reach)
+            if near.is_empty():
+                continue
+
+            # candidates by the square metric, then the rule's own (Euclidean) distance
+            gone = set()
+            for polygon in mine.interacting(near.sized(space - 1)).each():
+                box = polygon.bbox()
+                for other in near.interacting(db.Region(box.enlarged(space - 1, space - 1))).each():
+                    other = other.bbox()
+                    dx = max(0, other.left - box.right, box.left - other.right)
+                    dy = max(0, other.bottom - box.top, box.bottom - other.top)
+                    if dx * dx + dy * dy < space * space:
+                        gone.add(box_tuple(polygon))
+                        break
+            if gone:
+                results[index][layer] = [b for b in results[index][layer] if b not in gone]
+                kept[index] = db.Region([db.Box(*b) for b in results[index][layer]])
+                kept[index].merged_semantics = False
+                dropped[layer] = dropped.get(layer, 0) + len(gone)
+    return dropped
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -162,6 +217,8 @@ def main():
     parser.add_argument("--skip", action="append", default=[], choices=sorted(METAL_FILL), help="layers to leave unfilled")
     parser.add_argument("--keep-free", action="append", default=[], metavar="LAYER:OFFSET:PITCH:WIDTH:SPACING",
                         help="horizontal strap pairs of the level above, from the bottom edge in um, left unfilled")
+    parser.add_argument("--tile-local-spacing", action="store_true",
+                        help="space fill boxes only from those of their own tile, as the fill self-test needs")
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -206,16 +263,26 @@ def main():
     keep = ((die.left, die.bottom, die.right, die.top), blocks, memories, cells, set(args.skip), bands)
 
     step = round(TILE / unit)
+    rows = len(range(die.bottom, die.top, step))
     tiles = [(x, y, min(x + step, die.right), min(y + step, die.top))
              for x in range(die.left, die.right, step) for y in range(die.bottom, die.top, step)]
     with multiprocessing.Pool(args.threads, initializer=load, initargs=(args.source, args.top, keep)) as pool:
         results = pool.map(fill_tile, tiles)
+
+    # each tile spaces its boxes from its own alone, so boxes of two tiles can meet too
+    # closely where the tiles meet
+    dropped = {}
+    if not args.tile_local_spacing:
+        dropped = space_across_tiles(results, tiles, rows)
 
     # densities over the level's own area: hardened blocks answer for theirs
     own = db.Region(die) - db.Region([db.Box(*b) for b in blocks])
     block_cells = {instance.cell.cell_index() for instance in top.each_inst() if instance.cell.name.startswith("chiton_")}
     die_area = own.area()
     for name, (layer, _, _) in list(METAL_FILL.items()) + [("Activ", (1, None, None)), ("GatPoly", (5, None, None))]:
+        if layer in dropped:
+            rule, value = FILL_SPACING[layer]
+            print(f"{name}: {dropped[layer]} fill shapes dropped at tile edges, {rule} wants {value:.2f} um")
         target = layout.layer(layer, FILL)
         count = 0
         for result in results:
