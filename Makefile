@@ -9,6 +9,8 @@ include flow/base.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tests/checks.mk
+include tests/fill.mk
+include tests/wires.mk
 
 SIGNOFF_OUT := build/signoff
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -43,8 +45,8 @@ ci: ci-function
 OWN_CHECKS := check-floorplan-rx check-floorplan-top check-clocks-rx check-clocks-top check-spares-rx check-spares-top \
   check-decap-rx check-decap-top check-offgrid-top \
   check-scan-rx check-scan-top check-mbist-rx check-mbist-top flat-timing sim-x \
-  tap-currents \
-  check-selftest check-own-selftest handoff-check-selftest base-compare-selftest tap-currents-selftest drc-extra-selftest
+  tap-currents check-fill-rx check-fill-top column-wires-top \
+  check-selftest check-own-selftest handoff-check-selftest base-compare-selftest tap-currents-selftest drc-extra-selftest fill-selftest column-wires-selftest
 
 .PHONY: signoff signoff-rx signoff-top own-checks
 
