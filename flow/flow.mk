@@ -615,3 +615,25 @@ layout-pictures: $(RX_DIR)/final.def $(TOP_DIR)/final.def
 	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef" LAYOUT_DEF=$(TOP_DIR)/final.def \
 	  LAYOUT_PNG=doc/images/chiton_top_routed.png LAYOUT_WIDTH=480 \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }
+
+# static drop over each level from sign-off's IR output (VDD and VSS, full colour at 0.9% of
+# 1.2 V at the top and 0.6% in the partition, their bars)
+IR_SIGNOFF ?= build/signoff
+IR_LEFS_chiton_rx := $(FLOW_PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+IR_LEFS_chiton_top := $(IR_LEFS_chiton_rx) $(RX_VIEWS_DIR)/chiton_rx.lef
+IR_FULL_chiton_rx := 0.6
+IR_FULL_chiton_top := 0.9
+
+.PHONY: ir-pictures
+ir-pictures:
+	mkdir -p doc/images
+	for level in chiton_rx chiton_top; do \
+	  case $$level in chiton_rx) lefs="$(IR_LEFS_chiton_rx)"; full=$(IR_FULL_chiton_rx);; \
+	    *) lefs="$(IR_LEFS_chiton_top)"; full=$(IR_FULL_chiton_top);; esac; \
+	  for net in VDD VSS; do \
+	    case $$net in VDD) supply=1.2;; *) supply=0;; esac; \
+	    python3 scripts/ir_map.py --voltages $(IR_SIGNOFF)/$$level/ir/$$net.voltage.csv --supply $$supply \
+	      --def $(FLOW_BUILD)/$$level/final.def $$(for lef in $$lefs; do echo --lef $$lef; done) --scale 4 --full $$full \
+	      doc/images/$${level}_ir_$$(echo $$net | tr A-Z a-z).png || exit 1; \
+	  done; \
+	done
