@@ -355,7 +355,7 @@ DRC_EXTRA_THREADS ?= 4
 # $(call drc_extra,TOP,GDS,FOLDER)
 define drc_extra
 	@rm -rf $(3) && mkdir -p $(3)
-	cd $(3) && klayout -b -r $(DRC_EXTRA_DECK) -rd input=$(abspath $(2)) -rd topcell=$(1) -rd report=maximal.lyrdb \
+	cd $(3) && klayout -b -r $(DRC_EXTRA_DECK) -rd input=$(abspath $(2)) -rd topcell=$(1) -rd report=$(abspath $(3))/maximal.lyrdb \
 	  -rd run_mode=deep -rd threads=$(DRC_EXTRA_THREADS) -rd log=maximal.log > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	python3 scripts/drc_summary.py $(3)/maximal.lyrdb | tee $(3)/summary.txt
 endef
@@ -449,13 +449,16 @@ final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v
 # hold margins of the ECO round, which keep each level's hold slack at release 1.1's or more
 ECO_HOLD_MARGIN_chiton_rx := 0.12
 ECO_HOLD_MARGIN_chiton_top := 0.10
+# The top's long nets were left with weak drivers at slews up to 1.2 ns in sign-off's
+# extraction, which cost the partitions' readout path 0.55 ns against the flow's estimate.
+ECO_MAX_SLEW_chiton_top := 0.75
 
 # $(call flow_eco,LEVEL,RESULTS,SLOW_LIBS,FAST_LIBS) runs the ECO round on the routed database:
 # repairs on the kit's extraction, then the level's edit list
 define flow_eco
 	env ECO_ODB=$(2)/6_final.odb ECO_SDC_DIR=constraints/$(1) ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" \
 	  ECO_EDITS=flow/$(1)/eco_edits.tcl ECO_RCX_RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
-	  ECO_WORK=$(FLOW_BUILD)/$(1)/eco ECO_OUT=$(2)/7_eco.odb ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
+	  ECO_WORK=$(FLOW_BUILD)/$(1)/eco ECO_OUT=$(2)/7_eco.odb ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_MAX_SLEW=$(ECO_MAX_SLEW_$(1)) \
 	  ECO_DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1" \
 	  $(call flow_pnr_script,flow/scripts/eco.tcl) > $(FLOW_BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco.log; exit 1; }
 	grep -E 'FLW-0(98[1-8]|992)' $(FLOW_BUILD)/$(1)/eco.log | grep -v 'delay cell at'
@@ -492,7 +495,7 @@ $(RX_ECO_RESULTS)/6_final.gds: $(RX_ECO_RESULTS)/6_final.gds.sha
 
 $(TOP_RESULTS)/7_eco.odb.sha: $(TOP_RESULTS)/6_final.gds flow-always
 	$(call flow_stamp,$@,$(TOP_RESULTS)/6_final.gds.sha $(TOP_RESULTS)/6_final.odb flow/chiton_top/eco_edits.tcl $(ECO_SCRIPTS) \
-	  $(TOP_SDC_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS) $(ECO_HOLD_MARGIN_chiton_top))
+	  $(TOP_SDC_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS) $(ECO_HOLD_MARGIN_chiton_top) $(ECO_MAX_SLEW_chiton_top))
 
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/7_eco.odb.sha
 	$(call flow_eco,chiton_top,$(TOP_RESULTS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))

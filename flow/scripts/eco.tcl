@@ -8,7 +8,7 @@
 #
 # Environment: ECO_ODB, ECO_SLOW_LIBS, ECO_FAST_LIBS, ECO_SDC_DIR (func.sdc, scan_shift.sdc),
 # ECO_EDITS, ECO_RCX_RULES, ECO_WORK (scratch folder), ECO_OUT, ECO_SETUP_MARGIN,
-# ECO_HOLD_MARGIN, ECO_DECAP_CELLS, FILL_CELLS, FLOW_HOME
+# ECO_HOLD_MARGIN, ECO_MAX_SLEW (optional, ns), ECO_DECAP_CELLS, FILL_CELLS, FLOW_HOME
 
 set ::eco_work $::env(ECO_WORK)
 file mkdir $::eco_work
@@ -54,6 +54,11 @@ proc ::eco_functional {} {
   }
   source $::env(ECO_SDC_DIR)/func.sdc
   set_propagated_clock [all_clocks]
+  # A slew bound tighter than the library's makes repair size up the weak drivers of long
+  # nets, whose delay sign-off's extraction puts well above this one's.
+  if {[info exists ::env(ECO_MAX_SLEW)] && $::env(ECO_MAX_SLEW) ne ""} {
+    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+  }
 }
 
 # scan shift: the functional exceptions on the TAP's crossings outlive a new SDC and are
