@@ -69,7 +69,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/post_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/placed_checks.tcl
-export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/top_place_repair.tcl
 export TNS_END_PERCENT = 100
 export CHECK_SDC_FILES = constraints/chiton_top/func.sdc constraints/chiton_top/mbist.sdc constraints/chiton_top/scan_shift.sdc constraints/chiton_top/scan_capture.sdc
 

@@ -108,8 +108,9 @@ foreach inst [$block getInsts] {
   set width [expr {int(ceil(max($width, 2 * $widest) / double($site))) * $site}]
   set right [expr {[$core xMin] + (([$box xMin] - round($halo_y * $micron) - [$core xMin]) / $site) * $site}]
   set name "capture_[lindex [split [$inst getName] .] 1]"
+  # the band holds its registers alone, or repair cells crowd a resized register out of it
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {$right - $width}] [$box yMin] $right [$box yMax]
   set group [odb::dbGroup_create $region $name]
   foreach cell $members {
