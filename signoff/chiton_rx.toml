@@ -42,15 +42,15 @@ input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["tg_*", "cfg_*", "prof_rd_valid", "prof_rd_bin*", "mbist_start"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["prof_rd_ready", "prof_data*", "prof_done*", "pip_*", "mbist_busy", "mbist_done", "mbist_fail"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
@@ -64,12 +64,12 @@ output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 2.667]
 optional = true
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 2.667]
 optional = true
 
 [[timing.port]]

@@ -30,10 +30,10 @@ sdc = ["constraints/chiton_top/scan_capture.sdc"]
 # the six VDD and six VSS taps on TopMetal2 at the top column's north and south edges,
 # placed by flow/scripts/top_taps.tcl; they are the supplies' only feed points
 [power]
-sources.VDD = [["TopMetal2", 1692.16, 17.91], ["TopMetal2", 1740.16, 17.91], ["TopMetal2", 1788.16, 17.91],
-  ["TopMetal2", 1692.16, 2764.16], ["TopMetal2", 1740.16, 2764.16], ["TopMetal2", 1788.16, 2764.16]]
-sources.VSS = [["TopMetal2", 1716.16, 16.02], ["TopMetal2", 1764.16, 16.02], ["TopMetal2", 1812.16, 16.02],
-  ["TopMetal2", 1716.16, 2766.06], ["TopMetal2", 1764.16, 2766.06], ["TopMetal2", 1812.16, 2766.06]]
+sources.VDD = [["TopMetal2", 1692.16, 17.91], ["TopMetal2", 1932.16, 17.91], ["TopMetal2", 2124.16, 17.91],
+  ["TopMetal2", 1692.16, 2764.16], ["TopMetal2", 1932.16, 2764.16], ["TopMetal2", 2124.16, 2764.16]]
+sources.VSS = [["TopMetal2", 1716.16, 16.02], ["TopMetal2", 1956.16, 16.02], ["TopMetal2", 2148.16, 16.02],
+  ["TopMetal2", 1716.16, 2766.06], ["TopMetal2", 1956.16, 2766.06], ["TopMetal2", 2148.16, 2766.06]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -104,12 +104,12 @@ output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 2.667]
 optional = true
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 2.667]
 optional = true
 
 [[timing.port]]

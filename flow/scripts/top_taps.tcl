@@ -1,6 +1,5 @@
-# three VDD and three VSS taps on TopMetal2 over the west of the top's column at each of the
-# north and south edges, each on a TopMetal1 strap of its own net; they are the supplies'
-# only pins
+# three VDD and three VSS taps on TopMetal2 over the top's column at each of the north
+# and south edges, each on a TopMetal1 strap of its own net; they are the supplies' only pins
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -35,8 +34,8 @@ foreach net_name {VDD VSS} {
   if {[llength $straps] < 3} {
     utl::error FLW 940 "only [llength $straps] full TopMetal1 straps of $net_name in the column"
   }
-  # the three straps nearest the partitions, which draw four fifths of the current
-  foreach index {0 1 2} {
+  set step [expr {([llength $straps] - 1) / 2.0}]
+  foreach index [list 0 [expr {round($step)}] [expr {[llength $straps] - 1}]] {
     set strap [lindex $straps $index]
     set low [$strap yMin]
     set high [$strap yMax]
