@@ -618,14 +618,18 @@ layout-pictures: $(RX_DIR)/final.def $(TOP_DIR)/final.def
 	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef" LAYOUT_DEF=$(TOP_DIR)/final.def \
 	  LAYOUT_PNG=doc/images/chiton_top_routed.png LAYOUT_WIDTH=480 \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }
+	for level in chiton_rx chiton_top; do \
+	  python3 scripts/cell_map.py --def $(FLOW_BUILD)/$$level/final.def $(foreach lef,$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef,--lef $(lef)) \
+	    --scale $$(case $$level in chiton_rx) echo 1.0;; *) echo 2.5;; esac) doc/images/$${level}_cells.png || exit 1; \
+	done
 
-# static drop over each level from sign-off's IR output (VDD and VSS, full colour at 0.9% of
+# static drop over each level from sign-off's IR output (VDD and VSS, full colour at 1.0% of
 # 1.2 V at the top and 0.6% in the partition, their bars)
 IR_SIGNOFF ?= build/signoff
 IR_LEFS_chiton_rx := $(FLOW_PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 IR_LEFS_chiton_top := $(IR_LEFS_chiton_rx) $(RX_VIEWS_DIR)/chiton_rx.lef
 IR_FULL_chiton_rx := 0.6
-IR_FULL_chiton_top := 0.9
+IR_FULL_chiton_top := 1.0
 
 .PHONY: ir-pictures
 ir-pictures:
