@@ -2,14 +2,12 @@ Checklist results
 =================
 
 Each target of the specification against its measured figure on the final layouts of
-both levels of release 1.1. Every figure comes from run r013: ``make signoff`` in a clean
-clone of commit 8de1cf2, whose sign-off runs are ``chiton_rx`` and ``chiton_top`` (verdicts
-SIGNOFF PASS at both levels) and whose own checks ran on the same layouts. The top is
-release 1.0's with a metal-only ECO; where a figure differs from release 1.0's (run r011),
-the row says so. Slack is the
-worst over every path of the mode, with 5% on-chip variation, the specification's clock
-uncertainty and the extraction's parasitics. Timing of the top treats the partitions as
-their timing models; flat timing reads both netlists with their own parasitics.
+both levels of release 2.0. Figures of the layouts come from ``make signoff`` of release
+2.0 (run r016, commit aa23a76: SIGNOFF PASS at both levels, two own checks missed), whose own checks ran on the
+same layouts. Release 1.1's figures are in run record r013. Slack is the worst over every
+path of the mode, with 5% on-chip variation, the specification's clock uncertainty and
+the extraction's parasitics. Timing of the top treats the partitions as their timing
+models, and flat timing reads both netlists with their own parasitics.
 
 Timing
 ------
@@ -24,75 +22,89 @@ Timing
      - result
      - source
    * - core clock, func, partition
-     - 7.5 ns: setup at slow, hold at fast
-     - setup +0.162 ns, hold +0.105 ns
-     - pass
+     - 6.667 ns: setup at slow, hold at fast
+     - setup +0.530 ns, hold +0.148 ns
+     - met
      - ``chiton_rx`` slack
    * - core clock, func, top
      - as above
-     - setup +0.115 ns, hold +0.090 ns (as in 1.0); the new paths of 1.1 have at least
-       +3.19 ns of setup and +0.31 ns of hold
-     - pass
-     - ``chiton_top`` slack, the ECO's log
+     - setup +0.106 ns (release 1.1: +0.115 ns), hold +0.107 ns
+     - met
+     - ``chiton_top`` slack
    * - mbist mode, partition and top
      - as above
-     - partition +0.162 / +0.105 ns, top +0.115 / +0.090 ns
-     - pass
+     - partition +0.530 ns and +0.148 ns, top +0.106 ns and +0.107 ns
+     - met
      - slack
    * - scan_capture mode, partition and top
      - as above
-     - partition +0.162 / +0.108 ns, top +0.115 / +0.090 ns
-     - pass
+     - partition +0.530 ns and +0.148 ns, top +0.106 ns and +0.107 ns
+     - met
      - slack
    * - scan_shift mode at 25 MHz, partition and top
      - 40 ns, setup and hold
-     - partition +22.557 / +0.108 ns, top +0.602 / +0.090 ns
-     - pass
+     - partition +22.47 ns and +0.149 ns, top +0.768 ns and +0.107 ns
+     - met
      - slack
+   * - hold after the ECO round
+     - at least release 1.1's: +0.105 ns in the partition, +0.090 ns at the top
+     - +0.148 ns and +0.107 ns
+     - met
+     - slack
+   * - partitions' core reset from its stage
+     - 2.5 ns at the top, recovery inside, in all four modes
+     - recovery +2.99 ns and removal +0.22 ns into the partitions in func and mbist, in the flow's extraction of the final layout; in the scan modes the partitions take the ``rst_n`` pin
+     - met
+     - ``chiton_rx`` and ``chiton_top`` slack
    * - AXI4-Lite clock, derived, synchronous
-     - 15 ns (66.7 MHz)
-     - 15 ns in every mode but scan_shift, timed with clk; clocks 44 of 44 items
-     - pass
+     - 13.334 ns (75 MHz)
+     - clocks 44 of 44, axil_clk -0.035 ns from clk's mean
+     - met
      - ``chiton_top`` clocks, slack
    * - JTAG TCK, asynchronous
-     - 50 ns (20 MHz)
-     - 10 of 10 crossing items
-     - pass
+     - 50 ns (20 MHz), crossing wires within 6.667 ns
+     - crossings 10 of 10
+     - met
      - ``chiton_top`` crossings
+   * - clock trees
+     - axil_clk balanced to clk at the crossing registers
+     - partition 1.835 ns mean, 0.133 ns skew; top clk 2.993 ns mean, 0.469 ns skew, axil_clk 0.033 ns
+     - met
+     - ``chiton_rx`` and ``chiton_top`` clocks
    * - west edge inputs (ADC samples, trigger)
      - input delay 3.0 ns
-     - budget set by the mode constraints (sdc 40 of 40 items) and every path met (slack 84 of 84 items)
-     - pass
+     - sdc 40 of 40, slack 84 of 84; converter inputs hold at least +0.117 ns
+     - met
      - ``chiton_top`` slack
    * - east edge stream outputs
      - output delay 4.1 ns
-     - worst output setup +1.795 ns over all outputs at slow
-     - pass
+     - +0.959 ns (``m_axis_tuser[0]``)
+     - met
      - ``chiton_top`` slack
    * - east edge AXI4-Lite
      - 6.0 ns each way
-     - budget set by the mode constraints (sdc 40 of 40 items) and every path met (slack 84 of 84 items)
-     - pass
+     - sdc 40 of 40, slack 84 of 84
+     - met
      - ``chiton_top`` slack
    * - passing bus, north in and south out
      - 3.8 ns each side
-     - met; worst output ``cal_out[108]`` +1.795 ns
-     - pass
+     - at least +0.959 ns, the worst output path of the top
+     - met
      - ``chiton_top`` slack
    * - JTAG on the south edge
      - 10 ns each way
-     - budget set by the mode constraints (sdc 40 of 40 items) and every path met (slack 84 of 84 items)
-     - pass
+     - sdc 40 of 40, slack 84 of 84
+     - met
      - ``chiton_top`` slack
    * - port registers against the mean clock
      - within 300 ps
-     - partition +0.044 ns (239 port registers), top -0.080 ns (773)
-     - pass
+     - partition -0.056 ns; top +0.381 ns (``u_timing.trigger_now``, ``adc_trigger``)
+     - missed
      - ``make check-clocks-rx``, ``check-clocks-top``
    * - flat timing across the hierarchy
      - every mode at slow and fast
-     - worst setup +0.115 ns (func, mbist and scan_capture at slow), +0.517 ns in scan_shift; worst hold +0.090 ns (every mode at fast); no net unannotated
-     - pass
+     - setup -0.166 ns in func, mbist and scan_capture (``m_axis_tready`` to ``u_merge.queue_read[2]``), hold +0.107 ns, no net unannotated
+     - missed
      - ``make flat-timing`` on the runs' parasitics
 
 Layout
@@ -108,104 +120,106 @@ Layout
      - result
      - source
    * - partition outline
-     - rectangle, 52% at the start, frozen at RTL freeze
-     - 1614.72 x 665.28 um (the locked goal), 0.520 at the floorplan
+     - rectangle of whole rows nearest 52%, frozen at RTL freeze, die at most
+       1,160,000 um2
+     - 1614.72 x 661.50 um (1,068,137 um2), 0.519 at the floorplan
      - pass
      - ``chiton_rx`` goals, ``make check-floorplan-rx``
    * - top outline
-     - frozen at RTL freeze
-     - 2335.20 x 2797.20 um (the locked goal)
+     - frozen at RTL freeze, die at most 7,055,000 um2
+     - 2335.20 x 2782.08 um (6,496,714 um2), top column 0.360 at the floorplan
      - pass
      - ``chiton_top`` goals
    * - channels between partitions
      - plain, at most 30 um
-     - 30.00 um each
-     - pass
+     - 30.00 um
+     - met
      - ``make check-decap-top``
+   * - wires of the top column
+     -
+     - 45.3% of the vertical tracks at mid-height (57.5% by the guide), 16.4% and 13.2% across the south and north buffers
+     -
+     - ``make column-wires-top``
+   * - routed wire length
+     -
+     - 909,906 um and 3,205,689 um
+     -
+     - ``chiton_rx`` and ``chiton_top`` routing
    * - signal and grid layers, partition
      - signals Metal1 to Metal5, grid on Metal5 and TopMetal1
-     - as required
-     - pass
+     - signals Metal2 to Metal5, supplies on TopMetal1
+     - met
      - ``chiton_rx`` routing, ``make check-floorplan-rx``
    * - TopMetal2 at the top
      - power only
      - supplies only
-     - pass
+     - met
      - ``chiton_top`` routing, ``make check-floorplan-top``
    * - static IR drop, partition
      - 0.6% at the workload (its share of 2% at 1.25 times)
-     - 0.064%
-     - pass
+     - 0.072% (VDD), 0.047% (VSS)
+     - met
      - ``chiton_rx`` ir
    * - static IR drop, top, partitions counted
      - 1.0% at the workload
-     - VDD 0.853%, VSS 0.80% from the six VDD and six VSS taps
-     - pass
+     - 0.955% and 0.950%
+     - met
      - ``chiton_top`` ir
    * - supply current at each tap
-     - 
-     - VDD south 33.05, 29.25, 29.44 mA and north 31.27, 28.05, 28.18 mA (south edge 51.2%);
-       VSS south 36.15, 29.47, 29.76 mA and north 31.44, 26.48, 25.93 mA (south edge 53.2%);
-       the six taps of a rail carry its 179.3 mA
-     - 
+     -
+     - VDD 200.0 mA, 51.7% south; VSS 200.0 mA, 56.6% south
+     -
      - ``make tap-currents``
    * - static IR drop, both levels together
      - 1.6% at the workload (2% at 1.25 times)
-     - 0.917% (0.853% + 0.064%)
-     - pass
+     - 1.027% (VDD)
+     - met
      - both ir checks
    * - antennas
      - none on the final GDS
-     - none at either level
-     - pass
+     - 0 nets at both levels
+     - met
      - antenna checks
    * - fill density
      - the kit's rules on every layer
-     - DRC clean with the density rules at both levels
-     - pass
+     - density rules met at both levels
+     - met
      - drc checks
+   * - fill spacing across tile edges
+     - TM1Fil.b and TM2Fil.b 3.00 um, M1Fil.b to M5Fil.b 0.42 um, AFil.b 0.42 um,
+       GFil.c 0.80 um
+     - no pair too close: 305,312 and 1,866,820 fill shapes
+     - met
+     - ``make check-fill-rx``, ``check-fill-top``, ``fill-selftest``
    * - decap
      - decap in every gap it fits
-     - no run of plain fill that takes a decap, at either level
-     - pass
+     - no gap without decap
+     - met
      - ``make check-decap-rx``, ``check-decap-top``
    * - spare cells
      - about 1% of cells, every flop within 150 um
-     - partition 1.24%, 112.2 um; top 1.39% still free after the ECO took 6 cells (1.41% in
-       1.0), 125.3 um
-     - pass
+     - 1.24% and 112.2 um; 1.28% and 125.7 um
+     - met
      - ``make check-spares-rx``, ``check-spares-top``
    * - DRC, merged GDS
      - clean
-     - partition 0 markers; top 3 of 3 items with the partitions from their own run
-     - pass
+     - clean at both levels (590 rules and density)
+     - met
      - drc checks
    * - the kit's extra DRC rules (left out by sign-off, as at a release)
-     - 
-     - partition none of 272 rules; top one violation of TM1Fil.b, two TopMetal1 fill
-       boxes 1.9 um apart where two fill tiles meet, also in release 1.0
-     - open
-     - ``make drc-extra-rx``, ``drc-extra-top`` (run record r013)
+     -
+     - no violation of the 272 rules in the partition; the top's run had not finished at the time of writing (run record r017)
+     -
+     - ``make drc-extra-rx``, ``drc-extra-top``
    * - LVS, merged GDS
      - clean
-     - partition 10 of 10, top 11 of 11 items
-     - pass
+     - 10 of 10 and 11 of 11
+     - met
      - lvs checks
-   * - metal-only change of release 1.1
-     - no cell added, removed, moved or resized; base layers unchanged
-     - 0 cells added, removed, resized or moved; 16 nets rerouted (5 new); masks Metal1 to
-       Metal5 and Via1 to Via4, no base layer
-     - pass
-     - ``chiton_top`` frozen, ``make check-metal-eco``, ``mask-list``
-   * - the partition's views
-     - those of release 1.0
-     - 13 of 13 files equal, the GDS by its layout hash
-     - pass
-     - ``make partition-compare``
    * - shapes off the 5 nm grid
      - none outside the kit's cells
-     - only in the kit's SRAM cells, none in the project's cells
-     - pass
+     - only inside the kit's SRAM cells
+     - met
      - ``make check-offgrid-top``
 
 Test and function
@@ -222,47 +236,80 @@ Test and function
      - source
    * - MBIST
      - all ten SRAMs from the TAP, passing on the final netlist
-     - partition engine done without fault after 5,136 cycles; the TAP reads MBIST_STATUS 0x06 (done, passed, no fault in any of the five engines) on the top's final netlist
-     - pass
+     - partition 5,136 cycles; top ``MBIST_STATUS`` 0x06
+     - met
      - ``make check-mbist-rx``, ``check-mbist-top``
    * - scan
      - full scan, eight chains a level
-     - every flop a scan flop; eight chains of 463 to 464 flops in a partition and of 2,533 to 2,541 at the top through the partitions, shifted and captured on the final netlists; the spare flop that holds ``DROPPED`` keeps its place in its chain
-     - pass
+     - 463 or 464 flops a chain in the partition, 2,534 to 2,542 at the top through the partitions; shift and capture pass
+     - met
      - ``make check-scan-rx``, ``check-scan-top``
    * - throughput
-     - four 133 MS/s streams and a profile per receiver per run
-     - 533.3 input samples per us
+     - four 150 MS/s streams and a profile per receiver per run, at least 598 input
+       samples per us
+     - 599.9 input samples per us
      - pass
      - bench ``workload``
    * - cell counts
      - about 15,000 a partition and 14,000 in the top's logic, 74,000 in all
-     - partition 14,612, top's own logic 13,826, all levels 72,274 (logic cells without buffers from synthesis of the 1.1 RTL; 13,793 and 72,241 in 1.0, whose cells the layout keeps)
+     - partition 14,134, top's own logic 13,480, all levels 70,016 (logic cells without
+       buffers, synthesis of the 2.0 RTL at high effort)
      - pass
      - size checks
+   * - faults of ``STATUS.DROPPED``
+     - each of the six caught
+     - six of six caught by bench run ``dropped``
+     - pass
+     - ``chiton_top`` faults
    * - mutants
      - 85% of the draw over all modules, 70% of the control draw
-     - partition 26 of 30 (86.7%) and 16 of 20 (80%), top 28 of 30 (93.3%) and 17 of 20 (85%)
-     - pass
+     - 26 of 30 and 16 of 20; 26 of 30 and 18 of 20
+     - met
      - mutants checks
    * - coverage
      - 90% of lines and branches
-     - partition 98.7% and 99.1%, top 98.7% and 96.9%
-     - pass
+     - 98.7% and 99.1%; 98.7% and 96.9%
+     - met
      - coverage checks
    * - four-state check of the control outputs after reset
      - no control output unknown
-     - no control output unknown after reset
-     - pass
+     - passes
+     - met
      - ``make sim-x``
 
 Open items
 ----------
 
-No target of the specification misses, and no sign-off item is pending. The kit's extra
-DRC rules, which sign-off leaves out, find one fill spacing at the top (above), which is
-open. Four mutants of the partition's draw survive,
-each argued in run record r010, and the partition's score passes; runs from random
-register values do not catch them either (``make bench-random``). Sign-off's draw put no
-mutant on the new lines of 1.1. The release run with sign-off's release bars is recorded
-apart from this table (run r014).
+The testbench is locked for release 2.0, so its known limits stay open. It does not drive
+``PROFILE_DROPS`` to saturation, and it checks the cycle in which ``DROPPED`` rises only
+to within 8 to 16 cycles. Its twelve runs take about 58 s, over the 40 s at which sign-off
+notes that its gate-level and mutant checks grow slow. The mutant draws of 2.0 leave
+survivors at both levels (partition 4 of 30 and 4 of 20, top 4 of 30 and 2 of 20), listed
+in run record r016, and no test was added for them.
+
+Targets missed at release 2.0:
+
+* ``make check-clocks-top``: the ``adc_trigger`` port register ``u_timing.trigger_now`` is
+  clocked +0.381 ns from clk's mean, over the 300 ps limit (release 1.1: -0.080 ns at
+  worst). The top's clk tree has 0.469 ns of skew, against 0.345 ns in 1.1, and its latest
+  registers are the timing generator's. Sign-off's own port skew check (0.5 ns) passes at
+  0.344 ns. The fix is a bound on the tree's skew in the timing generator's region, or a
+  tap of that register's clock on an earlier leaf, and needs another run of the top.
+* ``make flat-timing``: setup -0.166 ns in func, mbist and scan_capture at the slow corner
+  on ``m_axis_tready`` to ``u_merge.queue_read[2]`` (and -0.007 ns to ``queue_read[1]``).
+  Flat timing counts the port budgets from the mean clock arrival of every register of the
+  block, the partitions' included, and that mean lies 0.27 ns after the top's own. The
+  partitions' registers arrive about 0.3 ns after the top's, because the top's tree
+  balances the partitions' clk pins against the timing view's latency (1.457 ns at the slow
+  corner) while the partition's own sign-off measures a mean arrival of 1.715 ns. The
+  top's sign-off, with the partitions as timing models, gives +0.106 ns on the same path.
+  Every path between registers meets in flat timing.
+* The worst setup slack of the top, +0.106 ns on ``m_axis_tready`` to
+  ``u_merge.queue_read[2]``, is 9 ps under release 1.1's +0.115 ns. The input budget of
+  4.1 ns leaves 2.32 ns inside the block at 6.667 ns, and 0.35 ns of it goes to the delay
+  cells that hold repair puts on the port for the fast corner. A setup margin of 0.15 ns
+  in the ECO round did not move it in the flow's timing (+0.109 ns).
+* The top's static drop is 0.955% (VDD) and 0.950% (VSS), within the 1.0% bar but above
+  the 0.9% that the plan designed the grid for.
+
+No item of sign-off is pending.

@@ -196,3 +196,86 @@ finding, what was done in release 1.1 and where it is recorded.
        functional and the BIST paths to the SRAMs are timed in both modes.
      - ``constraints/*/mbist.sdc``
 
+
+Release 2.0
+-----------
+
+Release 2.0 runs the design of release 1.1 at 6.667 ns. The first table gives the findings
+on its plan (S1 to S3), and the second the findings on release 1.1 (1 to 3). Each row
+gives what release 2.0 does about the finding and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - #
+     - finding
+     - action in 2.0
+     - covered by
+   * - S1
+     - Splitting the accumulator's add over two stages for the shorter period would move
+       each SRAM write to four cycles after its read. The write would then meet the next
+       read of the same SRAM and lose a sum, and the run's ``prof_done`` would move.
+     - The add is not split. Synthesis at high effort meets it at 6.667 ns, so the
+       read-to-write distance stays three cycles.
+     - bench runs ``workload``, ``longest`` and ``windows`` at 6.667 ns, and the
+       assertions ``read_apart_from_write_even`` and ``read_apart_from_write_odd`` in
+       ``rx_accum``
+   * - S2
+     - Power rises about an eighth with the clock. Scaled from release 1.1's 0.853%, the
+       top's static drop comes to about 0.95% against its 1.0% share.
+     - The drop was estimated before the outlines (about 0.95%). Taps on the three
+       TopMetal1 straps of each net nearest the partitions gave 1.059% (VDD) and 1.035%
+       (VSS) on the routed layout, so the taps keep release 1.1's spread across the top
+       column. The design aim of about 0.9% is not met.
+     - the IR checks at both levels (0.072% and 0.047% in the partition, 0.955% and 0.950% at the top)
+       and the tap currents of ``make tap-currents``
+       (VDD 51.7% south, VSS 56.6% south)
+   * - S3
+     - The core reset wire to the farthest partition had +0.227 ns of slack at 7.5 ns
+       and would have about -0.6 ns at 6.667 ns. A register stage in that wire with the ``test_mode``
+       bypass ahead of it would put a scan flop on a partition's reset and reset the
+       partition during a shift.
+     - One register per partition (``u_reset.rx_hold``), fenced beside its ``rst_n``
+       pin, with the bypass after it. The partitions take the reset one clk edge after
+       the top's own logic.
+     - scan shift and capture simulation through every chain of both final netlists
+       (``make check-scan-rx`` and ``check-scan-top``), and the stage's timing in all
+       four modes (recovery +2.99 ns and removal +0.22 ns into the partitions in func and mbist, in the flow's extraction of the final layout; in the scan modes the partitions take the ``rst_n`` pin)
+
+Review of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - #
+     - finding
+     - action in 2.0
+     - covered by
+   * - 1
+     - The kit's extra DRC rules find one TM1Fil.b violation in the top of release 1.1,
+       two TopMetal1 fill boxes 1.9 um apart at x 2250 um, y 40 um, where two fill tiles
+       meet.
+     - ``scripts/gds_fill.py`` keeps each layer's fill-to-fill spacing across its 250 um
+       tile edges (TM1Fil.b and TM2Fil.b 3.00 um, M1Fil.b to M5Fil.b 0.42 um, AFil.b
+       0.42 um, GFil.c 0.80 um).
+     - ``make check-fill-rx`` and ``check-fill-top`` on both finished GDS,
+       ``make fill-selftest`` (which fails on release 1.1's pair), and the kit's extra
+       rules on the GDS of 2.0 (no violation of the 272 rules in the partition; the top's run had not finished at the time of writing (run record r017))
+   * - 2
+     - Sign-off's mutant draw put no mutant on the lines of ``STATUS.DROPPED``, so no
+       committed check showed that the testbench catches a wrong behaviour of the bit.
+     - Six ``[[fault]]`` entries in ``signoff/chiton_top.toml``: not sticky, cleared by
+       a ``STATUS`` read, cleared by the AXI reset, cleared by the TAP reset
+       (``jtag_trst_n``), set by result drops only, set by profile drops only.
+     - sign-off's ``faults`` check, in which bench run ``dropped`` catches all six
+   * - 3
+     - The testbench does not drive ``PROFILE_DROPS`` to saturation, checks the rise of
+       ``DROPPED`` only to within 8 to 16 cycles, and its twelve runs take about 58 s
+       against the 40 s at which sign-off notes that its gate-level and mutant checks
+       grow slow. The mutant draws of 2.0 leave survivors at both levels
+       (run record r016).
+     - Listed and kept, because the testbench is locked for release 2.0.
+     - :doc:`release-notes` and :doc:`checklist`

@@ -8,7 +8,7 @@ what integration receives with it.
 Outline and pins
 ----------------
 
-The die of ``chiton_top`` is 2335.20 x 2797.20 um, with its origin at the lower left
+The die of ``chiton_top`` is 2335.20 x 2782.08 um, with its origin at the lower left
 corner. The four partitions stand in a column against the west edge, and the top's own
 logic and its two readout buffers fill a 649.92 um column on the east. Signal pins lie on
 the edges named in :doc:`interface`, on Metal3 on the east and west edges and on Metal2
@@ -39,11 +39,12 @@ integrator can cross the block on TopMetal2 only where it keeps clear of them.
 Clocks
 ------
 
-``clk`` is the 133.33 MHz core clock. ``axil_clk`` must be made outside by dividing
-``clk`` by two, with its rising edges on ``clk``'s rising edges. The divider's output may
-lag ``clk`` at the pins by 0 to 0.3 ns. This offset is added to the clock uncertainty of the
-crossings that it shortens, and the block's axil_clk tree is balanced to clk at the registers where the two
-meet. ``jtag_tck`` runs at up to 20 MHz and is asynchronous to both.
+``clk`` is the 150 MHz core clock (6.667 ns). ``axil_clk`` (75 MHz, 13.334 ns) must be
+made outside by dividing ``clk`` by two, with its rising edges on ``clk``'s rising edges.
+The divider's output may lag ``clk`` at the pins by 0 to 0.3 ns. This offset is added to
+the clock uncertainty of the crossings that it shortens, and the block's axil_clk tree is
+balanced to clk at the registers where the two meet. ``jtag_tck`` runs at up to 20 MHz and
+is asynchronous to both.
 
 In the scan modes (``test_mode`` = 1) all three clocks must be driven at the scan rate
 (25 MHz for shift) and in phase with ``clk``. Capture runs at speed on ``clk``.
@@ -62,7 +63,8 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's registers. Every input is
-assumed to be driven by ``sg13g2_buf_4`` and every output to drive 10 fF.
+assumed to be driven by ``sg13g2_buf_4`` and every output to drive 10 fF. The budgets are
+those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +114,7 @@ Partition budgets
 Every ``chiton_rx`` port except the clock, reset and test ports is registered next to its
 pin, so each side of the boundary owns one register and the wire between them. The
 budgets are set so that the top's path and the partition's path together fit in the
-7.5 ns period with the 0.25 ns uncertainty.
+6.667 ns period with the 0.25 ns uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -123,20 +125,20 @@ budgets are set so that the top's path and the partition's path together fit in 
      - left to the top
    * - ``adc_sample``
      - input 3.5
-     - 3.75 ns to the input register
+     - 2.917 ns to the input register
      - 3.5 ns, of which the top's port takes 3.0
    * - ``tg_*``, ``cfg_*``, ``prof_rd_*``, ``mbist_start``
-     - input 4.5
-     - 2.75 ns to the pin register
-     - 4.5 ns from the top's register, for about 1.1 mm of wire
+     - input 4.0
+     - 2.417 ns to the pin register
+     - 4.0 ns from the top's register
    * - ``rst_n``
-     - input 3.5
-     - 3.75 ns for the reset tree (recovery)
-     - 3.5 ns from the top's reset register
+     - input 2.5
+     - 3.917 ns for the reset tree (recovery)
+     - 2.5 ns from the top's reset stage beside the partition
    * - ``prof_*``, ``pip_*``, ``mbist_*`` outputs
-     - output 5.0
-     - 2.25 ns from the pin register's clock
-     - 5.0 ns to the top's register
+     - output 4.4
+     - 2.017 ns from the pin register's clock
+     - 4.4 ns to the top's register
    * - ``scan_in``, ``scan_en``, ``scan_out`` in scan_shift
      - 16.0
      - 24 ns
@@ -146,9 +148,10 @@ Supply
 ------
 
 Power enters through three VDD and three VSS taps on TopMetal2 at each of the north and
-south edges, over the top column. Each tap is a TopMetal2 pin of the abstract, the width
-of the TopMetal1 strap that it feeds, reaching from the die edge 20 um into the core.
-Sign-off feeds the grid at the points below.
+south edges. Each tap is a TopMetal2 pin of the abstract, 20 um wide like the TopMetal1
+strap that it feeds, reaching from the die edge 20 um into the core. The taps stand on the
+first, middle and last full-height TopMetal1 straps of each net in the top column, as in
+release 1.1. Sign-off feeds the grid at the points below.
 
 .. list-table::
    :header-rows: 1
@@ -160,27 +163,34 @@ Sign-off feeds the grid at the points below.
    * - VDD
      - 1692.16, 1932.16, 2124.16
      - 17.91
-     - 2779.28
+     - 2764.16
    * - VSS
      - 1716.16, 1956.16, 2148.16
      - 16.02
-     - 2781.18
+     - 2766.06
+
+The x positions are those of release 1.1, and the north taps moved 15.12 um south with the
+die's north edge. Taps on the three straps of each net nearest the partitions (x 1692.16,
+1740.16 and 1788.16 um for VDD) were tried on the routed 2.0 layout and gave 1.059% on
+VDD and 1.035% on VSS, so they were not kept.
 
 The static drop limit is 2% per rail at 1.25 times the peak workload, which is 1.6% at
 the workload's power, shared as 0.6% inside a partition and 1.0% in the top's grid.
 TopMetal2 carries power only.
 
-At the peak workload the block draws 215.2 mW at the typical corner (1.20 V), 179 mA
-per rail: 47.1 mW in each partition and the rest in the top's own cells and readout
-buffers. At 1.25 times that workload, as the limit states, it is 224 mA. Sign-off's
-static analysis, fed at the twelve tap points, gives 0.853% drop on VDD and 0.80% on VSS in the top's grid and
-0.064% inside a partition (run r013).
+At the peak workload the block draws 240.1 mW at the typical corner
+(1.20 V), 200 mA per rail, with 52.3 mW in
+each partition and the rest in the top's own cells and readout buffers. At 1.25 times
+that workload, as the limit states, it is 250 mA.
+Sign-off's static analysis, fed at the twelve tap points, gives a drop of
+0.955% on VDD and 0.950% on VSS in the
+top's grid and 0.072% (VDD), 0.047% (VSS) inside a partition
+(run r016).
 
 Sign-off's IR analysis writes the current in each resistor of the grid but no current for
 each source point. ``make tap-currents`` sums, for each tap, the current in the resistors
-that leave its feed box (20 x 20 um on TopMetal2, on the strap or down a via); the six
-taps of a rail add up to the rail's current. The south edge feeds a little more than half,
-and the westmost tap of each edge, nearest the partitions, the most.
+that leave its feed box (20 x 20 um on TopMetal2, on the strap or down a via), and the six
+taps of a rail add up to the rail's current.
 
 .. list-table::
    :header-rows: 1
@@ -192,36 +202,36 @@ and the westmost tap of each edge, nearest the partitions, the most.
      - VSS south, mA
      - VSS north, mA
    * - 1692.16
-     - 33.05
-     - 31.27
+     - 37.3
+     - 34.6
      - 1716.16
-     - 36.15
-     - 31.44
+     - 42.6
+     - 32.1
    * - 1932.16
-     - 29.25
-     - 28.05
+     - 33.0
+     - 31.0
      - 1956.16
-     - 29.47
-     - 26.48
+     - 35.1
+     - 27.9
    * - 2124.16
-     - 29.44
-     - 28.18
+     - 33.2
+     - 30.9
      - 2148.16
-     - 29.76
-     - 25.93
+     - 35.5
+     - 26.8
    * - edge
-     - 91.74 (51.2%)
-     - 87.51 (48.8%)
+     - 103.5 (51.7%)
+     - 96.5 (48.3%)
      - edge
-     - 95.38 (53.2%)
-     - 83.85 (46.8%)
+     - 113.2 (56.6%)
+     - 86.8 (43.4%)
 
 Passing bus
 -----------
 
 ``cal_in`` enters on the north edge and leaves as ``cal_out`` on the south edge two clk
 cycles later, through two register stages that lie in the north and south thirds of the
-top column. Each side has 3.8 ns of the 7.5 ns period outside the block (input delay on
+top column. Each side has 3.8 ns of the 6.667 ns period outside the block (input delay on
 ``cal_in``, output delay on ``cal_out``), counted from the mean clock arrival at the
 block's registers. The bus is not reset. Its registers are scan flops, so ``cal_out``
 carries chain data while ``scan_en`` is high.
@@ -241,7 +251,8 @@ Memory test runs from the TAP, in the functional mode: shift ``MBIST_CTRL`` (cod
 into the instruction register and write 1 into its data register. The controller stops
 the runs at a boundary, tests all ten SRAMs with March C- and two data backgrounds, and
 reports in ``MBIST_STATUS`` (code 1001): busy, done, passed and one fault bit for each of
-the five engines. A partition's engine finishes in 5,136 clk cycles on the final netlist.
+the five engines. A partition's engine finishes in 5,136 clk
+cycles on the final netlist.
 The instruction codes and the status bits are given in :doc:`interface`.
 
 Views
@@ -254,10 +265,18 @@ and the layout hash of each GDS) and reads each view back in a fresh session
 rebuild gives the same bytes; a GDS of release 1.0, which carries the time at which it was
 written, compares with a rebuild by its layout hash (``scripts/gds_layout_hash.py``).
 
-In release 1.1 the partition's views are release 1.0's, and ``make partition-compare``
-shows it. The top's views are new: its outline, pins, supply taps and timing budgets are
-release 1.0's, and its layout differs from release 1.0's in Metal1 to Metal5 and Via1 to
-Via4 alone (:doc:`release-notes`).
+Every view of release 2.0 is new at both levels. The top's outline is four rows (15.12 um)
+lower than in release 1.1 and its supply taps stand on other straps (see `Supply`_). Its
+pins keep their edges and layers, and its port budgets are unchanged.
+
+The partition's abstract is 1614.72 x 661.50 um. Its pins are placed as in release 1.1:
+the converter input ``adc_sample`` on the west edge, every other signal pin on the east
+edge, and ``clk`` and ``rst_n`` at the middle of the east edge. Its VDD and VSS pins are
+its TopMetal1 straps.
+
+Release 1.1's views are rebuilt from its commit by ``make release-1.1`` and compared with
+its manifest (``runs/handoff/r013-MANIFEST.txt``) by ``make release-1.1-compare``, each GDS
+by its layout hash where the bytes differ.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +308,8 @@ final constraints without the driving cell on the clock port, and with the final
 extraction, whose capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast
 one as sign-off scales it. The models carry no on-chip variation: the integrator applies
 the 5% derate of the specification to them as cells. The top's setup figure on
-``scan_en`` at the typical and fast corners is smaller than the layout's own, because in
-the layout that path borrows time into the lockup latches. The mode constraints are
+``scan_en`` can be smaller in the model than in the layout, because in the layout that
+path borrows time into the lockup latches. The mode constraints are
 written out whole from the final layout, so they stand without the project's constraint
 sources.
 

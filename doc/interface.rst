@@ -22,7 +22,7 @@ Ports of chiton_top
      - 1
      -
      - east, centre
-     - core clock, 133.33 MHz
+     - core clock, 150 MHz (6.667 ns)
    * - ``rst_n``
      - in
      - 1
@@ -76,7 +76,7 @@ Ports of chiton_top
      - 1
      -
      - east
-     - register bus clock, clk divided by two
+     - register bus clock, clk divided by two (75 MHz, 13.334 ns)
    * - ``axil_rst_n``
      - in
      - 1
@@ -175,7 +175,7 @@ its NCO.
    * - ``rst_n``
      - in
      - 1
-     - the top's synchronised core reset, active low, timed
+     - the top's core reset from its register beside the partition, active low, timed
    * - ``adc_sample``
      - in
      - 16
@@ -302,6 +302,8 @@ for requests that it issued before a ``prof_done`` that ends its copy.
 
 Registers
 ---------
+
+The register map of release 2.0 is that of release 1.1, unchanged.
 
 The register file is a 32-bit AXI4-Lite slave with a 12-bit byte address. Addresses are
 word aligned; ``awaddr[1:0]`` and ``araddr[1:0]`` are ignored. Bytes whose ``wstrb`` bit

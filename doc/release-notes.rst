@@ -1,6 +1,189 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the speed grade of the block for converters of 150 MS/s. ``clk`` runs at
+150 MHz (6.667 ns) in func, mbist and scan_capture, and ``axil_clk`` at 75 MHz
+(13.334 ns). The function, the register map, the halfband's 27 taps, the testbench and
+the reference model are those of release 1.1. The twelve testbench runs pass at 6.667 ns,
+and the workload run delivers 599.9 input samples per us against the 598 required.
+``jtag_tck``, the scan shift clock, the clock uncertainty, the top's port budgets, the
+corners and the modes are unchanged (:doc:`specification` section Changes in 2.0).
+
+Each partition now takes the core reset one clk edge after the top's own logic, at
+assertion and at release. No other latency changes.
+
+Design
+~~~~~~
+
+Two changes of the RTL make room for the shorter period, and neither changes the
+behaviour at the ports that the testbench checks:
+
+* ``top_reset`` drives each partition's ``rst_n`` from a register of its own
+  (``u_reset.rx_hold[3:0]``), loaded from the core reset register at every clk edge and
+  placed beside the partition's pin. The ``test_mode`` bypass follows it, so that no scan
+  flop drives a partition's reset during a shift. The core reset wire to the farthest
+  partition had +0.227 ns of slack at 7.5 ns and would have had about -0.6 ns at 6.667 ns.
+* The read register of ``sram_256x64`` loads ``A_DOUT`` directly, and a clock gate
+  (``u_read_gate``, enabled by ``read_seen``) takes the place of its load-enable
+  multiplexer. The wrapper gains a ``scan_en`` input for the gate. The macro's read access
+  is about 5.4 ns at the slow corner, and the partition's placed timing missed by
+  0.131 ns on ``u_accum.u_ram_even.read_data[55]`` through the multiplexer. With the
+  gate the placed worst slack is +0.494 ns.
+
+The accumulator's add is not split. Synthesis now runs at high effort and meets it, so
+the SRAM write stays three cycles after its read and the run's ``prof_done`` keeps its
+timing. At the default effort the partition's estimate fell 0.11 ns short, with ripple
+carries in the halfband's products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells without buffers, 2.0
+     - 1.1
+   * - chiton_rx
+     - 14,134
+     - 14,612
+   * - chiton_top, own logic
+     - 13,480
+     - 13,826
+
+Layout
+~~~~~~
+
+Both levels are laid out again from their sources, in the arrangement of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 2.0
+     - 1.1
+   * - partition outline, um
+     - 1614.72 x 661.50 (171 rows, 0.519 at the floorplan)
+     - 1614.72 x 665.28
+   * - top outline, um
+     - 2335.20 x 2782.08
+     - 2335.20 x 2797.20
+   * - top column
+     - 649.92 um, 0.360 at the floorplan
+     - 649.92 um
+   * - VDD taps, x um
+     - 1692.16, 1932.16, 2124.16 (north taps at y 2764.16)
+     - 1692.16, 1932.16, 2124.16
+   * - VSS taps, x um
+     - 1716.16, 1956.16, 2148.16 (north taps at y 2766.06)
+     - 1716.16, 1956.16, 2148.16
+   * - partition budget of ``rst_n``, ns
+     - input 2.5
+     - input 3.5
+   * - partition budget of ``tg_*``, ``cfg_*``, ``prof_rd_*``, ``mbist_start``, ns
+     - input 4.0
+     - input 4.5
+   * - partition budget of ``prof_*``, ``pip_*``, ``mbist_*`` outputs, ns
+     - output 4.4
+     - output 5.0
+   * - wire of a jtag_tck and clk crossing, ns
+     - at most 6.667
+     - at most 7.5
+   * - hold margin of the ECO round, ns
+     - 0.12 in the partition, 0.10 at the top
+     - 0 (negative slack only)
+
+The taps keep their x positions, on the first, middle and last full TopMetal1 straps of
+each net in the top column. Taps on the three straps nearest the partitions gave 1.059%
+of static drop on VDD on the routed layout, over the 1.0% bar, and were not kept. Each
+partition's reset register is placed in
+a small fence on the top column's west edge, level with the partition's ``rst_n`` pin,
+and each readout buffer's read registers in a band 33.6 um wide along its pin side. The
+ECO round now also repairs a level whose slack lies under its margin, so that each level
+keeps at least release 1.1's hold slack (+0.105 ns in the partition, +0.090 ns at the
+top). The partition's routed hold slack was +0.076 ns before the round and +0.149 ns
+after it. At the top the round also repairs to a slew bound of 0.75 ns. Without it,
+weak drivers on the long nets of the partitions' readout select (a ``buf_1`` driving
+226 fF at a 1.17 ns slew) left +0.065 ns on ``u_merge.copy_rx[0]`` to
+``u_merge.data_pin[52]`` in sign-off's timing. The readout buffers' capture bands steer
+their registers through placement only and are taken off after it, because the clock tree
+and the ECO round place cells without regard to them.
+
+The fill now keeps each layer's fill-to-fill spacing across the 250 um tile edges
+(TM1Fil.b and TM2Fil.b 3.00 um, M1Fil.b to M5Fil.b 0.42 um, AFil.b 0.42 um, GFil.c
+0.80 um). ``make check-fill-rx`` and ``check-fill-top`` check every fill layer of the
+finished GDS, and ``make fill-selftest`` shows the check failing on release 1.1's
+TopMetal1 pair (see Known issue under Release 1.1). On the GDS of release 2.0 the kit's
+extra DRC rules find no violation of the 272 rules in the partition; the top's run had not finished at the time of writing (run record r017).
+
+Verification
+~~~~~~~~~~~~
+
+Six faults of ``STATUS.DROPPED`` are added to sign-off's fault check of the top: not
+sticky, cleared by a ``STATUS`` read, cleared by the AXI reset, cleared by the TAP reset
+(``jtag_trst_n``), set by result drops only and set by profile drops only. The testbench
+run ``dropped`` catches all six.
+
+The verdicts of release 2.0's sign-off are
+SIGNOFF PASS at ``chiton_rx`` (29 checks) and ``chiton_top`` (31 checks) in ``make signoff`` of commit aa23a76 (run r016), and the figure of every
+target is in :doc:`checklist`.
+
+Known issues
+~~~~~~~~~~~~
+
+The testbench is locked for this release, so its known limits stay:
+
+* ``PROFILE_DROPS`` is not driven to saturation.
+* The cycle in which ``DROPPED`` rises is checked only to within 8 to 16 cycles.
+* The twelve runs take about 58 s, over the 40 s at which sign-off notes that its
+  gate-level and mutant checks grow slow.
+* The mutant draws leave survivors at both levels (partition 4 of 30 and 4 of 20, top 4
+  of 30 and 2 of 20), listed in run record r016.
+
+Targets missed in release 2.0:
+
+* ``make check-clocks-top``: the ``adc_trigger`` port register ``u_timing.trigger_now`` is
+  clocked +0.381 ns from clk's mean, over the 300 ps limit (release 1.1: -0.080 ns at
+  worst). The top's clk tree has 0.469 ns of skew, against 0.345 ns in 1.1, and its latest
+  registers are the timing generator's. Sign-off's own port skew check (0.5 ns) passes at
+  0.344 ns. The fix is a bound on the tree's skew in the timing generator's region, or a
+  tap of that register's clock on an earlier leaf, and needs another run of the top.
+* ``make flat-timing``: setup -0.166 ns in func, mbist and scan_capture at the slow corner
+  on ``m_axis_tready`` to ``u_merge.queue_read[2]`` (and -0.007 ns to ``queue_read[1]``).
+  Flat timing counts the port budgets from the mean clock arrival of every register of the
+  block, the partitions' included, and that mean lies 0.27 ns after the top's own. The
+  partitions' registers arrive about 0.3 ns after the top's, because the top's tree
+  balances the partitions' clk pins against the timing view's latency (1.457 ns at the slow
+  corner) while the partition's own sign-off measures a mean arrival of 1.715 ns. The
+  top's sign-off, with the partitions as timing models, gives +0.106 ns on the same path.
+  Every path between registers meets in flat timing.
+* The worst setup slack of the top, +0.106 ns on ``m_axis_tready`` to
+  ``u_merge.queue_read[2]``, is 9 ps under release 1.1's +0.115 ns. The input budget of
+  4.1 ns leaves 2.32 ns inside the block at 6.667 ns, and 0.35 ns of it goes to the delay
+  cells that hold repair puts on the port for the fast corner. A setup margin of 0.15 ns
+  in the ECO round did not move it in the flow's timing (+0.109 ns).
+* The top's static drop is 0.955% (VDD) and 0.950% (VSS), within the 1.0% bar but above
+  the 0.9% that the plan designed the grid for.
+
+No item of sign-off is pending.
+
+Views
+~~~~~
+
+Every view of both levels is new (:doc:`integration`, section Views). The partition's
+pins are placed as in release 1.1, on an outline 3.78 um lower.
+
+Building
+~~~~~~~~
+
+``make signoff`` builds release 2.0 from the sources alone. The metal-only ECO stage, the
+``[frozen]`` check and the rebuild of release 1.0 belong to release 1.1's commit and are
+no longer on the main line. ``make release-1.1`` clones this repository into
+``build/release-1.1``, checks out commit 8de1cf2 and runs that commit's own
+``make handoff``, which itself rebuilds release 1.0 from commit 885f245.
+``make release-1.1-compare`` then compares its hand-off views with
+``runs/handoff/r013-MANIFEST.txt``, each GDS by its layout hash where the bytes differ.
+
 Release 1.1
 -----------
 
@@ -77,7 +260,8 @@ Known issue
 The kit's extra DRC rules, which sign-off leaves out as a release does, find one
 violation in the top's merged GDS: two TopMetal1 fill boxes 1.9 um apart (TM1Fil.b wants
 3.00 um) at x 2250 um, y 40 um, where two fill tiles meet. Release 1.0 has the same
-boxes. The partition has no violation of those rules.
+boxes. The partition has no violation of those rules. The fill of release 2.0 keeps the
+spacing across tile edges.
 
 Views
 ~~~~~
@@ -91,11 +275,12 @@ supply taps are those of release 1.0.
 Building
 ~~~~~~~~
 
-``make signoff`` builds release 1.1 from a clean clone: it rebuilds release 1.0 from its
-commit into ``build/base-1.0/`` (``make base-1.0``), takes the top's ECO on that database,
-writes the hand-off views and runs the sign-off of both levels and every own check.
-``make base-1.0`` alone rebuilds release 1.0, and ``make base-compare`` compares its views
-with the release's manifest.
+At commit 8de1cf2, ``make signoff`` builds release 1.1 from a clean clone: it rebuilds
+release 1.0 from its commit into ``build/base-1.0/`` (``make base-1.0``), takes the top's
+ECO on that database, writes the hand-off views and runs the sign-off of both levels and
+every own check. There, ``make base-1.0`` alone rebuilds release 1.0, and
+``make base-compare`` compares its views with the release's manifest. On the main line
+``make release-1.1`` rebuilds release 1.1 (see Release 2.0).
 
 Release 1.0
 -----------

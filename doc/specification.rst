@@ -2,13 +2,17 @@ Chiton-PPD specification
 ========================
 
 Chiton-PPD is the pulsed-RF detector of a vector network analyzer's receiver ASIC,
-built in IHP SG13G2 at 133.33 MHz. Four identical receiver partitions each take one
+built in IHP SG13G2 at 150 MHz. Four identical receiver partitions each take one
 16-bit IF sample per cycle, mix it to baseband, filter and decimate the samples inside
 the pulse window, accumulate a 256-bin pulse profile in SRAM and form a point-in-pulse
 result once per pulse period. The top holds the pulse timing generator that gates all
 four receivers, the AXI4-Lite register file, the result merger with two readout
 buffers and a 64-bit AXI4-Stream output, memory BIST with a JTAG TAP, and two pipeline
 stages of a neighbouring calibration engine's 144-bit bus.
+
+This page describes release 2.0, the speed grade for converters of 150 MS/s. Its function,
+register map and sizing are those of release 1.1, which runs at 133.33 MHz (see
+`Changes in 2.0`_).
 
 Ports, registers and the order of events at every port are specified in
 :doc:`interface`. Clocking and reset rules for the integrator are in
@@ -58,12 +62,12 @@ Clocks, resets and modes
      - relation
    * - clk
      - ``clk``
-     - 7.5 ns
+     - 6.667 ns
      - 40 ns
      - main clock
    * - axil_clk
      - ``axil_clk``
-     - 15.0 ns
+     - 13.334 ns
      - 40 ns
      - clk divided by two outside, rising edges on clk's rising edges
    * - jtag_tck
@@ -80,7 +84,8 @@ hold from clk to axil_clk and setup from axil_clk to clk. The axil_clk tree is b
 clk's insertion delay at the registers where the two meet. Every clock has 0.25 ns of
 setup and 0.05 ns of hold uncertainty in every mode. Setup and hold are closed at
 slow_1p08V_125C and fast_1p32V_m40C with 5% OCV and extracted parasitics. Power and IR
-drop are taken at typ_1p20V_25C.
+drop are taken at typ_1p20V_25C. The wire of a crossing between jtag_tck and clk is
+bounded at one clk period (6.667 ns).
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +110,7 @@ drop are taken at typ_1p20V_25C.
    * - scan_capture
      - 1
      - 0
-     - one capture at speed (clk 7.5 ns)
+     - one capture at speed (clk 6.667 ns)
 
 The memory test is started from the TAP inside the block, and no port or case analysis
 tells mbist from func. Both modes are therefore timed with the same constraints, and in each
@@ -127,15 +132,22 @@ applied in two steps so that no port accepts a transfer while the core is in res
 
 1. ``rst_n`` is synchronised into the axil_clk domain by ``cell_sync``. Two axil_clk
    edges after ``rst_n`` falls, the AXI4-Lite slave stops accepting transfers.
-2. The core reset is then asserted at the next clk edge. Core registers therefore change
-   only at clk edges, and a read that the slave accepted before step 1 captures stable
-   values.
+2. The core reset is then asserted in the top's own logic at the next clk edge, and in
+   the four partitions at the clk edge after that. Core registers therefore change only
+   at clk edges, and a read that the slave accepted before step 1 captures stable values.
 
-The core reset is released three clk edges after ``rst_n`` rises, through a two-flop
-synchroniser on clk and the core reset register.
-The slave accepts transfers again from the first axil_clk edge after the core reset has
-been released. Inside a partition ``rst_n`` is the top's synchronised core reset and is
-a timed input.
+The core reset is released in the top's own logic three clk edges after ``rst_n`` rises,
+through a two-flop synchroniser on clk and the core reset register, and in the partitions
+one clk edge later. The slave accepts transfers again from the first axil_clk edge after
+the core reset has been released in the top's own logic.
+
+Each partition's ``rst_n`` comes from a register of its own (``u_reset.rx_hold[3:0]``),
+which is loaded from the core reset register at every clk edge and is placed beside the
+partition's ``rst_n`` pin. All four partitions therefore take the reset in the same cycle.
+Inside a partition ``rst_n`` is a timed input. The ``test_mode`` bypass comes after this
+register, so in the test modes a partition's ``rst_n`` follows the ``rst_n`` pin. With the
+bypass ahead of the register, a scan flop would drive the partition's reset, and a shift
+through it would reset the partition in the middle of the shift.
 
 An AXI reset (``axil_rst_n`` low) is synchronised by ``cell_sync`` and applied
 synchronously on axil_clk, two edges after ``axil_rst_n`` falls. It returns the register
@@ -273,8 +285,11 @@ is busy in cycles 0 and 3 and free in cycles 1 and 2. The odd SRAM is busy in cy
 and 1 and free in cycles 3 and 0. Accumulation has priority over readout. Because a
 period is a multiple of four cycles and every period lasts at least *P* cycles, two
 accesses of one SRAM are always at least four cycles apart, also across windows,
-periods and runs. SRAM read data is registered beside the SRAM pins, because the 5.2 ns
-read leaves about 1.5 ns of the period.
+periods and runs. SRAM read data is registered beside the SRAM pins, because the read
+access, about 5.4 ns at the slow corner, leaves under 1 ns of the period for the wire.
+The read register loads ``A_DOUT`` directly, with no load-enable multiplexer in the path.
+Its clock is gated instead (``u_read_gate``, enabled by ``read_seen``), so it loads only in
+the cycle after a read and holds otherwise.
 
 When the last cycle of a run's last period has passed the accumulator's write stage,
 the run is finished: the partition pulses ``prof_done`` with the finished half on
@@ -365,6 +380,54 @@ With ``m_axis_tready`` held high, one run delivers four profiles in 5 x 256 cycl
 first buffer fill and four streams, copies overlapping streams) plus two beats per
 result, which is the 1,280 + 8 *N* cycles of the run rule.
 
+Latencies
+---------
+
+Latencies are counted in clk edges, with cycles numbered as in `Data path of a receiver`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - latency
+   * - sample *x[t]* at ``adc*_sample``
+     - the receiver's gate register
+     - four edges, plus the deskew *d*
+   * - trigger at ``adc_trigger``
+     - the receiver's gate register
+     - four edges
+   * - flags of cycle *t* in the timing generator
+     - ``tg_*`` captured at a partition's pins
+     - edge *t + 2*
+   * - ``CTRL.RUN`` set at edge *E*, internal timer
+     - first period of the first run
+     - *T_0 = E + 4*
+   * - accumulator read of a bin
+     - write of its new sum into the same SRAM
+     - three cycles
+   * - ``cal_in``
+     - ``cal_out``
+     - two edges
+   * - ``rst_n`` falling
+     - core reset asserted in the top's own logic
+     - two axil_clk edges, then the next clk edge
+   * - ``rst_n`` falling
+     - core reset asserted in the partitions
+     - one clk edge after the top's own logic
+   * - ``rst_n`` rising
+     - core reset released in the top's own logic
+     - three clk edges
+   * - ``rst_n`` rising
+     - core reset released in the partitions
+     - four clk edges
+   * - ``axil_rst_n`` falling
+     - register file reset
+     - two axil_clk edges
+
+The data path's latencies are those of release 1.1. Release 2.0 adds one clk edge to the
+partitions' core reset alone, at assertion and at release.
+
 Memory test
 -----------
 
@@ -403,7 +466,8 @@ RTL with their outputs tied low until the chains are stitched.
 
 Clock gates are instantiated through ``cell_clock_gate`` (``sg13g2_slgcp_1``, test enable
 on ``scan_en``) for the halfband, accumulator, boxcar, merger, readout buffers and MBIST
-engines.
+engines, and for the read register of every SRAM wrapper (``u_read_gate``). The wrapper
+``sram_256x64`` takes ``scan_en`` for that gate.
 
 Floorplan
 ---------
@@ -430,8 +494,8 @@ A partition's two SRAMs lie side by side along its north edge in R0, so their pi
 south into the logic band. The input register, deskew, NCO and mixer sit at the west,
 the halfband in the middle, and the accumulator in a band under the SRAM pins, kept free
 for its capture registers by a placement region. The boxcar and the port registers sit at
-the east. The partition outline is a rectangle at 52% starting utilization (cells and
-macros over the core), set from the first synthesis and fixed at RTL freeze.
+the east. The partition outline is a rectangle whose height is the whole number of rows
+nearest to 52% starting utilization (cells and macros over the core), fixed at RTL freeze.
 
 Channels between partitions, and between the partition column and the top column, are
 30 um wide and hold only routing, repeaters and power straps. ``adc_trigger`` runs from
@@ -440,6 +504,33 @@ generator, which sits at mid-height on the west side of the top column. The read
 buffers stand upright in the top column with their pins facing the merger. The passing
 bus enters above the top column, its two stages lie in the north and south thirds of the
 column, and it leaves below. The TAP and MBIST controller lie near the south edge.
+
+Each readout buffer's read register is placed in a band 33.6 um wide along the buffer's
+pin side, because the macro's access time leaves under 1 ns for the wire. The band
+steers placement alone and is taken off after it, because the clock tree and the ECO round
+place cells without regard to it. Each
+partition's core reset register (``u_reset.rx_hold[i]``) and the driver of its ``rst_n``
+are placed in a small fence on the west edge of the top column, level with the
+partition's ``rst_n`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - fence, x um
+     - fence, y um
+   * - ``u_rx0``
+     - 1664.88
+     - 2419.20
+   * - ``u_rx1``
+     - 1664.88
+     - 1727.46
+   * - ``u_rx2``
+     - 1664.88
+     - 1035.72
+   * - ``u_rx3``
+     - 1664.88
+     - 343.98
 
 Power
 -----
@@ -452,16 +543,34 @@ to a partition pitch, joined to the partitions' TopMetal1 pins, and vertical Top
 straps, 20 um of every 48 um per rail, in the top column and channel that carry current
 from the taps. The partitions' own TopMetal1 straps are bridged across the channels
 between partitions, so that the partition column carries current north and south as well.
-TopMetal2 carries power only. Three VDD and three VSS taps lie on TopMetal2 over the top
-column at each of the north and south edges, each reaching 20 um into a TopMetal1 strap of
-its net. Every ampere enters at the two edges and runs towards mid-height, where the
-partitions draw most of it, so the drop is set by the vertical TopMetal1 and by the
-TopMetal2 straps that carry the current west over the partitions.
+TopMetal2 carries power only. Three VDD and three VSS taps lie on TopMetal2 at each of the
+north and south edges, each 20 um wide and reaching 20 um into a TopMetal1 strap of its
+net. They are the supplies' only pins. The taps stand on the first, middle and last
+full-height straps of each net in the top column. Taps on the three straps of each net
+nearest the partitions, which draw about four fifths of the current, raised the top's drop
+from about 0.95% to 1.06% on the routed 2.0 layout, because the current then enters the
+column's grid through three adjacent straps. The partitions' own TopMetal1 pin straps
+(3.2 um wide, 32 per net on a 50 um pitch) are too thin to take a tap each. Every ampere enters at the
+two edges and runs towards mid-height, where the partitions draw most of it, so the drop
+is set by the vertical TopMetal1 and by the TopMetal2 straps that carry the current west
+over the partitions.
 
 The limit is 2% static drop per rail at 1.25 times the peak workload. Static drop is
 linear in current, so this is 1.6% at the workload's own power, shared as 0.6% inside a
 partition and 1.0% in the top's grid. The workload is the bench run with all receivers
 profiling, the gate held open and the passing bus toggling.
+
+For release 2.0 the top's static drop was estimated before the outlines were fixed by
+scaling release 1.1's result (0.853% at 215.15 mW) with the power and the die height:
+
+*drop = 0.853% x (P / 215.15 mW) x (2782.08 / 2797.20)*
+
+Power rises about an eighth with the clock, which gives about 0.95% against the 1.0%
+share. The plan designed the grid for about 0.9% by moving the taps towards the partition
+column. On the routed layout that move gave 1.059%, so the taps keep release 1.1's spread
+across the column, and the drop is 0.955%. The second lever, a
+wider top column with more TopMetal1, is paid from the die-area ceiling and was not taken
+in 2.0.
 
 Size
 ----
@@ -515,12 +624,31 @@ estimate of 14,000 cells; its largest item is the 32-entry result FIFO (2,656 fl
 The partition outline follows from this area at 52% utilization, with the flops counted
 at their scan size. The first layout gave a die of 1614.72 x 669.06 um (51.7% at the
 floorplan) and a top die of 2109.12 x 2812.32 um with a top column 423.84 um wide, which
-did not route; the frozen outlines are given under `RTL freeze`_.
+did not route.
+
+Release 2.0 is synthesized at high effort. At the default effort the partition's estimate
+fell 0.11 ns short of the 6.667 ns period, with ripple carries in the halfband's products.
+``HB_TAPS`` stays 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells without buffers, 2.0
+     - 1.1
+   * - chiton_rx
+     - 14,134
+     - 14,612
+   * - chiton_top, own logic
+     - 13,480
+     - 13,826
 
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that added this section. The outlines at freeze are:
+The RTL of release 2.0 is frozen with the outlines below. Both are fixed in their flow
+configurations (``DIE_AREA`` and ``CORE_AREA``), and the floorplan scripts only report the
+utilization that the synthesized netlist gives inside them.
 
 .. list-table::
    :header-rows: 1
@@ -528,34 +656,78 @@ The RTL is frozen at the commit that added this section. The outlines at freeze 
    * - level
      - die, um
      - core, um
-     - utilization
+     - die area, um2
+     - utilization at the floorplan
    * - chiton_rx
-     - 1614.72 x 665.28
-     - inset 7.68 um east and west, 7.56 um north and south
-     - about 52% at the floorplan
+     - 1614.72 x 661.50
+     - inset 7.68 um east and west, 7.56 um north and south (171 rows)
+     - 1,068,137 (at most 1,160,000)
+     - 0.519
    * - chiton_top
-     - 2335.20 x 2797.20
-     - 2310.24 x 2751.84, with the 15.36 um port strip
-     - 79% after routing, the partitions counted as macros; 36% of the top column
-       at the floorplan
+     - 2335.20 x 2782.08
+     - 4.80 22.68 2315.04 2759.40, with the 15.36 um port strip
+     - 6,496,714 (at most 7,055,000)
+     - 0.360 of the top column
 
-The top column is 649.92 um wide, with a 15.36 um row strip west of the partitions for
-the converter inputs' port buffers, and the readout buffers stand in its north-east and
-south-east corners. Both outlines are fixed to these figures in their flow
-configurations (``DIE_AREA`` and ``CORE_AREA``); the floorplan scripts only report the
-utilization that the synthesized netlist gives inside them (0.520 for the partition in
-run r008). Until run r009 the top's outline was computed from its synthesized area, and
-this table first gave 2335.68 um and a 650.40 um column; the netlist of r009 gave a
-column 0.48 um narrower, and that outline was the one fixed.
+The partition's height is the whole number of 3.78 um rows nearest to 52% utilization of
+the 2.0 netlist, which is 171 rows. Its two SRAMs stand side by side along the north
+edge with their pins facing south, as in release 1.1. The partition is one row lower than
+in release 1.1, and the top, whose core holds the four partitions and three channels in
+whole rows, is four rows (15.12 um) lower.
 
-Release 1.1 changes the top alone, by one register bit (``STATUS.DROPPED``) and the
-register in ``top_merge`` that holds it (see `Changes in 1.1`_). The RTL of
-``chiton_rx`` is that of release 1.0.
+The top keeps the arrangement of release 1.1: the partitions in a column at the west with
+30 um channels between them, a 30 um channel, and the top's own column, 649.92 um wide,
+with the readout buffers in its north-east and south-east corners. A 15.36 um row strip
+west of the partitions holds the converter inputs' port buffers. The column's width is
+set by its wiring, not by its cells, so it is kept although its cells fill only 36% of it.
+In release 1.1's routed top the column's vertical wires at mid-height use 45% of the
+Metal2 and Metal4 tracks (1,190 nets across 2,760 free tracks, 58% by the global route's
+guides), and TopMetal1 there carries supply straps alone (27 straps, 20 um wide on a 24 um
+pitch). ``make column-wires-top`` counts the wires of the 2.0 layout at mid-height and
+across both readout buffers.
 
-A later change to the function is made in ``rtl/`` and taken into the layout as an ECO
-of the last release's routed database. Release 1.1 is such a change, made in the metal and
-via layers alone with the top's spare cells (run record r013); release 1.0 stays buildable
-from its commit (``make base-1.0``).
+The outlines of releases 1.0 and 1.1 were 1614.72 x 665.28 um for the partition (0.520 at
+the floorplan in run r008) and 2335.20 x 2797.20 um for the top, with a core of
+2310.24 x 2751.84 um and the same column (79% after routing, the partitions counted as
+macros). Until run r009 the top's outline was computed from its synthesized area, and the
+first freeze gave 2335.68 um and a 650.40 um column. The netlist of r009 gave a column
+0.48 um narrower, and that outline was the one fixed.
+
+Release 1.1 changed the top alone, by one register bit (``STATUS.DROPPED``) and the
+register in ``top_merge`` that holds it (see `Changes in 1.1`_), and kept the RTL of
+``chiton_rx`` from release 1.0. It was taken into the layout as a metal-only ECO of
+release 1.0's routed database, in the metal and via layers alone with the top's spare
+cells (run record r013). Release 2.0 changes the RTL of both levels and is built from its
+sources at both levels. Release 1.1 stays buildable from its commit
+(``make release-1.1``).
+
+Changes in 2.0
+--------------
+
+* ``clk`` runs at 6.667 ns (150 MHz) in func, mbist and scan_capture, and ``axil_clk`` at
+  13.334 ns. In 1.1 they ran at 7.5 ns and 15.0 ns. ``jtag_tck``, the scan shift clock,
+  the uncertainty, the corners and the modes are unchanged.
+* The top's port budgets are unchanged (see :doc:`integration`), so the block's own share
+  of each port path is 0.833 ns shorter.
+* Each partition's core reset passes one more register (``u_reset.rx_hold``), placed
+  beside the partition, with the ``test_mode`` bypass after it. The partitions take the
+  core reset one clk edge after the top's own logic, at assertion and at release. In 1.1
+  the core reset wire to the farthest partition had +0.227 ns of slack at 7.5 ns, which
+  would have been about -0.6 ns at 6.667 ns.
+* The read register of ``sram_256x64``, the wrapper of all ten SRAMs, loads ``A_DOUT``
+  directly and takes its enable through a clock gate, and the wrapper has a ``scan_en``
+  input for that gate. At 6.667 ns the partition's placed timing missed by 0.131 ns on
+  ``u_accum.u_ram_even.read_data[55]`` through the load-enable multiplexer, and with the
+  gate its placed worst slack is +0.494 ns. The register still loads only in the cycle
+  after a read, and in ``test_mode`` the memory is disabled as before.
+* The accumulator's add is not split into two stages. Synthesis at high effort meets it at
+  the new period, so the SRAM write stays three cycles after its read, and the run's
+  ``prof_done`` keeps its timing. A write four cycles after its read would meet the next
+  read of the same SRAM and lose a sum.
+* The function, the register map, ``HB_TAPS`` (27), the testbench and the reference model
+  are those of 1.1. The twelve testbench runs pass at 6.667 ns, and the workload run
+  delivers 599.9 input samples per us, against 598 required.
+* The data path's latencies are unchanged (see `Latencies`_).
 
 Changes in 1.1
 --------------

@@ -218,3 +218,48 @@ main figures with it.
      - 0
      - 0
      - release 1.1
+   * - :doc:`r015-release-1.1-rebuild`
+     - both
+     - ``make release-1.1 release-1.1-compare`` in a clean clone, 26 of 26 views equal to r013's
+     -
+     -
+     -
+     -
+     -
+     - release 1.1
+   * - :doc:`r016-release-2.0`
+     - chiton_rx
+     - make signoff at 6.667 ns, SIGNOFF PASS
+     - +0.530
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - release 2.0
+   * - :doc:`r016-release-2.0`
+     - chiton_top
+     - make signoff at 6.667 ns, SIGNOFF PASS; own checks clocks and flat timing missed
+     - +0.106
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - release 2.0
+   * - :doc:`r017-release-2.0`
+     - chiton_rx
+     - release bars, SIGNOFF PASS
+     - +0.530
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - release 2.0
+   * - :doc:`r017-release-2.0`
+     - chiton_top
+     - release bars, SIGNOFF PASS
+     - +0.106
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - release 2.0

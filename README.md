@@ -1,7 +1,7 @@
 # Chiton-PPD
 
 Chiton-PPD is the pulsed-RF point-in-pulse and pulse-profile detector of a vector network
-analyzer's receiver ASIC, in IHP SG13G2 at 133.33 MHz. Four identical receiver
+analyzer's receiver ASIC, in IHP SG13G2 at 150 MHz (release 2.0). Four identical receiver
 partitions (`chiton_rx`, hardened and placed four times) each take one 16-bit IF sample
 per cycle, mix it to baseband with a 32-bit NCO, filter and decimate the samples inside
 the pulse window with a 27-tap halfband filter, accumulate a 256-bin pulse profile in
@@ -11,117 +11,123 @@ two readout buffers and a 64-bit AXI4-Stream, memory BIST with a JTAG TAP, and t
 of a passing 144-bit calibration bus.
 
 ![routed top level](doc/images/chiton_top_routed.png)
+![cells of the top level](doc/images/chiton_top_cells.png)
 
-The picture shows the routed top level of release 1.1 (run r013, drawn by
-`make layout-pictures`):
-the four partitions in the west column with the TopMetal2 supply straps across them and
-the TopMetal1 bridges in the channels between them, the top's own column on the east
-with its TopMetal1 straps and the supply taps at its north and south ends, and the two
-readout buffers in its north-east and south-east corners.
-[The routed partition](doc/images/chiton_rx_routed.png) has its two SRAMs along the
-north edge. [The ECO of release 1.1](doc/images/chiton_top_eco.png) shows the part of the
-top column between x 1740 and 2300 um and y 930 and 1260 um, with the nets that the ECO
-touched highlighted over the cells.
+The pictures show the routed top level of release 2.0 (run r016, drawn by
+`make layout-pictures`): on the left the four partitions in the west column with the
+TopMetal2 supply straps across them and the TopMetal1 bridges in the channels between
+them, the top's own column on the east with its TopMetal1 straps and the supply taps at
+its north and south ends, and the two readout buffers in its north-east and south-east
+corners; on the right the placed cells of the top (registers blue, clock cells red,
+buffers yellow, logic green, decap and fill grey, blocks outlined). The
+[routed partition](doc/images/chiton_rx_routed.png) has its two SRAMs along the north edge
+([its cells](doc/images/chiton_rx_cells.png)). The static drop of the top's grid
+([VDD](doc/images/chiton_top_ir_vdd.png), [VSS](doc/images/chiton_top_ir_vss.png), full
+colour at 1.0%) and of the partition ([VDD](doc/images/chiton_rx_ir_vdd.png),
+[VSS](doc/images/chiton_rx_ir_vss.png), full colour at 0.6%) is drawn from sign-off's IR
+output of r016 by `make ir-pictures`.
 
 ## Status
 
-**Release 1.1 is signed off at both levels.** It adds `STATUS.DROPPED` as a metal-only
-ECO of the top on the base layers of release 1.0. One `make signoff` in a clean clone of
-commit 8de1cf2 (run r013) rebuilt release 1.0 from its commit, took the ECO on its routed
-top, rebuilt the partition from the sources, wrote the hand-off views and gave
-SIGNOFF PASS at `chiton_rx` (29 checks) and at `chiton_top` (31 checks, the frozen check
-against release 1.0 among them), with every own check passing, in 6,329 s. No item is pending. The figures below come from that run; the
-[checklist](doc/checklist.rst) gives every target of the specification with its figure.
-Releases 1.1 and 1.0 are described below, and the [release notes](doc/release-notes.rst)
-list what changed.
+**Release 2.0, the 150 MHz grade, is signed off at both levels, with four targets open.**
+One `make signoff JOBS=10 SIGNOFF_FLAGS=--record` in a clean clone of commit aa23a76 with
+an empty build (run r016) built both levels from the sources and gave SIGNOFF PASS at
+`chiton_rx` (29 checks) and at `chiton_top` (31 checks) in 6,851 s. Two of the project's
+own checks missed (below), so the target exited 2. Sign-off's release bars (run r017) give
+SIGNOFF PASS at `chiton_rx` (30 checks, record 15 of 15) and at `chiton_top` (32 checks, record 16 of 16). No sign-off item is
+pending. The [checklist](doc/checklist.rst) gives every target with its figure, and the
+[release notes](doc/release-notes.rst) what changed.
 
-The RTL of release 1.1 is frozen (see [the specification](doc/specification.rst), section
+The RTL of release 2.0 is frozen (see [the specification](doc/specification.rst), section
 RTL freeze). Runs are recorded in [runs/](runs/runs.rst) and excerpted in
-[runs/signoff/](runs/signoff/).
+[runs/signoff/](runs/signoff/). Figures below are of run r016 against release 1.1's
+(r013).
 
-| target | specification | measured (r013) | source |
-|---|---|---|---|
-| timing, partition | 7.5 ns; setup at slow, hold at fast, in all four modes | setup +0.162 ns, hold +0.105 ns; 84 of 84 slack items | `chiton_rx` |
-| timing, top | as above | setup +0.115 ns, hold +0.090 ns; 84 of 84 slack items; the new paths have at least +3.19 ns of setup and +0.31 ns of hold | `chiton_top`, the ECO's log |
-| flat timing across the hierarchy | every mode at both corners | setup +0.115 ns, hold +0.090 ns, no net unannotated | `make flat-timing` on the runs' parasitics |
-| other clocks | AXI4-Lite 66.7 MHz, JTAG 20 MHz, scan shift 25 MHz | met; clocks 44 of 44, crossings 10 of 10 | `chiton_top` |
-| port registers against the mean clock | within 300 ps | partition +0.044 ns, top -0.080 ns | `make check-clocks-rx`, `check-clocks-top` |
-| cells | about 15,000 a partition, 14,000 in the top, 74,000 in all | 14,612, 13,826, 72,274 (synthesis of the 1.1 RTL; the layout's cells are release 1.0's) | size checks |
-| partition outline and utilization | 52% at the start, frozen | 1614.72 x 665.28 um, 0.520 at the floorplan | goals, `make check-floorplan-rx` |
-| top outline, channels | frozen; channels at most 30 um | 2335.20 x 2797.20 um; 30.00 um | goals, `make check-decap-top` |
-| throughput | four 133 MS/s streams | 533.3 input samples per us | bench `workload` |
-| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.064%, top 0.853% (VDD) with each partition's 47.1 mW counted | ir checks |
-| power at the peak workload | | 215.2 mW at typical, 179 mA a rail, 51% of it through the south taps | `chiton_top` power, `make tap-currents` |
-| DRC, LVS | clean on the merged GDS | clean at both levels (the kit's extra rules left out, as at a release) | drc, lvs checks |
-| antennas, fill, decap | none; density on every layer; decap in every gap | none; density rules met; no gap | antenna, drc, `make check-decap-rx`, `check-decap-top` |
-| spare cells | about 1%, every flop within 150 um | partition 1.24%, 112.2 um; top 1.39% free after the ECO took 6 cells, 125.3 um | `make check-spares-rx`, `check-spares-top` |
-| MBIST | all ten SRAMs from the TAP, on the final netlist | passes, status 0x06 | `make check-mbist-rx`, `check-mbist-top` |
-| scan | eight chains a level | shift and capture pass on both final netlists; the flop that holds `DROPPED` keeps its place in its chain | `make check-scan-rx`, `check-scan-top` |
-| mutants | 85% and 70% | partition 26 of 30 and 16 of 20, top 28 of 30 and 17 of 20 | mutants checks |
-| coverage | 90% of lines and branches | partition 98.7% and 99.1%, top 98.7% and 96.9% | coverage checks |
+| target | specification | 2.0 (r016) | 1.1 (r013) | source |
+|---|---|---|---|---|
+| core clock | 150 MHz | 6.667 ns | 7.5 ns | design.json, constraints |
+| timing, partition | setup at slow, hold at fast, all four modes | setup +0.530 ns, hold +0.148 ns; 84 of 84 slack items | +0.162 ns, +0.105 ns | `chiton_rx` |
+| timing, top | as above | setup +0.106 ns, hold +0.107 ns; 84 of 84 | +0.115 ns, +0.090 ns | `chiton_top` |
+| flat timing across the hierarchy | every mode at both corners | **missed:** setup -0.166 ns on `m_axis_tready` against the whole block's mean clock; hold +0.107 ns; no net unannotated | +0.115 ns, +0.090 ns | `make flat-timing` |
+| other clocks | AXI4-Lite 75 MHz, JTAG 20 MHz, scan shift 25 MHz | met; clocks 44 of 44, crossings 10 of 10 | met | `chiton_top` |
+| port registers against the mean clock | within 300 ps | partition -0.056 ns; **missed** at the top: +0.381 ns (`adc_trigger`) | +0.044 ns, -0.080 ns | `make check-clocks-rx`, `check-clocks-top` |
+| logic cells | about 15,000 a partition, 14,000 in the top, 74,000 in all | 14,130, 13,363, 69,883 | 14,612, 13,826, 72,274 | size checks |
+| partition outline | 52% at the start, at most 1,160,000 um2 | 1614.72 x 661.50 um, 0.519 at the floorplan | 1614.72 x 665.28 um | goals, `make check-floorplan-rx` |
+| top outline, channels | at most 7,055,000 um2; channels at most 30 um | 2335.20 x 2782.08 um (6,496,714 um2); 30.00 um | 2335.20 x 2797.20 um | goals, `make check-decap-top` |
+| throughput | four 150 MS/s streams (598 input samples per us) | 599.9 | 533.3 | bench `workload` |
+| routed wire, top column's vertical wires | | 909,906 um and 3,205,689 um; 45.3% of the column's tracks at mid-height | 950,796 um and 3,091,408 um | routing, `make column-wires-top` |
+| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.072%, top 0.955% (VDD) and 0.950% (VSS) | 0.064%, 0.853% and 0.797% | ir checks |
+| power at the peak workload | | 240.1 mW at typical (52.3 mW a partition), 200 mA a rail; VDD 51.7% and VSS 56.6% through the south taps | 215.2 mW, 179 mA | `chiton_top` power, `make tap-currents` |
+| clock trees | | partition 1.835 ns, skew 0.133 ns; top clk 2.993 ns, skew 0.469 ns | top 3.136 ns, 0.345 ns | `make check-clocks-rx`, `check-clocks-top` |
+| DRC, LVS | clean on the merged GDS | clean at both levels; fill spacing across tile edges kept (`make check-fill-rx`, `check-fill-top`); the kit's extra rules: partition 0 violations of 272 rules; the top's run was still going when this was written (run record r017) | clean; extra rules: TM1Fil.b once at the top | drc, lvs checks |
+| antennas, density, decap | none; every layer; every gap | none; met; no gap | the same | antenna, drc, decap checks |
+| spare cells | about 1%, every flop within 150 um | partition 1.24%, 112.2 um; top 1.28%, 125.7 um | 1.24%, 1.39% | `make check-spares-rx`, `check-spares-top` |
+| MBIST | all ten SRAMs from the TAP, on the final netlist | passes, status 0x06 | passes | `make check-mbist-rx`, `check-mbist-top` |
+| scan | eight chains a level | shift and capture pass on both final netlists | pass | `make check-scan-rx`, `check-scan-top` |
+| mutants, faults | 85% and 70%; the faults of `DROPPED` caught | partition 26 of 30 and 16 of 20, top 26 of 30 and 18 of 20; faults 6 of 6 | 26/30 16/20, 28/30 17/20 | mutants, faults checks |
+| coverage | 90% of lines and branches | partition 98.7% and 99.1%, top 98.7% and 96.9% | the same | coverage checks |
 
-Closed: the specification, interface and integration notes; the reference model and
-the self-checking testbench (twelve runs, bit-exact); the RTL of both levels, frozen;
-constraints in four modes; synthesis, scan, clock trees, routing, the ECO stages and GDS
-of both levels; release 1.0 rebuilt from its commit and equal to it; the metal-only ECO
-of release 1.1; the hand-off views and their read-back; the whole sign-off of both levels
-in one `make signoff`; the project's own checks, each seen to fail on a bad case.
+Closed: the clocks of the grade in one place per level; synthesis at 6.667 ns; the RTL
+changes that the paths asked for (a reset stage for each partition with the `test_mode`
+bypass after it, and the SRAM read registers loading `A_DOUT` straight behind a clock
+gate); the outlines set again from the 2.0 netlist; both levels laid out, signed off and
+handed off from the sources alone; the fill's spacing across tile edges; the faults of
+`DROPPED`; release 1.1 rebuilt from its commit and equal to r013's views (run r015).
 
-Open and noticed:
-- four mutants of the partition's draw survive; none is seen at a port, for the reasons
-  in run record r010, and runs from random register values (`make bench-random`) pass
-  with the three reset mutants among them, so those resets do not show at a port;
-- sign-off's mutant draw put no mutant on the new lines of 1.1; fifteen mutants of those
-  lines, applied by hand in scratch copies, were each caught by the bench run `dropped`
-  (not committed);
-- the bench drives `RESULT_DROPS` to saturation but not `PROFILE_DROPS` (about 24 million
-  cycles), and checks the cycle in which `DROPPED` rises only to within the 8 to 16
-  cycles between two reads; the twelve runs take about 47 s in sign-off, over the 40 s
-  at which it notes that its gate-level and mutant checks grow slow;
-- the top's timing models carry no on-chip variation, and their setup figure on
-  `scan_en` at the typical and fast corners is smaller than the layout's, which borrows
-  time into the lockup latches (see the [integration notes](doc/integration.rst));
-- the kit's extra DRC rules: the partition's GDS has no violation of them (272 rules,
-  53 minutes); the top's merged GDS of release 1.1 has one, TM1Fil.b, two TopMetal1
-  fill boxes 1.9 um apart (3.00 um required) at x 2250 um, y 40 um, where two fill tiles
-  meet. Release 1.0 has the same boxes. It is listed and not fixed: the fill spaces each
-  box only from its own tile's boxes, and a fix changes the TopMetal1 mask and needs
-  another whole sign-off (run record r013);
-- sign-off's `[frozen] layers` holds the layers that it names unchanged, so the top's
-  configuration names TopVia1 to TopMetal2, which the ECO leaves alone, rather than the
-  layers that it may change.
+Open:
+- the top's `adc_trigger` port register is clocked +0.381 ns from clk's mean, over the
+  300 ps limit; the top's tree spends skew on the timing generator (0.469 ns against
+  0.345 ns in 1.1);
+- flat timing misses by 0.166 ns on `m_axis_tready`, because the partitions' registers
+  arrive about 0.3 ns after the top's: the top's tree balances the partitions against
+  their timing view's latency (1.457 ns at slow), and the partition's sign-off measures
+  1.715 ns. Every path between registers meets;
+- the top's worst setup slack (+0.106 ns, `m_axis_tready` to `u_merge.queue_read[2]`)
+  is 9 ps under release 1.1's; the 4.1 ns input budget leaves 2.32 ns inside, 0.35 ns of
+  it in hold delay cells;
+- the top's static drop (0.955%) is within the 1.0% bar but above the plan's 0.9% aim: taps
+  on the three straps nearest the partitions gave 1.059%, so the taps keep 1.1's spread,
+  and a wider column was not tried;
+- the bench is locked: `PROFILE_DROPS` is not driven to saturation, the rise of `DROPPED`
+  is checked only to within 8 to 16 cycles, and the twelve runs take about 58 s in
+  sign-off, over the 40 s at which it notes that gate-level and mutant checks grow slow;
+- the mutant draws of 2.0 leave survivors (partition 4 of 30 and 4 of 20, top 4 of 30
+  and 2 of 20), listed in run record r016; the bench is locked, so no test was added;
+- the timing models carry no on-chip variation (see the [integration notes](doc/integration.rst)).
+
+Each of these is in the [checklist](doc/checklist.rst) and the run records r016 and r017.
+
+## Release 2.0
+
+Release 2.0 is built from commit aa23a76 (run r016). For the integrator:
+
+- **Clocks:** `clk` 6.667 ns (150 MHz) in func, mbist and scan_capture, `axil_clk`
+  13.334 ns (clk divided by two), `jtag_tck` 50 ns, every clock 40 ns in scan shift. Port
+  budgets, uncertainty, corners and modes are those of 1.1.
+- **Outlines:** the top is 2335.20 x 2782.08 um (15.12 um lower than 1.1), the partition
+  1614.72 x 661.50 um. Pins stand on the same edges and layers as in 1.1.
+- **Taps:** three VDD and three VSS TopMetal2 taps at each of the north and south edges, at
+  x 1692.16, 1932.16 and 2124.16 um (VDD) and 1716.16, 1956.16 and 2148.16 um (VSS), as in
+  1.1; the north taps follow the die's north edge.
+- **Power:** 240.1 mW at the workload, 200 mA a rail, 51.7% (VDD) and 56.6% (VSS) through
+  the south taps; each tap's current is in the [integration notes](doc/integration.rst).
+- **Function:** unchanged. The partitions take the core reset one clk edge after the
+  top's own logic.
+- **Views:** `make handoff` writes every view of both levels into `build/handoff/` (table
+  under Release 1.0) with `MANIFEST.txt` and `check_report.txt`; those of r016 are in
+  [runs/handoff/](runs/handoff/).
+- **To build:** link `build/` to a large disk (about 10 GB), then `make signoff` (about
+  115 minutes on 15 cores with `JOBS=10`).
 
 ## Release 1.1
 
-Release 1.1 adds `STATUS.DROPPED` (see the [release notes](doc/release-notes.rst)). It
-is built from commit 8de1cf2 (run r013), as a metal-only ECO of release 1.0's top:
-
-- **Verdicts:** SIGNOFF PASS at `chiton_rx` (29 checks) and `chiton_top` (31 checks) in `make signoff`
-  (run r013); with sign-off's release bars (run r014, a clean clone of commit 734bab0
-  with a copy of r013's build), SIGNOFF PASS at `chiton_rx` (30 checks, record 15 of 15)
-  and at `chiton_top` (32 checks, frozen among them, record 16 of 16).
-- **Frozen against release 1.0** (sign-off's frozen check, start `build/base-1.0/build/flow/chiton_top/final.def`):
-  0 cells added, 0 removed, 0 resized, 0 moved; 16 nets rerouted (5 new and 11 whose
-  pins changed, the used spare groups' tie nets among them); base layers, ports, pins,
-  pin order, outline, clock tree and TopVia1 to TopMetal2 unchanged. Six spare cells
-  were used (a scan flop, three NAND gates, a NOR gate and an inverter), with 1,266 um of
-  new wire.
-- **Masks to be made again:** Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
-  Metal5 (`make mask-list` on the merged GDS of both releases). No base layer and no top
-  metal differs.
-- **Views:** `make handoff` writes the 1.1 views into `build/handoff/` as for release
-  1.0 (table below), with `MANIFEST.txt`, which now also gives each GDS's layout hash,
-  and `check_report.txt`. The manifest and read-back of r013 are in
-  [runs/handoff/](runs/handoff/). The partition's views equal release 1.0's
-  (`make partition-compare`).
-- **To build release 1.1:** link `build/` to a large disk (about 10 GB), then run
-  `make signoff` (about 105 minutes on 15 cores with `JOBS=14`). It rebuilds
-  release 1.0 first, so git must hold commit 885f245, as a clone of this repository does.
-- **To build release 1.0:** `make base-1.0` clones this repository into
-  `build/base-1.0/src`, checks out commit 885f245 and runs its own `make handoff
-  place-top` there (about 20 minutes); `make base-compare` then compares its views with
-  `runs/handoff/r011-MANIFEST.txt`, each GDS by its layout hash. A clean clone of commit
-  885f245 with its own `make signoff` builds and signs off release 1.0 as in run r011.
+Release 1.1 adds `STATUS.DROPPED` as a metal-only ECO of release 1.0's top. It is built
+from commit 8de1cf2 (runs r013 and r014), whose README and documents describe it.
+`make release-1.1` clones this repository into `build/release-1.1/src`, checks out that
+commit and runs its own `make handoff` there, which rebuilds release 1.0 from 885f245
+first; `make release-1.1-compare` compares the views with `runs/handoff/r013-MANIFEST.txt`.
+Run r015 did both in a clean clone, as a new user would, in 43 minutes: all 26 views are
+byte for byte those of r013.
 
 ## Release 1.0
 
@@ -141,11 +147,10 @@ recorded figure within 2% of `runs/signoff.csv`. The hand-off views are built by
 | manifest, read-back | `MANIFEST.txt`, `check_report.txt` |
 
 The manifest and read-back of r011 are in [runs/handoff/](runs/handoff/). Release 1.0 is
-rebuilt by `make base-1.0` (see Release 1.1), or by `make signoff` in a clean clone of
-commit 885f245 (about 80 minutes on 15 cores with `JOBS=14`), whose README and documents
-describe it. The [integration notes](doc/integration.rst) say how to place, feed, clock
-and test the block and what each view holds, and the [checklist](doc/checklist.rst) gives
-every target of release 1.1 with its figure.
+rebuilt by `make signoff` in a clean clone of commit 885f245 (about 80 minutes on 15 cores
+with `JOBS=14`), whose README and documents describe it, and within `make release-1.1`.
+The [integration notes](doc/integration.rst) say how to place, feed, clock and test the
+block and what each view holds.
 
 ## Using it
 
@@ -160,17 +165,17 @@ SG13G2 PDK at `$PDK_ROOT`.
 | `make tools-present` | fails if a tool that the flow needs is missing (the list is in [tools/](tools/README.rst)) |
 | `make bench` | every testbench run in Verilator; `make sim-x` the four-state check of the control outputs |
 | `make synth-rx`, `make place-rx`, `make final-rx` | the partition from synthesis to placement, or through routing and its ECO stage to GDS with its LEF and Liberty views |
-| `make base-1.0`, `make base-compare` | release 1.0 rebuilt from its commit 885f245 in `build/base-1.0/` (a clone of this repository running its own `make handoff place-top`), and its views compared with `runs/handoff/r011-MANIFEST.txt`, each GDS by its layout hash |
-| `make final-top` | release 1.1's top: release 1.0's routed top with the metal-only ECO (`make metal-eco-top`), then the merged GDS |
-| `make check-metal-eco`, `mask-list`, `partition-compare` | the ECO against its start (no cell changed, no other net rerouted), the GDS layers that differ from release 1.0's (a base layer among them fails), and the partition's views against release 1.0's |
+| `make release-1.1`, `make release-1.1-compare` | release 1.1 rebuilt from its commit 8de1cf2 in `build/release-1.1/` (a clone of this repository running that commit's own `make handoff`, which rebuilds release 1.0 from 885f245 first), and its views compared with `runs/handoff/r013-MANIFEST.txt`, each GDS by its layout hash where the bytes differ |
+| `make final-top` | the top from synthesis through routing and its ECO stage to the merged GDS |
 | `make drc-extra-rx`, `drc-extra-top` | the kit's extra DRC rules on a level's GDS, which sign-off leaves out (about an hour for the partition) |
 | `make tap-currents` | the current through each supply tap, summed from the top's sign-off IR files |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC of every mode at three corners) in `build/handoff/` with `MANIFEST.txt`, read back by `make handoff-check` |
 | `make check-scan-rx`, `check-scan-top`, `check-mbist-rx`, `check-mbist-top`, `flat-timing` | the project's own post-layout checks; `flat-timing CHECK_SIGNOFF_TOP=DIR CHECK_SIGNOFF_RX=DIR` takes the parasitics of those sign-off runs' folders instead of the flow's |
 | `make check-floorplan-rx`, `check-floorplan-top`, `check-clocks-rx`, `check-clocks-top`, `check-spares-top`, `check-decap-top`, `check-offgrid-top` | floorplan, clock, spare-cell, decap and channel, and off-grid checks of the final layouts |
-| `make check-selftest`, `check-own-selftest`, `handoff-check-selftest`, `metal-eco-selftest`, `base-compare-selftest`, `tap-currents-selftest`, `drc-extra-selftest` | each own check failing on its bad case |
-| `make layout-pictures` | the pictures in `doc/images/` from the final DEFs |
-| `make signoff` | release 1.0 rebuilt from its commit, the partition from the sources, the top's metal-only ECO to GDS, the hand-off views, the whole sign-off of each level (`signoff run signoff/chiton_rx.toml`, then `signoff/chiton_top.toml`) and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `JOBS=N` sets sign-off's threads |
+| `make check-fill-rx`, `check-fill-top`, `column-wires-top` | fill-to-fill spacing of every fill layer of both finished GDS, and the top column's vertical wires at mid-height and across both readout buffers against its tracks |
+| `make check-selftest`, `check-own-selftest`, `handoff-check-selftest`, `base-compare-selftest`, `tap-currents-selftest`, `drc-extra-selftest`, `fill-selftest`, `column-wires-selftest` | each own check failing on its bad case |
+| `make layout-pictures`, `make ir-pictures` | the pictures in `doc/images/` from the final DEFs, and the static drop of each level from sign-off's IR output (`IR_SIGNOFF=DIR` names the runs' folder) |
+| `make signoff` | both levels from the sources to GDS, the hand-off views, the whole sign-off of each level (`signoff run signoff/chiton_rx.toml`, then `signoff/chiton_top.toml`) and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `JOBS=N` sets sign-off's threads |
 
 Every stage is redone only when the content of its inputs changes, so a second `make`
 rebuilds nothing. A change to the top's settings leaves the partition as it is, but for its
