@@ -208,7 +208,7 @@ Layout
      - drc checks
    * - the kit's extra DRC rules (left out by sign-off, as at a release)
      -
-     - no violation of the 272 rules in the partition; the top's run had not finished at the time of writing (run record r017)
+     - no violation of the 272 rules at either level, TM1Fil.b included (run record r017)
      -
      - ``make drc-extra-rx``, ``drc-extra-top``
    * - LVS, merged GDS

@@ -263,7 +263,7 @@ Review of release 1.1
        0.42 um, GFil.c 0.80 um).
      - ``make check-fill-rx`` and ``check-fill-top`` on both finished GDS,
        ``make fill-selftest`` (which fails on release 1.1's pair), and the kit's extra
-       rules on the GDS of 2.0 (no violation of the 272 rules in the partition; the top's run had not finished at the time of writing (run record r017))
+       rules on the GDS of 2.0 (no violation of the 272 rules at either level, TM1Fil.b included (run record r017))
    * - 2
      - Sign-off's mutant draw put no mutant on the lines of ``STATUS.DROPPED``, so no
        committed check showed that the testbench catches a wrong behaviour of the bit.

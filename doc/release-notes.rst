@@ -114,7 +114,7 @@ The fill now keeps each layer's fill-to-fill spacing across the 250 um tile edge
 0.80 um). ``make check-fill-rx`` and ``check-fill-top`` check every fill layer of the
 finished GDS, and ``make fill-selftest`` shows the check failing on release 1.1's
 TopMetal1 pair (see Known issue under Release 1.1). On the GDS of release 2.0 the kit's
-extra DRC rules find no violation of the 272 rules in the partition; the top's run had not finished at the time of writing (run record r017).
+extra DRC rules find no violation of the 272 rules at either level, TM1Fil.b included (run record r017).
 
 Verification
 ~~~~~~~~~~~~

@@ -40,9 +40,11 @@ byte (SHA-256 ``58d1228d...`` for the partition, ``82cabb8e...`` for the top).
 .. code-block:: text
 
    chiton_rx   272 rules, 0 violations   (3,888 s on 4 threads)
-   chiton_top  not finished: started at 06:09 on 6 threads, still running 2 h 36 min later
+   chiton_top  272 rules, 0 violations   (9,624 s on 6 threads)
 
-The report of the partition's run had landed beside its GDS rather than in the run's
+The TopMetal1 fill pair that release 1.1 had at x 2250 um, y 40 um (TM1Fil.b) is gone,
+since the fill now keeps its spacing across tile edges. The report of the partition's run
+had landed beside its GDS rather than in the run's
 folder, because the deck reads a relative report path against the input's folder. The
 summary was taken from it, and ``make drc-extra-*`` now names the report by its full
 path.

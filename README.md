@@ -59,7 +59,7 @@ RTL freeze). Runs are recorded in [runs/](runs/runs.rst) and excerpted in
 | static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.072%, top 0.955% (VDD) and 0.950% (VSS) | 0.064%, 0.853% and 0.797% | ir checks |
 | power at the peak workload | | 240.1 mW at typical (52.3 mW a partition), 200 mA a rail; VDD 51.7% and VSS 56.6% through the south taps | 215.2 mW, 179 mA | `chiton_top` power, `make tap-currents` |
 | clock trees | | partition 1.835 ns, skew 0.133 ns; top clk 2.993 ns, skew 0.469 ns | top 3.136 ns, 0.345 ns | `make check-clocks-rx`, `check-clocks-top` |
-| DRC, LVS | clean on the merged GDS | clean at both levels; fill spacing across tile edges kept (`make check-fill-rx`, `check-fill-top`); the kit's extra rules: partition 0 violations of 272 rules; the top's run was still going when this was written (run record r017) | clean; extra rules: TM1Fil.b once at the top | drc, lvs checks |
+| DRC, LVS | clean on the merged GDS | clean at both levels; fill spacing across tile edges kept (`make check-fill-rx`, `check-fill-top`); the kit's extra rules: no violation at either level (272 rules; TM1Fil.b of 1.1 is gone) | clean; extra rules: TM1Fil.b once at the top | drc, lvs checks |
 | antennas, density, decap | none; every layer; every gap | none; met; no gap | the same | antenna, drc, decap checks |
 | spare cells | about 1%, every flop within 150 um | partition 1.24%, 112.2 um; top 1.28%, 125.7 um | 1.24%, 1.39% | `make check-spares-rx`, `check-spares-top` |
 | MBIST | all ten SRAMs from the TAP, on the final netlist | passes, status 0x06 | passes | `make check-mbist-rx`, `check-mbist-top` |
@@ -167,7 +167,7 @@ SG13G2 PDK at `$PDK_ROOT`.
 | `make synth-rx`, `make place-rx`, `make final-rx` | the partition from synthesis to placement, or through routing and its ECO stage to GDS with its LEF and Liberty views |
 | `make release-1.1`, `make release-1.1-compare` | release 1.1 rebuilt from its commit 8de1cf2 in `build/release-1.1/` (a clone of this repository running that commit's own `make handoff`, which rebuilds release 1.0 from 885f245 first), and its views compared with `runs/handoff/r013-MANIFEST.txt`, each GDS by its layout hash where the bytes differ |
 | `make final-top` | the top from synthesis through routing and its ECO stage to the merged GDS |
-| `make drc-extra-rx`, `drc-extra-top` | the kit's extra DRC rules on a level's GDS, which sign-off leaves out (about an hour for the partition) |
+| `make drc-extra-rx`, `drc-extra-top` | the kit's extra DRC rules on a level's GDS, which sign-off leaves out (about an hour for the partition and 2.7 hours for the top on 6 threads) |
 | `make tap-currents` | the current through each supply tap, summed from the top's sign-off IR files |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC of every mode at three corners) in `build/handoff/` with `MANIFEST.txt`, read back by `make handoff-check` |
 | `make check-scan-rx`, `check-scan-top`, `check-mbist-rx`, `check-mbist-top`, `flat-timing` | the project's own post-layout checks; `flat-timing CHECK_SIGNOFF_TOP=DIR CHECK_SIGNOFF_RX=DIR` takes the parasitics of those sign-off runs' folders instead of the flow's |
