@@ -264,8 +264,25 @@ $(RX_VIEWS_DIR)/views.stamp: $(RX_VIEWS_DIR)/views.stamp.sha
 	touch $@
 	$(flow_record)
 
+# the mean clock latency of the partition's registers at the slow corner, read from the
+# same layout, constraints and scaled extraction as the slow view: the top's tree balances
+# the partitions' clk pins with it, and the top's clock check places their registers by it
+RX_LATENCY := $(RX_VIEWS_DIR)/chiton_rx_latency.txt
+
+$(RX_LATENCY).sha: $(RX_VIEWS_DIR)/views.stamp flow-always
+	$(call flow_stamp,$@,$(RX_VIEWS_DIR)/views.stamp.sha scripts/view_latency.tcl $(RX_SLOW_LIBS),$(RX_VIEW_C_UNIT_slow))
+
+$(RX_LATENCY): $(RX_LATENCY).sha
+	sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $(RX_VIEW_C_UNIT_slow) PF/" $(RX_ECO_RESULTS)/6_final.spef > $(RX_DIR)/latency_slow.spef
+	env LATENCY_DB=$(RX_ECO_RESULTS)/6_final.odb LATENCY_LIBS="$(RX_SLOW_LIBS)" LATENCY_SDC=$(RX_RESULTS)/6_9_abstract.sdc \
+	  LATENCY_SPEF=$(RX_DIR)/latency_slow.spef LATENCY_CLOCK=clk LATENCY_CORNER=slow LATENCY_OUT=$@.tmp \
+	  $(call flow_pnr_script,scripts/view_latency.tcl) > $(RX_DIR)/latency.log 2>&1 || { tail -20 $(RX_DIR)/latency.log; exit 1; }
+	mv $@.tmp $@
+	cat $@
+	$(flow_record)
+
 .PHONY: views-rx
-views-rx: $(RX_VIEWS_DIR)/views.stamp
+views-rx: $(RX_VIEWS_DIR)/views.stamp $(RX_LATENCY)
 
 .PHONY: final-rx
 final-rx: $(RX_DIR)/final.def $(RX_DIR)/final.gds $(RX_DIR)/synth.v views-rx
@@ -312,9 +329,9 @@ TOP_PARTITION := FLOW_PARTITION_DIR=$(RX_VIEWS_DIR) FLOW_PARTITION_GDS=$(RX_DIR)
 # keys the two GDS merges
 TOP_FLOW_FILES = flow/chiton_top/config.mk $(TOP_HOOKS) $(TOP_SDC_FILES)
 RX_VIEW_FILES = $(RX_VIEWS_DIR)/views.stamp.sha $(RX_VIEWS_DIR)/chiton_rx.lef \
-  $(foreach corner,slow typ fast,$(RX_VIEWS_DIR)/chiton_rx_$(corner).lib)
+  $(foreach corner,slow typ fast,$(RX_VIEWS_DIR)/chiton_rx_$(corner).lib) $(RX_LATENCY)
 
-$(TOP_RESULTS)/3_place.odb.sha: $(TOP_NETLIST) $(RX_VIEWS_DIR)/views.stamp flow-always
+$(TOP_RESULTS)/3_place.odb.sha: $(TOP_NETLIST) $(RX_VIEWS_DIR)/views.stamp $(RX_LATENCY) flow-always
 	$(call flow_stamp,$@,$(TOP_NETLIST) $(TOP_FLOW_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS) $(TOP_PARTITION))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_place.odb.sha
@@ -525,7 +542,7 @@ flow_clock_case = env CHECK_LEFS="$(FLOW_TECH_LEFS)" CHECK_LIBS="$(FLOW_STDCELL_
   CHECK_SDC=tests/cases/clock/$(1).sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/selftest/clock_$(1).txt \
   $(call flow_pnr_script,scripts/clock_check.tcl) > $(FLOW_BUILD)/selftest/clock_$(1).log 2>&1
 
-# $(call flow_clock_check,LEVEL,LEFS,LIBS,VIEWS)
+# $(call flow_clock_check,LEVEL,LEFS,LIBS,LATENCIES)
 define flow_clock_check
 	env CHECK_LEFS="$(2)" CHECK_LIBS="$(3)" CHECK_VIEWS="$(4)" CHECK_DEF=$(FLOW_BUILD)/$(1)/final.def \
 	  CHECK_SDC=constraints/$(1)/func.sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/$(1)/reports/clock_check.txt \
@@ -538,8 +555,8 @@ endef
 check-clocks-rx: $(RX_DIR)/final.def
 	$(call flow_clock_check,chiton_rx,$(FLOW_TECH_LEFS),$(RX_SLOW_LIBS))
 
-check-clocks-top: $(TOP_DIR)/final.def
-	$(call flow_clock_check,chiton_top,$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef,$(TOP_SLOW_LIBS),$(RX_VIEWS_DIR)/chiton_rx_slow.lib)
+check-clocks-top: $(TOP_DIR)/final.def $(RX_LATENCY)
+	$(call flow_clock_check,chiton_top,$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef,$(TOP_SLOW_LIBS),$(RX_LATENCY))
 
 check-spares-rx: $(RX_DIR)/final.def
 	python3 scripts/check_spares.py $<

@@ -1,5 +1,5 @@
 # clock insertion and skew at the registers of each clock, the partitions' registers by
-# their clock pin and the latency of their view, and every port register against the
+# their clock pin and their measured latency, and every port register against the
 # mean arrival of its clock
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
@@ -26,27 +26,25 @@ proc say {out text} {
   puts $text
 }
 
-# a block's own clock latency, midway between the shortest and longest tree path of its view
+# a block's own clock latency: the mean of its registers' latency at the slow corner,
+# midway between early and late, as its flow measured it on its routed layout
 set view_latency {}
 set views {}
 if {[info exists ::env(CHECK_VIEWS)]} {
   set views $::env(CHECK_VIEWS)
 }
 foreach view $views {
-  set text [read [set file [open $view]]]
-  close $file
-  if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> block_name]} {
-    error "no cell in $view"
-  }
-  set times {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND;.*?cell_rise\([^)]*\)\s*\{[^\}]*?values\("([0-9.eE+-]+)}]
-    if {![regexp $pattern $text -> value]} {
-      error "no $kind in $view"
+  set found 0
+  foreach line [split [read [set file [open $view]]] "\n"] {
+    if {[regexp {^(\w+) clk slow registers [0-9]+ late [0-9.]+ early [0-9.]+ mid ([0-9.]+)$} $line -> block_name value]} {
+      dict set view_latency $block_name $value
+      incr found
     }
-    lappend times $value
   }
-  dict set view_latency $block_name [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+  close $file
+  if {!$found} {
+    error "no latency of clk at the slow corner in $view"
+  }
 }
 
 proc arrival {pin} {
@@ -93,7 +91,7 @@ foreach clock [all_clocks] {
   say $out [format "  earliest %s, latest %s" [lindex $ranked 0 1] [lindex $ranked end 1]]
 }
 
-# partitions: their registers sit a view's latency behind their clock pin
+# partitions: their registers sit their measured latency behind their clock pin
 foreach cell [get_cells *] {
   set ref [get_property $cell ref_name]
   if {![dict exists $view_latency $ref]} {
@@ -109,7 +107,7 @@ foreach cell [get_cells *] {
   set inside [expr {$time + [dict get $view_latency $ref]}]
   dict set register_clock [get_full_name $cell] clk
   dict set register_arrival [get_full_name $cell] $inside
-  say $out [format "partition %s: clk pin %.3f ns, view latency %.3f ns, registers at %.3f ns, %+.3f ns from the mean of clk" \
+  say $out [format "partition %s: clk pin %.3f ns, latency %.3f ns, registers at %.3f ns, %+.3f ns from the mean of clk" \
     [get_full_name $cell] $time [dict get $view_latency $ref] $inside [expr {$inside - [dict get $means clk]}]]
   if {abs($inside - [dict get $means clk]) > $limit} {
     say $out "FAIL [get_full_name $cell] is clocked more than $limit ns from the mean of clk"

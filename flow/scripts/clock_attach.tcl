@@ -109,6 +109,12 @@ proc ::attach_choose {root x y slots base slope} {
     if {$loads + $slots > 8} {
       continue
     }
+    # a memory's own buffer, once on the tree, drives a net of it too: on that net the
+    # buffer would feed itself, and the memory would lose its clock (a balanced top tree
+    # once offered a buffer its own output as the nearest net)
+    if {[string match memory_clock_buffer_* [[$driver getInst] getName]]} {
+      continue
+    }
     set arrival [::attach_arrival $driver]
     if {$arrival eq ""} {
       continue

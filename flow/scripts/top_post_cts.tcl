@@ -59,23 +59,25 @@ utl::info FLW 964 [format "axil_clk: %d delay cells at its root, registers %.3f 
 detailed_placement
 
 # The partitions' registers must arrive with the top's: their clk pin's arrival plus the
-# view's own latency (midway between its shortest and longest tree path at the slow
-# corner). The tree builder left them 0.43 to 0.53 ns early in one layout, so delay cells
-# go in at each partition's clk pin until it lies within 0.1 ns of the registers' mean.
-set view [file join $::env(FLOW_PARTITION_DIR) chiton_rx_slow.lib]
-set text [read [set file [open $view]]]
-close $file
-set tree_paths {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND;.*?cell_rise\([^)]*\)\s*\{[^\}]*?values\("([0-9.eE+-]+)}]
-  if {![regexp $pattern $text -> value]} {
-    utl::error FLW 944 "no $kind in $view"
+# mean latency of the partition's registers at the slow corner, which the partition's flow
+# measures from its routed layout (chiton_rx_latency.txt beside its views). The midpoint of
+# the view's shortest and longest tree path lies 0.2 ns before that mean, because the
+# memories join the tree ahead of the registers; balanced by it, the partitions' registers
+# arrived about 0.3 ns after the top's. The tree builder leaves the pins early, so delay
+# cells go in at each partition's clk pin until it lies within 0.1 ns of the registers' mean.
+set latency_file [file join $::env(FLOW_PARTITION_DIR) chiton_rx_latency.txt]
+set view_latency ""
+foreach line [split [read [set file [open $latency_file]]] "\n"] {
+  if {[regexp {^chiton_rx clk slow registers [0-9]+ late ([0-9.]+) } $line -> value]} {
+    set view_latency $value
   }
-  lappend tree_paths $value
 }
-set view_latency [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2}]
-# both corners are loaded here, so the early arrival is the fast corner's: the view's
-# latency is the slow corner's, and so are the late arrivals compared with it
+close $file
+if {$view_latency eq ""} {
+  utl::error FLW 944 "no late latency of clk at the slow corner in $latency_file"
+}
+# both corners are loaded here, so the early arrival is the fast corner's: the latency is
+# the slow corner's late one, and so are the arrivals compared with it
 proc ::partition_arrival {name} {
   return [get_property [get_pins $name/clk] arrival_max_rise]
 }
@@ -122,11 +124,128 @@ foreach inst [$block getInsts] {
       incr partition_cells
     }
   }
-  utl::info FLW 945 [format "%s: registers %+.3f ns from clk's mean at the slow corner (view latency %.3f ns)" $name \
-    [expr {[::partition_arrival $name] + $view_latency - [::register_late_mean clk]}] $view_latency]
+  set gap [expr {[::partition_arrival $name] + $view_latency - [::register_late_mean clk]}]
+  utl::info FLW 945 [format "%s: registers %+.3f ns from clk's mean at the slow corner (latency %.3f ns)" $name \
+    $gap $view_latency]
+  if {$gap > 0.1} {
+    utl::warn FLW 948 [format "%s: registers %.3f ns after clk's mean with no delay cell at its clk pin" $name $gap]
+  }
 }
 utl::info FLW 946 "partitions: $partition_cells delay cells at their clk pins"
 detailed_placement
+
+# Port budgets count from clk's mean, so every port register must lie within 0.3 ns of it.
+# The tree builder leaves skew where the data paths gain by it: it clocked the timing
+# generator's registers up to 0.36 ns after the mean, the adc_trigger register among them
+# (0.38 ns at placement). Bounding the whole tree's skew raised its insertion by 0.35 ns,
+# which the scan_in ports' crossings into the TAP could not spare. So each port register
+# of clk that lies more than port_lead ns after the mean moves to the net of the
+# tree, at the root's polarity and with room for one more load, whose arrival brings it
+# nearest the mean, within 200 um of it.
+set port_lead 0.2
+proc ::port_register_cells {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set cells [dict create]
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set roles [lmap edge [get_timing_edges -to $pin] {$edge role}]
+      if {"setup" in $roles && [get_property $pin lib_pin_name] ne "SCD"} {
+        dict set cells [get_full_name [$pin instance]] [get_full_name $port]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      if {"Reg Clk to Q" in [lmap edge [get_timing_edges -from $pin] {$edge role}]} {
+        dict set cells [get_full_name [$pin instance]] [get_full_name $port]
+      }
+    }
+  }
+  return $cells
+}
+set clk_root [[$block findBTerm clk] getNet]
+set micron [$block getDbUnitsPerMicron]
+# registers on clk's rising edge; JTAG's and axil_clk's stay on their own trees
+set clk_registers [dict create]
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  dict set clk_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+set retapped 0
+dict for {cell port} [::port_register_cells] {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || ![dict exists $clk_registers $cell] || [regexp {^(RM_|chiton_)|slgcp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    continue
+  }
+  set mean [::register_late_mean clk]
+  set late [get_property [get_pins $cell/CLK] arrival_max_rise]
+  if {![string is double -strict $late] || abs($late) > 1e6 || $late - $mean <= $port_lead} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set old_net [$clock_iterm getNet]
+  set best ""
+  foreach candidate [::attach_tree $clk_root] {
+    lassign $candidate net driver loads leaf
+    if {$net eq $old_net || $loads + 1 > 8} {
+      continue
+    }
+    set arrival [::attach_arrival $driver]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $micron}]
+    if {$distance > 200} {
+      continue
+    }
+    # the wire to the register, at about 0.3 ps per um (slow corner)
+    set expected [expr {$arrival + 0.0003 * $distance}]
+    set score [expr {abs($expected - $mean)}]
+    if {$best eq "" || $score < [lindex $best 1]} {
+      set best [list $net $score $expected $distance]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 970 [format "port register %s (%s): %.3f ns after clk's mean, no net of the tree within 200 um" $cell $port [expr {$late - $mean}]]
+    continue
+  }
+  lassign $best net score expected distance
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  estimate_parasitics -placement
+  set now [get_property [get_pins $cell/CLK] arrival_max_rise]
+  set mean_now [::register_late_mean clk]
+  if {![string is double -strict $now] || abs($now) > 1e6 || abs($now - $mean_now) >= abs($late - $mean)} {
+    $clock_iterm disconnect
+    $clock_iterm connect $old_net
+    estimate_parasitics -placement
+    utl::warn FLW 971 [format "port register %s (%s): %.3f ns after clk's mean, and no nearer on %s; left on %s" \
+      $cell $port [expr {$late - $mean}] [$net getName] [$old_net getName]]
+    continue
+  }
+  incr retapped
+  utl::info FLW 972 [format "port register %s (%s): clock from %s to %s (%.0f um), %+.3f -> %+.3f ns from clk's mean at the slow corner" \
+    $cell $port [$old_net getName] [$net getName] $distance [expr {$late - $mean}] [expr {$now - $mean_now}]]
+}
+utl::info FLW 973 "port registers: $retapped moved to an earlier net of clk's tree"
 
 # hold in scan shift first: there the JTAG and clk trees are timed in phase, so the
 # TAP's crossings into clk need delay that the functional constraints never ask for.
