@@ -143,6 +143,7 @@ detailed_placement
 # tree, at the root's polarity and with room for one more load, whose arrival brings it
 # nearest the mean, within 200 um of it.
 set port_lead 0.2
+set port_slew 0.13
 proc ::port_register_cells {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -201,7 +202,7 @@ dict for {cell port} [::port_register_cells] {
   }
   lassign [$inst getLocation] x y
   set old_net [$clock_iterm getNet]
-  set best ""
+  set candidates {}
   foreach candidate [::attach_tree $clk_root] {
     lassign $candidate net driver loads leaf
     if {$net eq $old_net || $loads + 1 > 8} {
@@ -218,32 +219,46 @@ dict for {cell port} [::port_register_cells] {
     }
     # the wire to the register, at about 0.3 ps per um (slow corner)
     set expected [expr {$arrival + 0.0003 * $distance}]
-    set score [expr {abs($expected - $mean)}]
-    if {$best eq "" || $score < [lindex $best 1]} {
-      set best [list $net $score $expected $distance]
+    lappend candidates [list $net [expr {abs($expected - $mean)}] $distance]
+  }
+  # the nearest few in time are tried in turn; one is kept only if it brings the register
+  # within port_lead of the mean and every clock pin on its net keeps a slew of at most
+  # port_slew at the slow corner (the buf_2 of the first choice once drove the moved
+  # register 186 um away at 0.345 ns, 0.191 ns at typical against the 0.150 ns limit)
+  set moved 0
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 9] {
+    lassign $candidate net score distance
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+    set now [get_property [get_pins $cell/CLK] arrival_max_rise]
+    set mean_now [::register_late_mean clk]
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+      }
     }
-  }
-  if {$best eq ""} {
-    utl::warn FLW 970 [format "port register %s (%s): %.3f ns after clk's mean, no net of the tree within 200 um" $cell $port [expr {$late - $mean}]]
-    continue
-  }
-  lassign $best net score expected distance
-  $clock_iterm disconnect
-  $clock_iterm connect $net
-  estimate_parasitics -placement
-  set now [get_property [get_pins $cell/CLK] arrival_max_rise]
-  set mean_now [::register_late_mean clk]
-  if {![string is double -strict $now] || abs($now) > 1e6 || abs($now - $mean_now) >= abs($late - $mean)} {
+    if {[string is double -strict $now] && abs($now) < 1e6 && abs($now - $mean_now) <= $port_lead && $slew <= $port_slew} {
+      set moved 1
+      break
+    }
     $clock_iterm disconnect
     $clock_iterm connect $old_net
     estimate_parasitics -placement
-    utl::warn FLW 971 [format "port register %s (%s): %.3f ns after clk's mean, and no nearer on %s; left on %s" \
-      $cell $port [expr {$late - $mean}] [$net getName] [$old_net getName]]
+  }
+  if {!$moved} {
+    utl::warn FLW 971 [format "port register %s (%s): %.3f ns after clk's mean, and no net of the tree within 200 um brings it nearer with a sharp edge" \
+      $cell $port [expr {$late - $mean}]]
     continue
   }
   incr retapped
-  utl::info FLW 972 [format "port register %s (%s): clock from %s to %s (%.0f um), %+.3f -> %+.3f ns from clk's mean at the slow corner" \
-    $cell $port [$old_net getName] [$net getName] $distance [expr {$late - $mean}] [expr {$now - $mean_now}]]
+  utl::info FLW 972 [format "port register %s (%s): clock from %s to %s (%.0f um), %+.3f -> %+.3f ns from clk's mean, slew %.3f ns at the slow corner" \
+    $cell $port [$old_net getName] [$net getName] $distance [expr {$late - $mean}] [expr {$now - $mean_now}] $slew]
 }
 utl::info FLW 973 "port registers: $retapped moved to an earlier net of clk's tree"
 
