@@ -3,8 +3,9 @@ Checklist results
 
 Each target of the specification against its measured figure on the final layouts of
 both levels of release 2.0. Figures of the layouts come from ``make signoff`` of release
-2.0 (run r016, commit aa23a76: SIGNOFF PASS at both levels, two own checks missed), whose own checks ran on the
-same layouts. Release 1.1's figures are in run record r013. Slack is the worst over every
+2.0 (run r018, commit 63fe577: SIGNOFF PASS at both levels, every own check passing), whose own
+checks ran on the same layouts. Release 2.0's first sign-off, run r016, is superseded at the
+top; the partition's layout is the same in both. Release 1.1's figures are in run record r013. Slack is the worst over every
 path of the mode, with 5% on-chip variation, the specification's clock uncertainty and
 the extraction's parasitics. Timing of the top treats the partitions as their timing
 models, and flat timing reads both netlists with their own parasitics.
@@ -28,27 +29,27 @@ Timing
      - ``chiton_rx`` slack
    * - core clock, func, top
      - as above
-     - setup +0.106 ns (release 1.1: +0.115 ns), hold +0.107 ns
+     - setup +0.090 ns (release 1.1: +0.115 ns; below), hold +0.127 ns
      - met
      - ``chiton_top`` slack
    * - mbist mode, partition and top
      - as above
-     - partition +0.530 ns and +0.148 ns, top +0.106 ns and +0.107 ns
+     - partition +0.530 ns and +0.148 ns, top +0.090 ns and +0.127 ns
      - met
      - slack
    * - scan_capture mode, partition and top
      - as above
-     - partition +0.530 ns and +0.148 ns, top +0.106 ns and +0.107 ns
+     - partition +0.530 ns and +0.148 ns, top +0.090 ns and +0.127 ns
      - met
      - slack
    * - scan_shift mode at 25 MHz, partition and top
      - 40 ns, setup and hold
-     - partition +22.47 ns and +0.149 ns, top +0.768 ns and +0.107 ns
+     - partition +22.47 ns and +0.149 ns, top +0.764 ns and +0.127 ns
      - met
      - slack
    * - hold after the ECO round
      - at least release 1.1's: +0.105 ns in the partition, +0.090 ns at the top
-     - +0.148 ns and +0.107 ns
+     - +0.148 ns and +0.127 ns
      - met
      - slack
    * - partitions' core reset from its stage
@@ -58,7 +59,7 @@ Timing
      - ``chiton_rx`` and ``chiton_top`` slack
    * - AXI4-Lite clock, derived, synchronous
      - 13.334 ns (75 MHz)
-     - clocks 44 of 44, axil_clk -0.035 ns from clk's mean
+     - clocks 44 of 44, axil_clk -0.036 ns from clk's mean
      - met
      - ``chiton_top`` clocks, slack
    * - JTAG TCK, asynchronous
@@ -68,17 +69,17 @@ Timing
      - ``chiton_top`` crossings
    * - clock trees
      - axil_clk balanced to clk at the crossing registers
-     - partition 1.835 ns mean, 0.133 ns skew; top clk 2.993 ns mean, 0.469 ns skew, axil_clk 0.033 ns
+     - partition 1.835 ns mean, 0.133 ns skew; top clk 2.994 ns mean, 0.472 ns skew, axil_clk 0.033 ns; the partitions' registers -0.144 to -0.035 ns from the top's clk mean
      - met
      - ``chiton_rx`` and ``chiton_top`` clocks
    * - west edge inputs (ADC samples, trigger)
      - input delay 3.0 ns
-     - sdc 40 of 40, slack 84 of 84; converter inputs hold at least +0.117 ns
+     - sdc 40 of 40, slack 84 of 84; converter inputs hold above the top's worst, +0.127 ns
      - met
      - ``chiton_top`` slack
    * - east edge stream outputs
      - output delay 4.1 ns
-     - +0.959 ns (``m_axis_tuser[0]``)
+     - +0.944 ns (``m_axis_tuser[0]``)
      - met
      - ``chiton_top`` slack
    * - east edge AXI4-Lite
@@ -88,7 +89,7 @@ Timing
      - ``chiton_top`` slack
    * - passing bus, north in and south out
      - 3.8 ns each side
-     - at least +0.959 ns, the worst output path of the top
+     - at least +0.944 ns, the worst output path of the top
      - met
      - ``chiton_top`` slack
    * - JTAG on the south edge
@@ -98,13 +99,13 @@ Timing
      - ``chiton_top`` slack
    * - port registers against the mean clock
      - within 300 ps
-     - partition -0.056 ns; top +0.381 ns (``u_timing.trigger_now``, ``adc_trigger``)
-     - missed
+     - partition -0.056 ns; top -0.144 ns (``u_rx0``); ``adc_trigger``'s register moved from +0.389 to -0.062 ns by the post-tree script, the flow's figures (r016: +0.381 ns)
+     - met
      - ``make check-clocks-rx``, ``check-clocks-top``
    * - flat timing across the hierarchy
      - every mode at slow and fast
-     - setup -0.166 ns in func, mbist and scan_capture (``m_axis_tready`` to ``u_merge.queue_read[2]``), hold +0.107 ns, no net unannotated
-     - missed
+     - setup +0.156 ns in func, mbist and scan_capture, +0.830 ns in scan_shift, hold +0.127 ns, no net unannotated (r016: -0.166 ns)
+     - met
      - ``make flat-timing`` on the runs' parasitics
 
 Layout
@@ -137,12 +138,12 @@ Layout
      - ``make check-decap-top``
    * - wires of the top column
      -
-     - 45.3% of the vertical tracks at mid-height (57.5% by the guide), 16.4% and 13.2% across the south and north buffers
+     - 45.5% of the vertical tracks at mid-height (58.0% by the guide), 16.5% and 13.2% across the south and north buffers
      -
      - ``make column-wires-top``
    * - routed wire length
      -
-     - 909,906 um and 3,205,689 um
+     - 909,906 um and 3,196,169 um
      -
      - ``chiton_rx`` and ``chiton_top`` routing
    * - signal and grid layers, partition
@@ -162,17 +163,17 @@ Layout
      - ``chiton_rx`` ir
    * - static IR drop, top, partitions counted
      - 1.0% at the workload
-     - 0.955% and 0.950%
+     - 0.954% and 0.950%
      - met
      - ``chiton_top`` ir
    * - supply current at each tap
      -
-     - VDD 200.0 mA, 51.7% south; VSS 200.0 mA, 56.6% south
+     - VDD 200.0 mA, 51.7% south; VSS 199.9 mA, 56.6% south
      -
      - ``make tap-currents``
    * - static IR drop, both levels together
      - 1.6% at the workload (2% at 1.25 times)
-     - 1.027% (VDD)
+     - 1.026% (VDD)
      - met
      - both ir checks
    * - antennas
@@ -188,7 +189,7 @@ Layout
    * - fill spacing across tile edges
      - TM1Fil.b and TM2Fil.b 3.00 um, M1Fil.b to M5Fil.b 0.42 um, AFil.b 0.42 um,
        GFil.c 0.80 um
-     - no pair too close: 305,312 and 1,866,820 fill shapes
+     - no pair too close: 305,312 and 1,869,128 fill shapes
      - met
      - ``make check-fill-rx``, ``check-fill-top``, ``fill-selftest``
    * - decap
@@ -208,7 +209,7 @@ Layout
      - drc checks
    * - the kit's extra DRC rules (left out by sign-off, as at a release)
      -
-     - no violation of the 272 rules at either level, TM1Fil.b included (run record r017)
+     - no violation of the 272 rules at either level on r016's GDS, TM1Fil.b included (run record r017); r018's top GDS: see run record r019
      -
      - ``make drc-extra-rx``, ``drc-extra-top``
    * - LVS, merged GDS
@@ -282,34 +283,26 @@ Open items
 
 The testbench is locked for release 2.0, so its known limits stay open. It does not drive
 ``PROFILE_DROPS`` to saturation, and it checks the cycle in which ``DROPPED`` rises only
-to within 8 to 16 cycles. Its twelve runs take about 58 s, over the 40 s at which sign-off
+to within 8 to 16 cycles. Its twelve runs take about 56 s (r018), over the 40 s at which sign-off
 notes that its gate-level and mutant checks grow slow. The mutant draws of 2.0 leave
 survivors at both levels (partition 4 of 30 and 4 of 20, top 4 of 30 and 2 of 20), listed
 in run record r016, and no test was added for them.
 
 Targets missed at release 2.0:
 
-* ``make check-clocks-top``: the ``adc_trigger`` port register ``u_timing.trigger_now`` is
-  clocked +0.381 ns from clk's mean, over the 300 ps limit (release 1.1: -0.080 ns at
-  worst). The top's clk tree has 0.469 ns of skew, against 0.345 ns in 1.1, and its latest
-  registers are the timing generator's. Sign-off's own port skew check (0.5 ns) passes at
-  0.344 ns. The fix is a bound on the tree's skew in the timing generator's region, or a
-  tap of that register's clock on an earlier leaf, and needs another run of the top.
-* ``make flat-timing``: setup -0.166 ns in func, mbist and scan_capture at the slow corner
-  on ``m_axis_tready`` to ``u_merge.queue_read[2]`` (and -0.007 ns to ``queue_read[1]``).
-  Flat timing counts the port budgets from the mean clock arrival of every register of the
-  block, the partitions' included, and that mean lies 0.27 ns after the top's own. The
-  partitions' registers arrive about 0.3 ns after the top's, because the top's tree
-  balances the partitions' clk pins against the timing view's latency (1.457 ns at the slow
-  corner) while the partition's own sign-off measures a mean arrival of 1.715 ns. The
-  top's sign-off, with the partitions as timing models, gives +0.106 ns on the same path.
-  Every path between registers meets in flat timing.
-* The worst setup slack of the top, +0.106 ns on ``m_axis_tready`` to
-  ``u_merge.queue_read[2]``, is 9 ps under release 1.1's +0.115 ns. The input budget of
-  4.1 ns leaves 2.32 ns inside the block at 6.667 ns, and 0.35 ns of it goes to the delay
-  cells that hold repair puts on the port for the fast corner. A setup margin of 0.15 ns
-  in the ECO round did not move it in the flow's timing (+0.109 ns).
-* The top's static drop is 0.955% (VDD) and 0.950% (VSS), within the 1.0% bar but above
+* The worst setup slack of the top, +0.090 ns on ``m_axis_tready`` to
+  ``u_merge.queue_read[2]``, is 25 ps under release 1.1's +0.115 ns. Sign-off counts the
+  4.1 ns input budget from the clock at a reference register 0.338 ns after the capturing
+  flop's, which leaves 1.65 ns inside the block at 6.667 ns, and 0.36 ns of it goes to the
+  delay cells that hold repair puts on the port and at the flop for the fast corner.
+  Capture bands, a 0.75 ns slew bound and a 0.15 ns setup margin in the ECO round were
+  tried (runs r016 and r018); clocking the flop later was not (run record r018).
+* The top's static drop is 0.954% (VDD) and 0.950% (VSS), within the 1.0% bar but above
   the 0.9% that the plan designed the grid for.
+
+The two own checks that r016 missed pass in r018: ``make check-clocks-top`` (the
+``adc_trigger`` register moved to an earlier net of the tree) and
+``make flat-timing`` (the top's tree now balances the partitions against their registers'
+measured latency); see the design review's rows C1 to C3.
 
 No item of sign-off is pending.

@@ -279,3 +279,47 @@ Review of release 1.1
        (run record r016).
      - Listed and kept, because the testbench is locked for release 2.0.
      - :doc:`release-notes` and :doc:`checklist`
+
+Findings of release 2.0's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r016 signed off release 2.0 with two of the project's own checks failing. These rows
+give their causes, as run record r018 found them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - #
+     - finding
+     - action in 2.0
+     - covered by
+   * - C1
+     - The top's tree balanced each partition's clk pin against a latency read from the
+       partition's slow timing view, and the clock check judged the partitions by the
+       same figure. The regular expression that read the view ran greedily in Tcl and
+       returned 1.457 ns instead of the view's midpoint of 1.560 ns, and that midpoint
+       itself lies before the registers, since the memories join the partition's tree
+       early. The partitions' registers arrived about 0.3 ns after the top's, and flat
+       timing, whose port budgets count from the mean of every register, missed by
+       0.166 ns on ``m_axis_tready``.
+     - The partition's flow measures its registers' mean latency on the routed layout
+       (``scripts/view_latency.tcl``: 1.767 ns late, 1.683 ns midway, at the slow
+       corner), and the top's post-tree script and the clock check read that figure.
+     - ``make check-clocks-top``, which fails r016's top with the partitions +0.309 to
+       +0.344 ns from clk's mean and passes r018's, and ``make flat-timing``
+   * - C2
+     - The tree builder leaves skew where data paths gain by it, and clocked the
+       ``adc_trigger`` port register ``u_timing.trigger_now`` 0.381 ns after clk's mean.
+       A bound on the whole tree raised its insertion by 0.35 ns, which the ``scan_in``
+       crossings into the TAP could not spare.
+     - The post-tree script moves each port register of clk more than 0.2 ns after the
+       mean to an earlier net of the tree, keeping a slew of at most 0.13 ns at the slow
+       corner on every clock pin of that net.
+     - ``make check-clocks-top``, and sign-off's clocks check (port skew and clock slew at
+       typical, which failed the first version of the move at 0.191 ns)
+   * - C3
+     - The memories' attachment to the top's tree could offer a memory's own clock buffer
+       its own output net; with the bounded tree it did, and the memory lost its clock.
+     - The buffer's own nets are left out of the choice.
+     - the flow stops with ``FLW-0965`` wherever a memory's clock pin has no arrival

@@ -49,6 +49,16 @@ is asynchronous to both.
 In the scan modes (``test_mode`` = 1) all three clocks must be driven at the scan rate
 (25 MHz for shift) and in phase with ``clk``. Capture runs at speed on ``clk``.
 
+Inside the block, the top's clk tree reaches its own registers about 3.0 ns after the
+``clk`` pin at the slow corner, and each partition's clk pin early enough that the
+partition's registers arrive with them: the partition's flow measures the mean latency of
+its registers on its routed layout (1.767 ns late, 1.683 ns midway between early and late,
+at the slow corner), and the top balances each partition's pin against that figure. The
+timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.301 and 1.820 ns at
+the slow corner) bracket it; the shortest path is a memory's, since the memories are
+clocked ahead of the registers. Port registers lie within 300 ps of the mean arrival of
+their clock, from which the port budgets count.
+
 Resets
 ------
 
@@ -178,14 +188,14 @@ The static drop limit is 2% per rail at 1.25 times the peak workload, which is 1
 the workload's power, shared as 0.6% inside a partition and 1.0% in the top's grid.
 TopMetal2 carries power only.
 
-At the peak workload the block draws 240.1 mW at the typical corner
+At the peak workload the block draws 240.0 mW at the typical corner
 (1.20 V), 200 mA per rail, with 52.3 mW in
 each partition and the rest in the top's own cells and readout buffers. At 1.25 times
 that workload, as the limit states, it is 250 mA.
 Sign-off's static analysis, fed at the twelve tap points, gives a drop of
-0.955% on VDD and 0.950% on VSS in the
+0.954% on VDD and 0.950% on VSS in the
 top's grid and 0.072% (VDD), 0.047% (VSS) inside a partition
-(run r016).
+(run r018).
 
 Sign-off's IR analysis writes the current in each resistor of the grid but no current for
 each source point. ``make tap-currents`` sums, for each tap, the current in the resistors
@@ -208,7 +218,7 @@ taps of a rail add up to the rail's current.
      - 42.6
      - 32.1
    * - 1932.16
-     - 33.0
+     - 32.9
      - 31.0
      - 1956.16
      - 35.1

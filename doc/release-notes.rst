@@ -115,6 +115,18 @@ The fill now keeps each layer's fill-to-fill spacing across the 250 um tile edge
 finished GDS, and ``make fill-selftest`` shows the check failing on release 1.1's
 TopMetal1 pair (see Known issue under Release 1.1). On the GDS of release 2.0 the kit's
 extra DRC rules find no violation of the 272 rules at either level, TM1Fil.b included (run record r017).
+The same rules ran on the top's GDS of run r018 as well (run record r019).
+
+The top's clock tree balances each partition's clk pin against the mean latency of the
+partition's registers, which the partition's flow measures on its routed layout and
+writes beside its views (``chiton_rx_latency.txt``: 1.767 ns late, 1.683 ns midway, at
+the slow corner). Release 2.0's first layout (run r016) read a latency of 1.457 ns from
+the timing view instead, so the partitions' registers arrived about 0.3 ns after the
+top's. The post-tree script also moves a port register of clk that the tree leaves more
+than 0.2 ns after the mean to an earlier net of the tree within 200 um, keeping every
+clock pin of that net at a slew of 0.13 ns or less at the slow corner; in release 2.0 this
+moves ``u_timing.trigger_now`` (``adc_trigger``) from +0.389 to -0.062 ns. The design
+review's rows C1 to C3 and run record r018 give the causes.
 
 Verification
 ~~~~~~~~~~~~
@@ -125,8 +137,11 @@ sticky, cleared by a ``STATUS`` read, cleared by the AXI reset, cleared by the T
 run ``dropped`` catches all six.
 
 The verdicts of release 2.0's sign-off are
-SIGNOFF PASS at ``chiton_rx`` (29 checks) and ``chiton_top`` (31 checks) in ``make signoff`` of commit aa23a76 (run r016), and the figure of every
-target is in :doc:`checklist`.
+SIGNOFF PASS at ``chiton_rx`` (29 checks) and ``chiton_top`` (31 checks) in ``make signoff``
+of commit 63fe577 (run r018), with every own check passing, and SIGNOFF PASS in the
+release bars (run r019). The figure of every target is in :doc:`checklist`. The first
+``make signoff`` of release 2.0 (commit aa23a76, run r016) missed two own checks, which
+r018 closes.
 
 Known issues
 ~~~~~~~~~~~~
@@ -135,34 +150,21 @@ The testbench is locked for this release, so its known limits stay:
 
 * ``PROFILE_DROPS`` is not driven to saturation.
 * The cycle in which ``DROPPED`` rises is checked only to within 8 to 16 cycles.
-* The twelve runs take about 58 s, over the 40 s at which sign-off notes that its
+* The twelve runs take about 56 s, over the 40 s at which sign-off notes that its
   gate-level and mutant checks grow slow.
 * The mutant draws leave survivors at both levels (partition 4 of 30 and 4 of 20, top 4
   of 30 and 2 of 20), listed in run record r016.
 
 Targets missed in release 2.0:
 
-* ``make check-clocks-top``: the ``adc_trigger`` port register ``u_timing.trigger_now`` is
-  clocked +0.381 ns from clk's mean, over the 300 ps limit (release 1.1: -0.080 ns at
-  worst). The top's clk tree has 0.469 ns of skew, against 0.345 ns in 1.1, and its latest
-  registers are the timing generator's. Sign-off's own port skew check (0.5 ns) passes at
-  0.344 ns. The fix is a bound on the tree's skew in the timing generator's region, or a
-  tap of that register's clock on an earlier leaf, and needs another run of the top.
-* ``make flat-timing``: setup -0.166 ns in func, mbist and scan_capture at the slow corner
-  on ``m_axis_tready`` to ``u_merge.queue_read[2]`` (and -0.007 ns to ``queue_read[1]``).
-  Flat timing counts the port budgets from the mean clock arrival of every register of the
-  block, the partitions' included, and that mean lies 0.27 ns after the top's own. The
-  partitions' registers arrive about 0.3 ns after the top's, because the top's tree
-  balances the partitions' clk pins against the timing view's latency (1.457 ns at the slow
-  corner) while the partition's own sign-off measures a mean arrival of 1.715 ns. The
-  top's sign-off, with the partitions as timing models, gives +0.106 ns on the same path.
-  Every path between registers meets in flat timing.
-* The worst setup slack of the top, +0.106 ns on ``m_axis_tready`` to
-  ``u_merge.queue_read[2]``, is 9 ps under release 1.1's +0.115 ns. The input budget of
-  4.1 ns leaves 2.32 ns inside the block at 6.667 ns, and 0.35 ns of it goes to the delay
-  cells that hold repair puts on the port for the fast corner. A setup margin of 0.15 ns
-  in the ECO round did not move it in the flow's timing (+0.109 ns).
-* The top's static drop is 0.955% (VDD) and 0.950% (VSS), within the 1.0% bar but above
+* The worst setup slack of the top, +0.090 ns on ``m_axis_tready`` to
+  ``u_merge.queue_read[2]``, is 25 ps under release 1.1's +0.115 ns. Sign-off counts the
+  4.1 ns input budget from the clock at a reference register 0.338 ns after the capturing
+  flop's, which leaves 1.65 ns inside the block at 6.667 ns, and 0.36 ns of it goes to the
+  delay cells that hold repair puts on the port and at the flop for the fast corner.
+  Capture bands, a 0.75 ns slew bound and a 0.15 ns setup margin in the ECO round were
+  tried; clocking the flop later was not (run record r018).
+* The top's static drop is 0.954% (VDD) and 0.950% (VSS), within the 1.0% bar but above
   the 0.9% that the plan designed the grid for.
 
 No item of sign-off is pending.

@@ -568,7 +568,7 @@ scaling release 1.1's result (0.853% at 215.15 mW) with the power and the die he
 Power rises about an eighth with the clock, which gives about 0.95% against the 1.0%
 share. The plan designed the grid for about 0.9% by moving the taps towards the partition
 column. On the routed layout that move gave 1.059%, so the taps keep release 1.1's spread
-across the column, and the drop is 0.955%. The second lever, a
+across the column, and the drop is 0.955% (0.954% in run r018, after the clock tree's change). The second lever, a
 wider top column with more TopMetal1, is paid from the die-area ceiling and was not taken
 in 2.0.
 

@@ -263,3 +263,39 @@ main figures with it.
      - 0
      - 0
      - release 2.0
+   * - :doc:`r018-release-2.0-clocks`
+     - chiton_rx
+     - make signoff at 6.667 ns, SIGNOFF PASS, every own check passing; layout as r016
+     - +0.530
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - release 2.0
+   * - :doc:`r018-release-2.0-clocks`
+     - chiton_top
+     - make signoff at 6.667 ns, SIGNOFF PASS, every own check passing (clocks and flat timing mended)
+     - +0.090
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - release 2.0
+   * - :doc:`r019-release-2.0`
+     - chiton_rx
+     - release bars, SIGNOFF PASS
+     - +0.530
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - release 2.0
+   * - :doc:`r019-release-2.0`
+     - chiton_top
+     - release bars, SIGNOFF PASS
+     - +0.090
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - release 2.0

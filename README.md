@@ -13,7 +13,7 @@ of a passing 144-bit calibration bus.
 ![routed top level](doc/images/chiton_top_routed.png)
 ![cells of the top level](doc/images/chiton_top_cells.png)
 
-The pictures show the routed top level of release 2.0 (run r016, drawn by
+The pictures show the routed top level of release 2.0 (run r018, drawn by
 `make layout-pictures`): on the left the four partitions in the west column with the
 TopMetal2 supply straps across them and the TopMetal1 bridges in the channels between
 them, the top's own column on the east with its TopMetal1 straps and the supply taps at
@@ -25,41 +25,42 @@ buffers yellow, logic green, decap and fill grey, blocks outlined). The
 ([VDD](doc/images/chiton_top_ir_vdd.png), [VSS](doc/images/chiton_top_ir_vss.png), full
 colour at 1.0%) and of the partition ([VDD](doc/images/chiton_rx_ir_vdd.png),
 [VSS](doc/images/chiton_rx_ir_vss.png), full colour at 0.6%) is drawn from sign-off's IR
-output of r016 by `make ir-pictures`.
+output of r018 by `make ir-pictures`.
 
 ## Status
 
-**Release 2.0, the 150 MHz grade, is signed off at both levels, with four targets open.**
-One `make signoff JOBS=10 SIGNOFF_FLAGS=--record` in a clean clone of commit aa23a76 with
-an empty build (run r016) built both levels from the sources and gave SIGNOFF PASS at
-`chiton_rx` (29 checks) and at `chiton_top` (31 checks) in 6,851 s. Two of the project's
-own checks missed (below), so the target exited 2. Sign-off's release bars (run r017) give
-SIGNOFF PASS at `chiton_rx` (30 checks, record 15 of 15) and at `chiton_top` (32 checks, record 16 of 16). No sign-off item is
-pending. The [checklist](doc/checklist.rst) gives every target with its figure, and the
+**Release 2.0, the 150 MHz grade, is signed off at both levels with every own check
+passing; two margin aims are missed (below).** One `make signoff JOBS=10
+SIGNOFF_FLAGS=--record` in a clean clone of commit 63fe577 with an empty build (run r018)
+built both levels from the sources and gave SIGNOFF PASS at `chiton_rx` (29 checks) and
+at `chiton_top` (31 checks), with every own check passing, in 5,525 s. Sign-off's release
+bars (run r019) give SIGNOFF PASS at `chiton_rx` (30 checks, record 15 of 15) and at
+`chiton_top` (32 checks, record 16 of 16). No sign-off item is pending. The
+[checklist](doc/checklist.rst) gives every target with its figure, and the
 [release notes](doc/release-notes.rst) what changed.
 
 The RTL of release 2.0 is frozen (see [the specification](doc/specification.rst), section
 RTL freeze). Runs are recorded in [runs/](runs/runs.rst) and excerpted in
-[runs/signoff/](runs/signoff/). Figures below are of run r016 against release 1.1's
-(r013).
+[runs/signoff/](runs/signoff/). Figures below are of run r018 against release 1.1's
+(r013); r016 was release 2.0's first sign-off, before the top's clocks were mended.
 
-| target | specification | 2.0 (r016) | 1.1 (r013) | source |
+| target | specification | 2.0 (r018) | 1.1 (r013) | source |
 |---|---|---|---|---|
 | core clock | 150 MHz | 6.667 ns | 7.5 ns | design.json, constraints |
 | timing, partition | setup at slow, hold at fast, all four modes | setup +0.530 ns, hold +0.148 ns; 84 of 84 slack items | +0.162 ns, +0.105 ns | `chiton_rx` |
-| timing, top | as above | setup +0.106 ns, hold +0.107 ns; 84 of 84 | +0.115 ns, +0.090 ns | `chiton_top` |
-| flat timing across the hierarchy | every mode at both corners | **missed:** setup -0.166 ns on `m_axis_tready` against the whole block's mean clock; hold +0.107 ns; no net unannotated | +0.115 ns, +0.090 ns | `make flat-timing` |
+| timing, top | as above | setup +0.090 ns (**under 1.1's**, below), hold +0.127 ns; 84 of 84 | +0.115 ns, +0.090 ns | `chiton_top` |
+| flat timing across the hierarchy | every mode at both corners | setup +0.156 ns, hold +0.127 ns (r016: -0.166 ns); no net unannotated | +0.115 ns, +0.090 ns | `make flat-timing` |
 | other clocks | AXI4-Lite 75 MHz, JTAG 20 MHz, scan shift 25 MHz | met; clocks 44 of 44, crossings 10 of 10 | met | `chiton_top` |
-| port registers against the mean clock | within 300 ps | partition -0.056 ns; **missed** at the top: +0.381 ns (`adc_trigger`) | +0.044 ns, -0.080 ns | `make check-clocks-rx`, `check-clocks-top` |
+| port registers against the mean clock | within 300 ps | partition -0.056 ns, top -0.144 ns (`u_rx0`; r016: +0.381 ns on `adc_trigger`) | +0.044 ns, -0.080 ns | `make check-clocks-rx`, `check-clocks-top` |
 | logic cells | about 15,000 a partition, 14,000 in the top, 74,000 in all | 14,130, 13,363, 69,883 | 14,612, 13,826, 72,274 | size checks |
 | partition outline | 52% at the start, at most 1,160,000 um2 | 1614.72 x 661.50 um, 0.519 at the floorplan | 1614.72 x 665.28 um | goals, `make check-floorplan-rx` |
 | top outline, channels | at most 7,055,000 um2; channels at most 30 um | 2335.20 x 2782.08 um (6,496,714 um2); 30.00 um | 2335.20 x 2797.20 um | goals, `make check-decap-top` |
 | throughput | four 150 MS/s streams (598 input samples per us) | 599.9 | 533.3 | bench `workload` |
-| routed wire, top column's vertical wires | | 909,906 um and 3,205,689 um; 45.3% of the column's tracks at mid-height | 950,796 um and 3,091,408 um | routing, `make column-wires-top` |
-| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.072%, top 0.955% (VDD) and 0.950% (VSS) | 0.064%, 0.853% and 0.797% | ir checks |
-| power at the peak workload | | 240.1 mW at typical (52.3 mW a partition), 200 mA a rail; VDD 51.7% and VSS 56.6% through the south taps | 215.2 mW, 179 mA | `chiton_top` power, `make tap-currents` |
-| clock trees | | partition 1.835 ns, skew 0.133 ns; top clk 2.993 ns, skew 0.469 ns | top 3.136 ns, 0.345 ns | `make check-clocks-rx`, `check-clocks-top` |
-| DRC, LVS | clean on the merged GDS | clean at both levels; fill spacing across tile edges kept (`make check-fill-rx`, `check-fill-top`); the kit's extra rules: no violation at either level (272 rules; TM1Fil.b of 1.1 is gone) | clean; extra rules: TM1Fil.b once at the top | drc, lvs checks |
+| routed wire, top column's vertical wires | | 909,906 um and 3,196,169 um; 45.5% of the column's tracks at mid-height | 950,796 um and 3,091,408 um | routing, `make column-wires-top` |
+| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.072%, top 0.954% (VDD) and 0.950% (VSS) | 0.064%, 0.853% and 0.797% | ir checks |
+| power at the peak workload | | 240.0 mW at typical (52.3 mW a partition), 200 mA a rail; VDD 51.7% and VSS 56.6% through the south taps | 215.2 mW, 179 mA | `chiton_top` power, `make tap-currents` |
+| clock trees | | partition 1.835 ns, skew 0.133 ns; top clk 2.994 ns, skew 0.472 ns; the partitions' registers -0.144 to -0.035 ns from the top's | top 3.136 ns, 0.345 ns | `make check-clocks-rx`, `check-clocks-top` |
+| DRC, LVS | clean on the merged GDS | clean at both levels; fill spacing across tile edges kept (`make check-fill-rx`, `check-fill-top`); the kit's extra rules on r016's GDS: no violation at either level (272 rules; TM1Fil.b of 1.1 is gone); on r018's top GDS: see run record r019 | clean; extra rules: TM1Fil.b once at the top | drc, lvs checks |
 | antennas, density, decap | none; every layer; every gap | none; met; no gap | the same | antenna, drc, decap checks |
 | spare cells | about 1%, every flop within 150 um | partition 1.24%, 112.2 um; top 1.28%, 125.7 um | 1.24%, 1.39% | `make check-spares-rx`, `check-spares-top` |
 | MBIST | all ten SRAMs from the TAP, on the final netlist | passes, status 0x06 | passes | `make check-mbist-rx`, `check-mbist-top` |
@@ -74,50 +75,55 @@ gate); the outlines set again from the 2.0 netlist; both levels laid out, signed
 handed off from the sources alone; the fill's spacing across tile edges; the faults of
 `DROPPED`; release 1.1 rebuilt from its commit and equal to r013's views (run r015).
 
+Closed in r018: the top's `adc_trigger` port register (+0.381 ns in r016) now lies
+-0.062 ns from clk's mean on an earlier net of the tree, and flat timing passes: the top's
+tree balanced the partitions against a latency misread from their timing view, and now
+reads their registers' latency measured on the routed partition (run record r018).
+
 Open:
-- the top's `adc_trigger` port register is clocked +0.381 ns from clk's mean, over the
-  300 ps limit; the top's tree spends skew on the timing generator (0.469 ns against
-  0.345 ns in 1.1);
-- flat timing misses by 0.166 ns on `m_axis_tready`, because the partitions' registers
-  arrive about 0.3 ns after the top's: the top's tree balances the partitions against
-  their timing view's latency (1.457 ns at slow), and the partition's sign-off measures
-  1.715 ns. Every path between registers meets;
-- the top's worst setup slack (+0.106 ns, `m_axis_tready` to `u_merge.queue_read[2]`)
-  is 9 ps under release 1.1's; the 4.1 ns input budget leaves 2.32 ns inside, 0.35 ns of
-  it in hold delay cells;
-- the top's static drop (0.955%) is within the 1.0% bar but above the plan's 0.9% aim: taps
+- the top's worst setup slack (+0.090 ns, `m_axis_tready` to `u_merge.queue_read[2]`)
+  is 25 ps under release 1.1's +0.115 ns: sign-off counts the 4.1 ns input budget from a
+  reference register clocked 0.338 ns after the capturing flop, which leaves 1.65 ns
+  inside, 0.36 ns of it in hold delay cells. Capture bands, a slew bound and a setup margin
+  in the ECO round were tried; clocking the flop later was not;
+- the top's static drop (0.954%) is within the 1.0% bar but above the plan's 0.9% aim: taps
   on the three straps nearest the partitions gave 1.059%, so the taps keep 1.1's spread,
   and a wider column was not tried;
 - the bench is locked: `PROFILE_DROPS` is not driven to saturation, the rise of `DROPPED`
-  is checked only to within 8 to 16 cycles, and the twelve runs take about 58 s in
+  is checked only to within 8 to 16 cycles, and the twelve runs take about 56 s in
   sign-off, over the 40 s at which it notes that gate-level and mutant checks grow slow;
 - the mutant draws of 2.0 leave survivors (partition 4 of 30 and 4 of 20, top 4 of 30
   and 2 of 20), listed in run record r016; the bench is locked, so no test was added;
 - the timing models carry no on-chip variation (see the [integration notes](doc/integration.rst)).
 
-Each of these is in the [checklist](doc/checklist.rst) and the run records r016 and r017.
+Each of these is in the [checklist](doc/checklist.rst) and the run records r016 to r019.
 
 ## Release 2.0
 
-Release 2.0 is built from commit aa23a76 (run r016). For the integrator:
+Release 2.0 is built from commit 63fe577 (run r018; r016 built it first from aa23a76, with
+the two clock misses above). For the integrator:
 
 - **Clocks:** `clk` 6.667 ns (150 MHz) in func, mbist and scan_capture, `axil_clk`
   13.334 ns (clk divided by two), `jtag_tck` 50 ns, every clock 40 ns in scan shift. Port
-  budgets, uncertainty, corners and modes are those of 1.1.
+  budgets, uncertainty, corners and modes are those of 1.1. Inside, the top's registers
+  see clk about 3.0 ns after the pin at the slow corner, and the partitions' registers
+  arrive with them (their measured mean latency is 1.767 ns late, 1.683 ns midway).
 - **Outlines:** the top is 2335.20 x 2782.08 um (15.12 um lower than 1.1), the partition
   1614.72 x 661.50 um. Pins stand on the same edges and layers as in 1.1.
 - **Taps:** three VDD and three VSS TopMetal2 taps at each of the north and south edges, at
   x 1692.16, 1932.16 and 2124.16 um (VDD) and 1716.16, 1956.16 and 2148.16 um (VSS), as in
   1.1; the north taps follow the die's north edge.
-- **Power:** 240.1 mW at the workload, 200 mA a rail, 51.7% (VDD) and 56.6% (VSS) through
+- **Power:** 240.0 mW at the workload, 200 mA a rail, 51.7% (VDD) and 56.6% (VSS) through
   the south taps; each tap's current is in the [integration notes](doc/integration.rst).
 - **Function:** unchanged. The partitions take the core reset one clk edge after the
   top's own logic.
 - **Views:** `make handoff` writes every view of both levels into `build/handoff/` (table
-  under Release 1.0) with `MANIFEST.txt` and `check_report.txt`; those of r016 are in
-  [runs/handoff/](runs/handoff/).
+  under Release 1.0) with `MANIFEST.txt` and `check_report.txt`; those of r018 are in
+  [runs/handoff/](runs/handoff/). The partition's views are byte-identical to r016's; the
+  top's GDS, netlist, timing models and parasitics differ from r016's by its clock tree,
+  and its pins and taps stand where they stood.
 - **To build:** link `build/` to a large disk (about 10 GB), then `make signoff` (about
-  115 minutes on 15 cores with `JOBS=10`).
+  95 to 115 minutes on 15 cores with `JOBS=10`).
 
 ## Release 1.1
 
