@@ -209,7 +209,7 @@ Layout
      - drc checks
    * - the kit's extra DRC rules (left out by sign-off, as at a release)
      -
-     - no violation of the 272 rules at either level on r016's GDS, TM1Fil.b included (run record r017); r018's top GDS: see run record r019
+     - no violation of the 272 rules at either level on r016's GDS, TM1Fil.b included (run record r017); r018's top GDS: no violation (run record r019)
      -
      - ``make drc-extra-rx``, ``drc-extra-top``
    * - LVS, merged GDS

@@ -115,7 +115,7 @@ The fill now keeps each layer's fill-to-fill spacing across the 250 um tile edge
 finished GDS, and ``make fill-selftest`` shows the check failing on release 1.1's
 TopMetal1 pair (see Known issue under Release 1.1). On the GDS of release 2.0 the kit's
 extra DRC rules find no violation of the 272 rules at either level, TM1Fil.b included (run record r017).
-The same rules ran on the top's GDS of run r018 as well (run record r019).
+The same rules find no violation on the top's GDS of run r018 either (run record r019).
 
 The top's clock tree balances each partition's clk pin against the mean latency of the
 partition's registers, which the partition's flow measures on its routed layout and

@@ -39,5 +39,15 @@ on a copy of the top's GDS of r018 (SHA-256 ``ddc09543...``), started as soon as
 had written it. The partition's GDS is byte-identical to r016's, on which r017 found no
 violation of the 272 rules.
 
-The run had not finished when this record was first written; its result follows here
-when it has.
+.. code-block:: text
+
+   chiton_top  272 rules, 0 violations   (8,279 s on 4 threads, summary by scripts/drc_summary.py)
+
+The release of 2.0 from r018's layouts therefore has no violation of the kit's extra
+rules at either level.
+
+CI
+--
+
+``.ci/run`` passed in a clean clone of commit 98e06ac (r018's and r019's records on top
+of 63fe577, documents only) with an empty ``HOME``, in 855 s.

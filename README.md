@@ -60,7 +60,7 @@ RTL freeze). Runs are recorded in [runs/](runs/runs.rst) and excerpted in
 | static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.072%, top 0.954% (VDD) and 0.950% (VSS) | 0.064%, 0.853% and 0.797% | ir checks |
 | power at the peak workload | | 240.0 mW at typical (52.3 mW a partition), 200 mA a rail; VDD 51.7% and VSS 56.6% through the south taps | 215.2 mW, 179 mA | `chiton_top` power, `make tap-currents` |
 | clock trees | | partition 1.835 ns, skew 0.133 ns; top clk 2.994 ns, skew 0.472 ns; the partitions' registers -0.144 to -0.035 ns from the top's | top 3.136 ns, 0.345 ns | `make check-clocks-rx`, `check-clocks-top` |
-| DRC, LVS | clean on the merged GDS | clean at both levels; fill spacing across tile edges kept (`make check-fill-rx`, `check-fill-top`); the kit's extra rules on r016's GDS: no violation at either level (272 rules; TM1Fil.b of 1.1 is gone); on r018's top GDS: see run record r019 | clean; extra rules: TM1Fil.b once at the top | drc, lvs checks |
+| DRC, LVS | clean on the merged GDS | clean at both levels; fill spacing across tile edges kept (`make check-fill-rx`, `check-fill-top`); the kit's extra rules on r016's GDS: no violation at either level (272 rules; TM1Fil.b of 1.1 is gone); on r018's top GDS: no violation (run r019) | clean; extra rules: TM1Fil.b once at the top | drc, lvs checks |
 | antennas, density, decap | none; every layer; every gap | none; met; no gap | the same | antenna, drc, decap checks |
 | spare cells | about 1%, every flop within 150 um | partition 1.24%, 112.2 um; top 1.28%, 125.7 um | 1.24%, 1.39% | `make check-spares-rx`, `check-spares-top` |
 | MBIST | all ten SRAMs from the TAP, on the final netlist | passes, status 0x06 | passes | `make check-mbist-rx`, `check-mbist-top` |
