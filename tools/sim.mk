@@ -90,4 +90,31 @@ sim-x: $(BENCH_DIR)/files.f
 	echo "sim-x: $$last"; \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 
+# unit benches: tests/units/NAME.f lists the sources, tests/units/NAME_tb.sv holds module
+# NAME_tb; each runs four-state in the simulator and two-state in Verilator, and passes
+# when both exit 0 and print UNIT PASS as their last bench line
+UNIT_DIR := build/units
+UNIT_BENCHES := $(patsubst tests/units/%.f,%,$(wildcard tests/units/*.f))
+
+.PHONY: units $(addprefix unit-,$(UNIT_BENCHES))
+
+units: $(addprefix unit-,$(UNIT_BENCHES))
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%: tests/units/%.f tests/units/%_tb.sv
+	@mkdir -p $(UNIT_DIR)/$*
+	@poppy sim -f tests/units/$*.f tests/units/$*_tb.sv --top $*_tb --seed 1 > $(UNIT_DIR)/$*/four_state.log 2>&1; \
+	status=$$?; \
+	last=$$(grep 'UNIT' $(UNIT_DIR)/$*/four_state.log | tail -1); \
+	echo "$* four-state: $$last"; \
+	[ $$status -eq 0 ] && [ "$$last" = "UNIT PASS" ]
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) +define+FUNCTIONAL \
+	  --top-module $*_tb -Mdir $(UNIT_DIR)/$*/verilator -o V$*_tb \
+	  -f tests/units/$*.f tests/units/$*_tb.sv > $(UNIT_DIR)/$*/verilator.log 2>&1 \
+	  || { tail -30 $(UNIT_DIR)/$*/verilator.log; exit 1; }
+	@$(UNIT_DIR)/$*/verilator/V$*_tb > $(UNIT_DIR)/$*/two_state.log 2>&1; \
+	status=$$?; \
+	last=$$(grep 'UNIT' $(UNIT_DIR)/$*/two_state.log | tail -1); \
+	echo "$* two-state: $$last"; \
+	[ $$status -eq 0 ] && [ "$$last" = "UNIT PASS" ]
+
 endif
