@@ -48,7 +48,7 @@
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 30,
-    "instance": "dut.u_rx0",
+    "instance": "dut.u_rx3",
     "plusargs": [
       "+test=workload",
       "+test=resets",

@@ -299,3 +299,12 @@ main figures with it.
      - 0
      - 0
      - release 2.0
+   * - :doc:`r020-release-2.1-baseline`
+     - both
+     - power and static drop of release 2.0 on the ``u_rx3`` basis, 247.21 mW
+     -
+     -
+     -
+     -
+     -
+     - release 2.0
