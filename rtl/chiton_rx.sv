@@ -89,6 +89,7 @@ module chiton_rx #(
   rx_deskew u_deskew (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .cfg_deskew (cfg_deskew),
     .sample_in  (input_sample),
     .sample_out (deskewed_sample)
