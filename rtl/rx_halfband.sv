@@ -44,8 +44,17 @@ module rx_halfband #(
   logic [5:0]        linger;
   logic              clock_enable;
 
-  logic signed [17:0] line_i [TAPS];
+  logic               odd_first;
+  logic [1:0]         bank_enable;
+  logic [1:0]         bank_clk;
+  logic signed [17:0] sample_i;
+  logic signed [17:0] sample_q;
+  /* verilator lint_off MULTIDRIVEN */
+  logic signed [17:0] line_i [TAPS + 1];
   logic signed [17:0] line_q [TAPS + 1];
+  /* verilator lint_on MULTIDRIVEN */
+  logic signed [17:0] tap_i [TAPS + 1];
+  logic signed [17:0] tap_q [TAPS + 1];
   logic [8:0]         line_flags [CENTRE + 1];
   logic               next_decimate;
 
@@ -95,33 +104,66 @@ module rx_halfband #(
     end
   end
 
-  // delay line, zero outside the window and in disabled runs
+  // Each delay line is split into an even and an odd bank that take the new sample on
+  // alternate edges of gclk. Sample n - k then sits at entry k, or at entry k ^ 1 while
+  // odd_first is set, and line_i needs one entry more than the taps for that reason.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < TAPS; k++) begin
-        line_i[k] <= 18'sd0;
+      odd_first <= 1'b0;
+    end else begin
+      odd_first <= !odd_first;
+    end
+  end
+
+  // The bank gates take clk rather than gclk to keep the banks one gate from clk, like
+  // the rest of the halfband, and their enables include clock_enable for that reason.
+  assign bank_enable = {clock_enable & !odd_first, clock_enable & odd_first};
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    cell_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (bank_enable[b]),
+      .scan_en (scan_en),
+      .gclk    (bank_clk[b])
+    );
+  end
+
+  // delay line, zero outside the window and in disabled runs
+  assign sample_i = (flags_in[GATE] && flags_in[ENABLE]) ? i_in : 18'sd0;
+  assign sample_q = (flags_in[GATE] && flags_in[ENABLE]) ? q_in : 18'sd0;
+
+  for (genvar k = 0; k <= TAPS; k++) begin : g_line
+    if (k < 2) begin : g_first
+      always_ff @(posedge bank_clk[k] or negedge rst_n) begin
+        if (!rst_n) begin
+          line_i[k] <= 18'sd0;
+          line_q[k] <= 18'sd0;
+        end else begin
+          line_i[k] <= sample_i;
+          line_q[k] <= sample_q;
+        end
       end
-      for (int k = 0; k <= TAPS; k++) begin
-        line_q[k] <= 18'sd0;
+    end else begin : g_next
+      always_ff @(posedge bank_clk[k % 2] or negedge rst_n) begin
+        if (!rst_n) begin
+          line_i[k] <= 18'sd0;
+          line_q[k] <= 18'sd0;
+        end else begin
+          line_i[k] <= line_i[k - 2];
+          line_q[k] <= line_q[k - 2];
+        end
       end
+    end
+  end
+
+  // flags beside the line
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 0; k <= CENTRE; k++) begin
         line_flags[k] <= 9'd0;
       end
       next_decimate <= 1'b0;
     end else begin
-      if (flags_in[GATE] && flags_in[ENABLE]) begin
-        line_i[0] <= i_in;
-        line_q[0] <= q_in;
-      end else begin
-        line_i[0] <= 18'sd0;
-        line_q[0] <= 18'sd0;
-      end
-      for (int k = 1; k < TAPS; k++) begin
-        line_i[k] <= line_i[k - 1];
-      end
-      for (int k = 1; k <= TAPS; k++) begin
-        line_q[k] <= line_q[k - 1];
-      end
       // A disabled run must leave no decimation mark in the line, because the clock
       // stops with the line and the mark would pair I with Q when the receiver returns.
       line_flags[0] <= {flags_in[ENABLE], flags_in[DECIMATE] & flags_in[ENABLE], flags_in[DECIMATE - 1:0]};
@@ -129,6 +171,14 @@ module rx_halfband #(
         line_flags[k] <= line_flags[k - 1];
       end
       next_decimate <= line_flags[CENTRE][DECIMATE];
+    end
+  end
+
+  // line in sample order
+  always_comb begin
+    for (int k = 0; k <= TAPS; k++) begin
+      tap_i[k] = odd_first ? line_i[k ^ 1] : line_i[k];
+      tap_q[k] = odd_first ? line_q[k ^ 1] : line_q[k];
     end
   end
 
@@ -140,15 +190,15 @@ module rx_halfband #(
   always_comb begin
     for (int m = 1; m <= SIDES; m++) begin
       if (phase_q) begin
-        pair[m] = 19'(line_q[CENTRE + 2 - 2 * m]) + 19'(line_q[CENTRE + 2 * m]);
+        pair[m] = 19'(tap_q[CENTRE + 2 - 2 * m]) + 19'(tap_q[CENTRE + 2 * m]);
       end else begin
-        pair[m] = 19'(line_i[CENTRE + 1 - 2 * m]) + 19'(line_i[CENTRE - 1 + 2 * m]);
+        pair[m] = 19'(tap_i[CENTRE + 1 - 2 * m]) + 19'(tap_i[CENTRE - 1 + 2 * m]);
       end
     end
     if (phase_q) begin
-      middle = line_q[CENTRE + 1];
+      middle = tap_q[CENTRE + 1];
     end else begin
-      middle = line_i[CENTRE];
+      middle = tap_i[CENTRE];
     end
   end
 
