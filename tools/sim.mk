@@ -117,4 +117,16 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%: tests/units/%.f tests/units/%_tb.sv
 	echo "$* two-state: $$last"; \
 	[ $$status -eq 0 ] && [ "$$last" = "UNIT PASS" ]
 
+# each unit bench must fail with +inject, which feeds one wrong input to the new unit
+.PHONY: units-selftest
+units-selftest:
+	@mkdir -p $(UNIT_DIR)
+	@for unit in $(UNIT_BENCHES); do \
+	  log=$(UNIT_DIR)/$$unit/inject.log; mkdir -p $(UNIT_DIR)/$$unit; \
+	  if poppy sim -f tests/units/$$unit.f tests/units/$${unit}_tb.sv --top $${unit}_tb --seed 1 +inject > $$log 2>&1; then \
+	    echo "$$unit: the bench passed a wrong input"; exit 1; fi; \
+	  grep -q '^UNIT FAIL' $$log || { echo "$$unit: no UNIT FAIL line with +inject"; exit 1; }; \
+	  echo "$$unit: +inject fails as it must"; \
+	done
+
 endif
