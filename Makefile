@@ -11,6 +11,7 @@ include flow/handoff.mk
 include tests/checks.mk
 include tests/fill.mk
 include tests/wires.mk
+include tests/units.mk
 
 SIGNOFF_OUT := build/signoff
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -37,6 +38,7 @@ ci-function:
 	$(MAKE) -j 2 function-top function-rx
 
 ci: ci-function
+	$(MAKE) units units-selftest unit-proofs
 	$(MAKE) ci-flow
 	$(MAKE) early-rx early-top check-floorplan-selftest
 
