@@ -13,7 +13,7 @@ module rx_deskew (
   logic [3:0]  read_row;
   logic [4:0]  read_sum;
   /* verilator lint_off MULTIDRIVEN */
-  logic [15:0] line [15];
+  logic [14:0][15:0] line;
   /* verilator lint_on MULTIDRIVEN */
   logic [14:0] row_clock;
 
