@@ -114,6 +114,7 @@ module chiton_rx #(
   rx_nco u_nco (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_enable     (cfg_enable),
     .cfg_nco_freq   (cfg_nco_freq),
     .cfg_nco_phase  (cfg_nco_phase),

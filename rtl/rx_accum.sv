@@ -40,6 +40,7 @@ module rx_accum (
   localparam int ENABLE = 8;
 
   logic        gclk;
+  logic        readout_clock;
   logic        clock_enable;
   logic        active;
 
@@ -307,14 +308,22 @@ module rx_accum (
   always_ff @(posedge gclk) begin
     readout_odd <= {readout_odd[1:0], head_bin[0]};
     readout_zero <= {readout_zero[1:0], {1'b0, head_bin} >= bin_count[readout_half_now]};
-    if (readout_valid[2]) begin
-      if (readout_zero[2]) begin
-        prof_data <= 64'd0;
-      end else if (readout_odd[2]) begin
-        prof_data <= read_data_odd;
-      end else begin
-        prof_data <= read_data_even;
-      end
+  end
+
+  cell_clock_gate u_readout_gate (
+    .clk     (gclk),
+    .enable  (readout_valid[2]),
+    .scan_en (scan_en),
+    .gclk    (readout_clock)
+  );
+
+  always_ff @(posedge readout_clock) begin
+    if (readout_zero[2]) begin
+      prof_data <= 64'd0;
+    end else if (readout_odd[2]) begin
+      prof_data <= read_data_odd;
+    end else begin
+      prof_data <= read_data_even;
     end
   end
 

@@ -21,6 +21,7 @@ module rx_boxcar (
 
   logic        gclk;
   logic [39:0] sum_i;
+  logic        result_clock;
   logic [39:0] sum_q;
   logic [39:0] next_i;
   logic [39:0] next_q;
@@ -59,11 +60,16 @@ module rx_boxcar (
   end
 
   // result at the period end
-  always_ff @(posedge gclk) begin
-    if (flags[ENABLE] && flags[PERIOD_END]) begin
-      pip_i <= next_i;
-      pip_q <= next_q;
-    end
+  cell_clock_gate u_result_gate (
+    .clk     (gclk),
+    .enable  (flags[ENABLE] && flags[PERIOD_END]),
+    .scan_en (scan_en),
+    .gclk    (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    pip_i <= next_i;
+    pip_q <= next_q;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module rx_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // configuration pins
   input  logic        cfg_enable,
@@ -30,6 +31,7 @@ module rx_nco (
 
   logic        enable_copy;
   logic [31:0] freq_copy;
+  logic        copy_clock;
   logic [15:0] phase_copy;
   logic        reload_copy;
   logic        run_start;
@@ -72,13 +74,20 @@ module rx_nco (
   assign restart = flags_in[PERIOD_START] & (flags_in[RUN_FIRST] | reload_copy);
   assign enable_now = run_start ? enable_pin : enable_copy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cell_clock_gate u_copy_gate (
+    .clk     (clk),
+    .enable  (run_start),
+    .scan_en (scan_en),
+    .gclk    (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock or negedge rst_n) begin
     if (!rst_n) begin
       enable_copy <= 1'b0;
       freq_copy <= 32'd0;
       phase_copy <= 16'd0;
       reload_copy <= 1'b0;
-    end else if (run_start) begin
+    end else begin
       enable_copy <= enable_pin;
       freq_copy <= freq_pin;
       phase_copy <= phase_pin;
