@@ -146,6 +146,10 @@ module top_merge (
   logic [68:0]       queue_head;
   logic [63:0]       queue_data;
   logic              queue_pop;
+  logic              pop_ready;
+  logic              pop_stalled;
+  logic [2:0]        read_next;
+  logic [2:0]        count_added;
 
   // result slots; a receiver sends at most one result per period
   always_ff @(posedge clk or negedge rst_n) begin
@@ -599,8 +603,13 @@ module top_merge (
     end
   end
 
-  // m_axis_tready feeds only the output register's load and the queue's read side
+  // Every register that m_axis_tready loads takes one of two next values worked out from
+  // registers alone, so the port drives one select into it (a late ready at the east edge).
   assign queue_pop = (queue_count != 3'd0) & (!m_axis_tvalid | m_axis_tready);
+  assign pop_ready = (queue_count != 3'd0);
+  assign pop_stalled = pop_ready & !m_axis_tvalid;
+  assign read_next = (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
+  assign count_added = queue_count + 3'(tag_valid[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -612,11 +621,19 @@ module top_merge (
       if (tag_valid[2]) begin
         queue_write <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
       end
-      if (queue_pop) begin
-        queue_read <= (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
+      if (m_axis_tready) begin
+        if (pop_ready) begin
+          queue_read <= read_next;
+        end
+        queue_count <= count_added - 3'(pop_ready);
+        m_axis_tvalid <= pop_ready;
+      end else begin
+        if (pop_stalled) begin
+          queue_read <= read_next;
+        end
+        queue_count <= count_added - 3'(pop_stalled);
+        m_axis_tvalid <= pop_ready | m_axis_tvalid;
       end
-      queue_count <= queue_count + 3'(tag_valid[2]) - 3'(queue_pop);
-      m_axis_tvalid <= queue_pop | (m_axis_tvalid & !m_axis_tready);
     end
   end
 
