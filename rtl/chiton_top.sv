@@ -217,6 +217,7 @@ module chiton_top (
   top_regs u_regs (
     .axil_clk         (axil_clk),
     .reset_n          (axil_reset_n),
+    .scan_en          (scan_en),
     .core_active      (core_active),
     .write            (register_write),
     .write_address    (register_write_address),

@@ -1,6 +1,7 @@
 module top_regs (
   input  logic             axil_clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             core_active,
 
   // from the slave
@@ -82,6 +83,11 @@ module top_regs (
   logic        width_valid;
   logic        repeat_valid;
   logic        write_allowed;
+
+  logic [3:0]  timing_load;
+  logic [3:0]  timing_clock;
+  logic        timing_loaded;
+  logic        mark_clock;
 
   // current words
   assign ctrl_word = {30'd0, trigger_external, run};
@@ -178,28 +184,52 @@ module top_regs (
     end
   end
 
-  // timing
-  always_ff @(posedge axil_clk) begin
-    if (!reset_n) begin
-      period <= 21'd1024;
-      window_delay <= 20'd0;
-      window_width <= 21'd1024;
-      repeats <= 15'd16;
-    end else if (write && write_allowed) begin
-      case (write_address)
-        ADDRESS_PERIOD: period <= merged[20:0];
-        ADDRESS_WIN_DELAY: window_delay <= merged[19:0];
-        ADDRESS_WIN_WIDTH: window_width <= merged[20:0];
-        ADDRESS_REPEAT: repeats <= merged[14:0];
-        default: ;
-      endcase
-    end
+  // timing, one gate a register, open for its own write and for the AXI reset
+  assign timing_load[0] = !reset_n || (write && write_allowed && write_address == ADDRESS_PERIOD);
+  assign timing_load[1] = !reset_n || (write && write_allowed && write_address == ADDRESS_WIN_DELAY);
+  assign timing_load[2] = !reset_n || (write && write_allowed && write_address == ADDRESS_WIN_WIDTH);
+  assign timing_load[3] = !reset_n || (write && write_allowed && write_address == ADDRESS_REPEAT);
+
+  for (genvar k = 0; k < 4; k++) begin : g_timing_gate
+    cell_clock_gate u_gate (
+      .clk     (axil_clk),
+      .enable  (timing_load[k]),
+      .scan_en (scan_en),
+      .gclk    (timing_clock[k])
+    );
+  end
+
+  always_ff @(posedge timing_clock[0]) begin
+    period <= reset_n ? merged[20:0] : 21'd1024;
+  end
+
+  always_ff @(posedge timing_clock[1]) begin
+    window_delay <= reset_n ? merged[19:0] : 20'd0;
+  end
+
+  always_ff @(posedge timing_clock[2]) begin
+    window_width <= reset_n ? merged[20:0] : 21'd1024;
+  end
+
+  always_ff @(posedge timing_clock[3]) begin
+    repeats <= reset_n ? merged[14:0] : 15'd16;
   end
 
   // Period offsets of the cycle before each event follow the timing registers one edge
   // later. Those are refused while RUN is set, and a CTRL write takes at least three
   // edges after the last of them.
   always_ff @(posedge axil_clk) begin
+    timing_loaded <= |timing_load;
+  end
+
+  cell_clock_gate u_mark_gate (
+    .clk     (axil_clk),
+    .enable  (timing_loaded),
+    .scan_en (scan_en),
+    .gclk    (mark_clock)
+  );
+
+  always_ff @(posedge mark_clock) begin
     window_sum <= {2'd0, window_delay} + {1'b0, window_width};
     window_start_mark <= {1'b0, window_delay} - 21'd1;
     window_stop_mark <= window_delay + window_width - 21'd1;
@@ -207,24 +237,43 @@ module top_regs (
     turn_mark <= period - 21'd3;
   end
 
-  // receivers
+  // receivers; the NCO words have a gate each, the control fields keep their enable
+  for (genvar r = 0; r < 4; r++) begin : g_receiver
+    logic freq_clock;
+    logic phase_clock;
+
+    cell_clock_gate u_freq_gate (
+      .clk     (axil_clk),
+      .enable  (!reset_n || (write && write_receiver && write_index == 2'(r) && write_address[1:0] == 2'd0)),
+      .scan_en (scan_en),
+      .gclk    (freq_clock)
+    );
+
+    cell_clock_gate u_phase_gate (
+      .clk     (axil_clk),
+      .enable  (!reset_n || (write && write_receiver && write_index == 2'(r) && write_address[1:0] == 2'd1)),
+      .scan_en (scan_en),
+      .gclk    (phase_clock)
+    );
+
+    always_ff @(posedge freq_clock) begin
+      nco_freq[r] <= reset_n ? merged : 32'd0;
+    end
+
+    always_ff @(posedge phase_clock) begin
+      nco_phase[r] <= reset_n ? merged[15:0] : 16'd0;
+    end
+  end
+
   always_ff @(posedge axil_clk) begin
     if (!reset_n) begin
-      nco_freq <= '0;
-      nco_phase <= '0;
       rx_enable <= 4'hF;
       rx_reload <= 4'h0;
       rx_deskew <= '0;
-    end else if (write && write_receiver) begin
-      case (write_address[1:0])
-        2'd0: nco_freq[write_index] <= merged;
-        2'd1: nco_phase[write_index] <= merged[15:0];
-        default: begin
-          rx_enable[write_index] <= merged[0];
-          rx_reload[write_index] <= merged[1];
-          rx_deskew[write_index] <= merged[7:4];
-        end
-      endcase
+    end else if (write && write_receiver && write_address[1:0] >= 2'd2) begin
+      rx_enable[write_index] <= merged[0];
+      rx_reload[write_index] <= merged[1];
+      rx_deskew[write_index] <= merged[7:4];
     end
   end
 
