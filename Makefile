@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/present.mk
 include flow/base.mk
+include flow/release20.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tests/checks.mk
