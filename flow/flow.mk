@@ -661,3 +661,16 @@ ir-pictures:
 	      doc/images/$${level}_ir_$$(echo $$net | tr A-Z a-z).png || exit 1; \
 	  done; \
 	done
+
+# the partition with the registers behind a clock gate drawn magenta, from sign-off's netlist,
+# DEF and power run of the partition, with the power breakdown of that run beside it
+.PHONY: power-pictures
+power-pictures:
+	mkdir -p doc/images
+	python3 scripts/power_breakdown.py --power $(IR_SIGNOFF)/chiton_rx/power/instances.tsv \
+	  --netlist $(IR_SIGNOFF)/chiton_rx/layout/final.v --def $(IR_SIGNOFF)/chiton_rx/layout/final.def \
+	  --lib $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --lib $(IR_SIGNOFF)/chiton_rx/power/macro0.lib \
+	  --clock clk --activity $(IR_SIGNOFF)/chiton_rx/activity/activity.tcl --gated-list $(FLOW_BUILD)/chiton_rx/gated.txt \
+	  --json $(FLOW_BUILD)/chiton_rx/power_breakdown.json --title chiton_rx > $(FLOW_BUILD)/chiton_rx/power_breakdown.txt
+	python3 scripts/cell_map.py --def $(IR_SIGNOFF)/chiton_rx/layout/final.def $(foreach lef,$(FLOW_TECH_LEFS),--lef $(lef)) \
+	  --scale 1.0 --mark $(FLOW_BUILD)/chiton_rx/gated.txt doc/images/chiton_rx_gated.png

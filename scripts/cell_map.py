@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Draw the placed cells of a DEF as a PNG, coloured by kind: registers blue, clock gates and
 clock buffers red, other buffers and delay cells yellow, logic green, decap, fill and taps
-grey, and hardened blocks and SRAMs outlined."""
+grey, and hardened blocks and SRAMs outlined. Instances listed by --mark are drawn magenta."""
 
 import argparse
 import re
@@ -33,9 +33,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF with the cells' and blocks' sizes")
     parser.add_argument("--scale", type=float, default=1.0, help="um per pixel")
+    parser.add_argument("--mark", help="file of instance names to draw magenta")
     parser.add_argument("output")
     args = parser.parse_args()
 
+    marked = set()
+    if args.mark:
+        marked = {line.strip() for line in open(args.mark) if line.strip()}
+        if not marked:
+            print(f"FAIL no instance names in {args.mark}")
+            return 1
     text = open(args.def_file).read()
     unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / unit for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -64,6 +71,8 @@ def main():
             if pattern.search(master) or pattern.search(name):
                 kind, colour = label, shade
                 break
+        if name.replace("\\", "") in marked:
+            kind, colour = "marked", (230, 40, 230)
         counts[kind] = counts.get(kind, 0) + 1
         for py in range(int(y / args.scale), min(height, int((y + h) / args.scale) + 1)):
             row = (height - 1 - py) * width
@@ -72,6 +81,9 @@ def main():
                 if kind == "spacer" and pixels[index:index + 3] != b"\x00\x00\x00":
                     continue
                 pixels[index:index + 3] = bytes(colour)
+    if marked and counts.get("marked", 0) != len(marked):
+        print(f"FAIL {len(marked) - counts.get('marked', 0)} of the {len(marked)} marked instances are not placed in {args.def_file}")
+        return 1
     if missing:
         print(f"FAIL no LEF size for {len(missing)} masters, such as {sorted(missing)[:3]}")
         return 1

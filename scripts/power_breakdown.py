@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--activity")
+    parser.add_argument("--gated-list", help="write the names of the registers behind a clock gate here")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
@@ -208,11 +209,13 @@ def main():
             open_share[gate] = gated_rate / clock_rate if clock_rate else 0.0
 
     gate_registers = collections.Counter()
+    gated_names = []
 
     def register_class(name, cell, pins):
         clock_pin = next((p for p in ("CLK", "GATE", "GATE_N") if p in pins), None)
         if clock_pin and pins[clock_pin] in gated_nets:
             gate_registers[gated_nets[pins[clock_pin]]] += 1
+            gated_names.append(name)
             return "gated"
         if re.search(r"\$_S?DFFE_", name):
             return "hold_mux"
@@ -316,6 +319,11 @@ def main():
             "wire_um": round(tree_wire[clock], 1),
             "power_mw": round(sum(sum(power[name][:3]) for name in members) * 1e3, 3),
         }
+
+    if args.gated_list:
+        with open(args.gated_list, "w") as handle:
+            for name in sorted(gated_names):
+                handle.write(name + "\n")
 
     total = sum(sum(values[:3]) for values in power.values())
     report = {
