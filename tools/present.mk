@@ -4,7 +4,7 @@
 ifndef TOOLS_PRESENT_MK
 TOOLS_PRESENT_MK := 1
 
-TOOLS_NEEDED := git verilator yosys openroad klayout signoff gatesyn laypnr poppy eqcheck
+TOOLS_NEEDED := git verilator yosys sby yosys-smtbmc yices-smt2 openroad klayout signoff gatesyn laypnr poppy eqcheck
 
 .PHONY: tools-present
 tools-present:
