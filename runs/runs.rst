@@ -308,3 +308,21 @@ main figures with it.
      -
      -
      - release 2.0
+   * - :doc:`r021-release-2.1`
+     - chiton_rx
+     - make signoff, SIGNOFF PASS, 47.20 mW (``u_rx3``)
+     - +0.152
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - release 2.1
+   * - :doc:`r021-release-2.1`
+     - chiton_top
+     - make signoff, SIGNOFF PASS, 217.09 mW
+     - +0.241
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - release 2.1
