@@ -323,3 +323,57 @@ give their causes, as run record r018 found them.
        its own output net; with the bounded tree it did, and the memory lost its clock.
      - The buffer's own nets are left out of the choice.
      - the flow stops with ``FLW-0965`` wherever a memory's clock pin has no arrival
+
+Release 2.1
+-----------
+
+Release 2.1 takes power out of release 2.0 with the same function, ports, outlines, taps
+and clocks. The plan was read against the budgets, the modes and 2.0's sign-off figures
+before work started; its findings and what covers each are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - #
+     - finding
+     - action in 2.1
+     - covered by
+   * - P1
+     - Clock gating, the trees and downsizing alone reach about 3 to 4 mW a partition:
+       about half of the partition's registers are the halfband's, and they load on every
+       edge with their gate open for the whole workload.
+     - The halfband's delay lines are split into two banks that shift on alternate
+       edges, and the deskew line is a circular buffer with one row written per edge.
+       Each lever was estimated from the baseline's breakdown before any change.
+     - the breakdown by group, unit and register class before and after (run records r020
+       and r021), and each lever's measured saving on the routed partition
+   * - P2
+     - Sign-off counted the partition's power four times from ``u_rx0``, the least loaded
+       copy (a tone at deskew 0).
+     - The four copies were measured on 2.0's routed partition (``u_rx3``, small random
+       samples at deskew 3, is the most active at 54.14 mW), ``u_rx3`` is the activity
+       instance, and 2.0's power and drop were run again on that basis: 247.21 mW and
+       0.984%, within 2.0's 1.0% share.
+     - r020
+   * - P3
+     - The top's worst setup path, ``m_axis_tready`` to ``u_merge.queue_read[2]``, sat on
+       the margin floor at +0.090 ns and moved with every change of the top's tree.
+     - Each register that ``m_axis_tready`` loads takes one of two next values worked out
+       from registers alone, so the port drives one select into it.
+     - sign-off timing of the top in every mode and flat timing, with this path's slack in
+       each run record
+   * - P4
+     - A top whose mean clock insertion moves shifts every port budget and the
+       partitions' balance, and a gate near the root is clocked early, which takes time
+       from its enable.
+     - The top's mean insertion is held within 0.1 ns of 2.0's 2.994 ns, and the
+       partitions' new latency is measured and made up at their clk pins.
+     - ``make check-clocks-top``, sign-off's gating checks and flat timing
+   * - P5
+     - A gate added beside a hold multiplexer survives as a mutant, and a register file
+       gate enabled by the write decode alone stops the synchronous AXI reset.
+     - Every gate replaces the multiplexer of its bank. Its enable comes from reset
+       registers and holds every load condition, the register file's ``!reset_n`` among
+       them.
+     - mutants at both levels, the resets run and the four-state runs (``make sim-x``)

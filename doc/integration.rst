@@ -50,11 +50,13 @@ In the scan modes (``test_mode`` = 1) all three clocks must be driven at the sca
 (25 MHz for shift) and in phase with ``clk``. Capture runs at speed on ``clk``.
 
 Inside the block, the top's clk tree reaches its own registers about 3.0 ns after the
-``clk`` pin at the slow corner, and each partition's clk pin early enough that the
-partition's registers arrive with them: the partition's flow measures the mean latency of
-its registers on its routed layout (1.767 ns late, 1.683 ns midway between early and late,
-at the slow corner), and the top balances each partition's pin against that figure. The
-timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.301 and 1.820 ns at
+``clk`` pin at the slow corner (3.031 ns in release 2.1, 2.994 ns in 2.0), and each
+partition's clk pin early enough that the partition's registers arrive with them: the
+partition's flow measures the mean latency of its registers on its routed layout (in
+release 2.1 1.908 ns late, 1.817 ns midway between early and late, at the slow corner;
+1.767 and 1.683 ns in 2.0), and the top balances each partition's pin against that
+figure. The
+timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.420 and 1.955 ns at
 the slow corner) bracket it; the shortest path is a memory's, since the memories are
 clocked ahead of the registers. Port registers lie within 300 ps of the mean arrival of
 their clock, from which the port budgets count.
@@ -188,19 +190,19 @@ The static drop limit is 2% per rail at 1.25 times the peak workload, which is 1
 the workload's power, shared as 0.6% inside a partition and 1.0% in the top's grid.
 TopMetal2 carries power only.
 
-At the peak workload the block draws 240.0 mW at the typical corner
-(1.20 V), 200 mA per rail, with 52.3 mW in
-each partition and the rest in the top's own cells and readout buffers. At 1.25 times
-that workload, as the limit states, it is 250 mA.
-Sign-off's static analysis, fed at the twelve tap points, gives a drop of
-0.954% on VDD and 0.950% on VSS in the
-top's grid and 0.072% (VDD), 0.047% (VSS) inside a partition
-(run r018).
+At the peak workload release 2.1 draws 217.1 mW at the typical corner (1.20 V), 180.9 mA
+per rail, with 47.2 mW in the most active partition (``u_rx3``; the four copies draw 45.8
+to 47.2 mW) counted for each of the four, and the rest in the top's own cells and readout
+buffers. At 1.25 times that workload, as the limit states, it is 226 mA. Release 2.0 drew
+247.2 mW, 206.0 mA per rail, on the same basis (240.0 mW and 200 mA with ``u_rx0``
+counted, as it was signed off). Sign-off's static analysis, fed at the twelve tap points,
+gives a drop of 0.862% on VDD and 0.858% on VSS in the top's grid and 0.068% (VDD),
+0.048% (VSS) inside a partition (run r021).
 
 Sign-off's IR analysis writes the current in each resistor of the grid but no current for
 each source point. ``make tap-currents`` sums, for each tap, the current in the resistors
 that leave its feed box (20 x 20 um on TopMetal2, on the strap or down a via), and the six
-taps of a rail add up to the rail's current.
+taps of a rail add up to the rail's current. The table gives the currents of run r021.
 
 .. list-table::
    :header-rows: 1
@@ -212,29 +214,29 @@ taps of a rail add up to the rail's current.
      - VSS south, mA
      - VSS north, mA
    * - 1692.16
-     - 37.3
-     - 34.6
+     - 33.6
+     - 31.4
      - 1716.16
-     - 42.6
-     - 32.1
+     - 38.5
+     - 28.9
    * - 1932.16
-     - 32.9
-     - 31.0
+     - 29.8
+     - 28.0
      - 1956.16
-     - 35.1
-     - 27.9
+     - 31.7
+     - 25.2
    * - 2124.16
-     - 33.2
-     - 30.9
+     - 30.1
+     - 28.0
      - 2148.16
-     - 35.5
-     - 26.8
+     - 32.0
+     - 24.4
    * - edge
-     - 103.5 (51.7%)
-     - 96.5 (48.3%)
+     - 93.5 (51.7%)
+     - 87.4 (48.3%)
      - edge
-     - 113.2 (56.6%)
-     - 86.8 (43.4%)
+     - 102.3 (56.5%)
+     - 78.6 (43.5%)
 
 Passing bus
 -----------
@@ -275,9 +277,17 @@ and the layout hash of each GDS) and reads each view back in a fresh session
 rebuild gives the same bytes; a GDS of release 1.0, which carries the time at which it was
 written, compares with a rebuild by its layout hash (``scripts/gds_layout_hash.py``).
 
-Every view of release 2.0 is new at both levels. The top's outline is four rows (15.12 um)
-lower than in release 1.1 and its supply taps stand on other straps (see `Supply`_). Its
-pins keep their edges and layers, and its port budgets are unchanged.
+Every view of release 2.1 is new at both levels, and drops into an integration of release
+2.0: the outlines, pins, supply taps, port budgets and clocks are 2.0's, and clk reaches
+the top's registers 3.031 ns after the pin at the slow corner (2.994 ns in 2.0). The
+timing models, netlists and parasitics differ from 2.0's inside, and the current is lower
+(see `Supply`_). Release 2.0's views are rebuilt from its commit by ``make release-2.0``
+and compared with its manifest (``runs/handoff/r018-MANIFEST.txt``) by
+``make release-2.0-compare``; in run r021 all 26 were the same bytes.
+
+Every view of release 2.0 was new at both levels. The top's outline is four rows
+(15.12 um) lower than in release 1.1 and its supply taps stand on other straps. Its pins
+keep their edges and layers, and its port budgets are unchanged.
 
 The partition's abstract is 1614.72 x 661.50 um. Its pins are placed as in release 1.1:
 the converter input ``adc_sample`` on the west edge, every other signal pin on the east

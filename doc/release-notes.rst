@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its power cut at the workload, for the same converters of
+150 MS/s. The function, the register map, the halfband's 27 taps, the clocks, the port
+budgets, the outlines, pins and supply taps, the testbench and the reference model are
+those of release 2.0, so 2.1 drops into an integration of 2.0. Clk reaches the top's
+registers 3.031 ns after the pin at the slow corner (2.994 ns in 2.0).
+
+At the workload the block draws 217.09 mW at the typical corner, 180.9 mA a rail, against
+247.21 mW for release 2.0 on the same basis: 12.2% less. Sign-off now counts the partition's
+power from ``u_rx3``, the most active of the four copies (small random samples at deskew
+3), where 2.0 counted ``u_rx0`` (a tone at deskew 0, 239.98 mW as signed off). The top's
+static drop falls to 0.862% on VDD and 0.858% on VSS (0.984% and 0.980% for 2.0 on the
+same basis), under the 0.9% aim.
+
+Design
+~~~~~~
+
+- The halfband's delay lines are split into two banks, the even and odd entries of
+  ``line_i`` and ``line_q``, which take the new sample on alternate edges behind their own
+  clock gates, and the pairs read both banks in sample order. The halfband drops from
+  22.41 to 18.42 mW a partition.
+- The deskew line is a circular buffer of 15 rows, one written per edge through its own
+  gate, with the rows shifting during a core reset so that samples taken while the reset
+  is held keep their order. The deskew unit drops from 2.73 to 1.52 mW. After a core reset
+  shorter than the deskew, the samples taken before the reset are not kept (specification,
+  Deskew).
+- Seven register banks whose load enable is low on most of the workload's edges are
+  clocked through a gate in place of their hold multiplexer: in each partition the NCO's
+  run copies, the boxcar's period results and the accumulator's readout register; at the
+  top the register file's timing registers, NCO words and period offsets. Each enable
+  holds every load condition, the register file's AXI reset among them.
+- ``m_axis_tready`` drives one select into each register that it loads. The top's worst
+  setup path moves from +0.090 ns (``m_axis_tready`` to ``u_merge.queue_read[2]``) to
+  +0.241 ns.
+- The timing generator's settings and shadows keep their hold multiplexers: gated, they
+  raised the top's mean clock insertion to 3.121 ns.
+
+Verification
+~~~~~~~~~~~~
+
+The reworked deskew and halfband units are compared with release 2.0's in unit benches
+(``make units``, four-state and two-state, 240,000 and 110,000 compared cycles) and proved
+equal by k-induction (``make unit-proofs``), the deskew with its reset exception. Each
+bench fails on a wrong input (``make units-selftest``). The twelve testbench runs and the
+four-state run pass, and the mutant and coverage figures are those of 2.0.
+
+The verdicts of release 2.1's sign-off are SIGNOFF PASS at ``chiton_rx`` (29 checks) and
+``chiton_top`` (31 checks) in ``make signoff`` (run r021, commit d6b34a3), with every own
+check passing; the release bars are recorded in run record r021.
+
 Release 2.0
 -----------
 

@@ -10,9 +10,10 @@ four receivers, the AXI4-Lite register file, the result merger with two readout
 buffers and a 64-bit AXI4-Stream output, memory BIST with a JTAG TAP, and two pipeline
 stages of a neighbouring calibration engine's 144-bit bus.
 
-This page describes release 2.0, the speed grade for converters of 150 MS/s. Its function,
-register map and sizing are those of release 1.1, which runs at 133.33 MHz (see
-`Changes in 2.0`_).
+This page describes release 2.1, the speed grade for converters of 150 MS/s with its power
+recovered. Its function, register map, sizing, ports, outlines and clocks are those of
+release 2.0 (see `Changes in 2.1`_), and release 2.0's are those of release 1.1, which runs
+at 133.33 MHz (see `Changes in 2.0`_).
 
 Ports, registers and the order of events at every port are specified in
 :doc:`interface`. Clocking and reset rules for the integrator are in
@@ -184,6 +185,17 @@ Deskew
 applies from the cycle after the previous run's last period, so every cycle of a run
 uses the run's own deskew.
 
+The delay line is a circular buffer of 15 rows of 16 bits. One row is written at each
+clk edge, through a clock gate of its own, and the output reads the row *d* samples back
+(``sample_in`` itself for *d* = 0). The write pointer rests at row 0 during a core reset,
+and then every row is clocked and the rows shift towards row 0, so the samples taken
+while the reset is held keep their order. A sample taken before the last assertion of
+the partition's reset is not kept: in the first *d* cycles after a reset shorter than *d*
+cycles, *s[t]* is a sample from before the reset in another order. A run can start no
+earlier than four edges after a register write, which the slave accepts only after the
+core reset has been released, so only runs with a deskew above the reset's length plus
+four cycles can see it.
+
 NCO
 ~~~
 
@@ -264,6 +276,13 @@ The filter decimates by two. A decimated output is taken at every cycle *t* at w
 *t*. Its index within the window is *k = (t - w)/2*. It carries the window, period, run
 and half flags of cycle *t*, the centre tap. Decimation therefore restarts at every
 window start, and a window of *W* cycles gives ceil(*W*/2) decimated outputs.
+
+The I and Q delay lines are each split into two banks, the even and the odd entries,
+which take the new sample on alternate edges and shift by two entries behind a clock gate
+of their own (``u_halfband.g_bank[0]`` and ``g_bank[1]``). A register (``odd_first``)
+that toggles at every edge of the halfband's clock tells which bank holds the newest
+sample, and the symmetric pairs read both banks in sample order through it. The filter's
+output, latency and flags are those of a single line that shifts at every edge.
 
 Profile accumulator
 ~~~~~~~~~~~~~~~~~~~
@@ -572,6 +591,11 @@ across the column, and the drop is 0.955% (0.954% in run r018, after the clock t
 wider top column with more TopMetal1, is paid from the die-area ceiling and was not taken
 in 2.0.
 
+Release 2.1 draws 217.09 mW at the workload with the most active partition copy
+(``u_rx3``) counted four times, against 247.21 mW for release 2.0 on the same basis, and
+the top's static drop falls with the current to 0.862% on VDD and 0.858% on VSS, under
+the 0.9% aim (run r021).
+
 Size
 ----
 
@@ -646,7 +670,9 @@ fell 0.11 ns short of the 6.667 ns period, with ripple carries in the halfband's
 RTL freeze
 ----------
 
-The RTL of release 2.0 is frozen with the outlines below. Both are fixed in their flow
+The RTL of release 2.1 is frozen at commit d6b34a3 with release 2.0's outlines, which the
+limits of 2.1 hold exactly as die-area goals. The RTL of release 2.0 was frozen with the
+outlines below. Both are fixed in their flow
 configurations (``DIE_AREA`` and ``CORE_AREA``), and the floorplan scripts only report the
 utilization that the synthesized netlist gives inside them.
 
@@ -700,6 +726,30 @@ release 1.0's routed database, in the metal and via layers alone with the top's 
 cells (run record r013). Release 2.0 changes the RTL of both levels and is built from its
 sources at both levels. Release 1.1 stays buildable from its commit
 (``make release-1.1``).
+
+Changes in 2.1
+--------------
+
+* The halfband's delay lines are split into two banks that shift on alternate edges behind
+  their own clock gates (see `Halfband filter`_), and the deskew line is a circular buffer
+  whose one written row is clocked on each edge (see `Deskew`_).
+* Register banks whose load enable is low on most of the workload's edges are clocked
+  through a gate (``cell_clock_gate``, test enable on ``scan_en``) in place of their hold
+  multiplexer: in each partition the NCO's run copies, the boxcar's period results and the
+  accumulator's readout register; at the top each timing register, each receiver's NCO
+  words and the period offsets of the register file. Every enable comes from reset
+  registers and holds every load condition, the register file's AXI reset among them.
+  Registers keep their names, resets and scan.
+* Each register that ``m_axis_tready`` loads takes one of two next values worked out from
+  registers alone, so the port drives one select into it. The stream at the ports is
+  unchanged.
+* The partition's activity instance for power is ``u_rx3``, the most active copy at the
+  workload, in place of ``u_rx0``.
+* After a core reset shorter than the deskew, the first samples of the deskew line are
+  not those taken before the reset (see `Deskew`_).
+* The function, the register map, ``HB_TAPS`` (27), the clocks, the port budgets, the
+  outlines, pins and supply taps, the testbench and the reference model are those of 2.0.
+  The data path's latencies are unchanged.
 
 Changes in 2.0
 --------------
