@@ -51,7 +51,8 @@ four-state run pass, and the mutant and coverage figures are those of 2.0.
 
 The verdicts of release 2.1's sign-off are SIGNOFF PASS at ``chiton_rx`` (29 checks) and
 ``chiton_top`` (31 checks) in ``make signoff`` (run r021, commit d6b34a3), with every own
-check passing; the release bars are recorded in run record r021.
+check passing. The release bars give SIGNOFF PASS at ``chiton_rx`` (30 checks, record 15
+of 15) and ``chiton_top`` (32 checks, record 16 of 16).
 
 Release 2.0
 -----------

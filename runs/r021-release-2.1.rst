@@ -229,6 +229,22 @@ decap in every gap, offgrid, scan shift and capture on both final netlists (eigh
 MBIST of all ten SRAMs from the TAP (status 0x06), flat timing, the four-state X run,
 tap currents, fill spacing and the column wires, with every self-test.
 
+Release bars
+------------
+
+In the same clone after ``make signoff``, ``signoff run --release`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS chiton_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults   (-j 4, 2,895 s)
+   SIGNOFF PASS chiton_top: 32 passed; not applicable: frozen, rebuilt                  (-j 7, 3,287 s)
+
+with the record 15 of 15 and 16 of 16 (excerpts ``runs/signoff/chiton_rx-release-r021.txt``
+and ``chiton_top-release-r021.txt``).
+
+The kit's extra DRC rules on the partition's GDS of this run (``df655a52...``): 272
+rules, no violation, in 3,291 s on 4 threads. On the top's GDS (``389071e3...``) the same rules were started at 17:30 on 4 threads and had not finished when this record was written; the result is below when known.
+
 Release 2.0 rebuilt
 -------------------
 

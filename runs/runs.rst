@@ -326,3 +326,21 @@ main figures with it.
      - 0
      - 0
      - release 2.1
+   * - :doc:`r021-release-2.1`
+     - chiton_rx
+     - release bars, SIGNOFF PASS
+     - +0.152
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - release 2.1
+   * - :doc:`r021-release-2.1`
+     - chiton_top
+     - release bars, SIGNOFF PASS
+     - +0.241
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - release 2.1

@@ -36,8 +36,9 @@ output of r021 by `make ir-pictures`.
 less power than release 2.0 on the same basis.** One `make signoff JOBS=10
 SIGNOFF_FLAGS=--record` in a clean clone of commit d6b34a3 with an empty build (run r021)
 built both levels from the sources and gave SIGNOFF PASS at `chiton_rx` (29 checks) and
-at `chiton_top` (31 checks), with every own check passing, in 6,363 s. The release bars (`signoff run --release`) are recorded in run record r021. No
-sign-off item is pending. The [checklist](doc/checklist.rst) gives every target with its
+at `chiton_top` (31 checks), with every own check passing, in 6,363 s. Sign-off's release bars in the same clone give SIGNOFF PASS at
+`chiton_rx` (30 checks, record 15 of 15) and at `chiton_top` (32 checks, record 16 of 16).
+No sign-off item is pending. The [checklist](doc/checklist.rst) gives every target with its
 figure, and the [release notes](doc/release-notes.rst) what changed.
 
 The RTL of release 2.1 is frozen (see [the specification](doc/specification.rst), section
