@@ -24,9 +24,11 @@ define flow_synthesize
 	cat $(2)/summary.txt
 endef
 
-# $(call flow_equivalence,TOP,RTL,MACRO_LIBS,NETLIST,FOLDER,CLOCKS)
+# $(call flow_equivalence,TOP,RTL,MACRO_LIBS,NETLIST,FOLDER,CLOCKS,RESETS)
 # eqcheck refuses links and inputs beside its job, so it runs in the real folder with
-# its inputs one level down
+# its inputs one level down. RESETS (active low) are held for two ticks at the start, so
+# the designs are compared from their reset: unreset, the deskew's row pointers may start
+# at 15, whose row the RTL leaves unknown and eqcheck reports INCONCLUSIVE.
 define flow_equivalence
 	rm -rf $(5) && mkdir -p $(5)/in
 	cp $(4) $(5)/in/netlist.v
@@ -44,6 +46,7 @@ define flow_equivalence
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(eval) ,$(comma) ,$(6))]" \
 	  "constants: {scan_en: 0}" \
+	  $(if $(7),"reset: {$(subst =,: ,$(subst $(eval) ,$(comma) ,$(foreach reset,$(7),$(reset)=0)))}" "reset_cycles: 2") \
 	  "supply_pins: {VDD: 1, VSS: 0}" \
 	  "budget_wall_s: 1800" \
 	  "threads: $(FLOW_THREADS)" \
