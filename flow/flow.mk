@@ -289,7 +289,7 @@ final-rx: $(RX_DIR)/final.def $(RX_DIR)/final.gds $(RX_DIR)/synth.v views-rx
 
 .PHONY: equivalence-rx
 equivalence-rx: $(RX_RESULTS)/3_place.odb
-	$(call flow_equivalence,chiton_rx,$(FLOW_RTL),$(FLOW_SRAM_SLOW),$(RX_RESULTS)/3_3_place_gp.v,$(RX_DIR)/equivalence,clk)
+	$(call flow_equivalence,chiton_rx,$(FLOW_RTL),$(FLOW_SRAM_SLOW),$(RX_RESULTS)/3_3_place_gp.v,$(RX_DIR)/equivalence,clk,rst_n)
 
 .PHONY: check-floorplan-rx
 check-floorplan-rx: place-rx
