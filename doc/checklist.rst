@@ -101,7 +101,7 @@ Release 2.1
      - drc, lvs, antenna checks, ``make check-fill-rx``, ``check-fill-top``
    * - the kit's extra DRC rules
      - recorded
-     - partition GDS of r021: 272 rules, no violation (3,291 s); top GDS of r021: running at the time of writing, see run record r021
+     - partition GDS of r021: 272 rules, no violation (3,291 s); top GDS of r021: 272 rules, no violation (9,103 s)
      - met
      - ``make drc-extra-rx``, ``drc-extra-top``
    * - scan
@@ -146,7 +146,8 @@ Release 2.1
      - size checks
    * - release 2.0 still builds
      - from its commit, equal to r018's views
-     - all 26 views the same bytes (``make release-2.0-compare``, 1,255 s)
+     - all 26 views the same bytes (``make release-2.0-compare``, 1,255 s, and 1,123 s in a
+       clean clone)
      - met
      - ``runs/handoff/r021-release-2.0-compare.txt``
 

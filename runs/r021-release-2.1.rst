@@ -243,14 +243,30 @@ with the record 15 of 15 and 16 of 16 (excerpts ``runs/signoff/chiton_rx-release
 and ``chiton_top-release-r021.txt``).
 
 The kit's extra DRC rules on the partition's GDS of this run (``df655a52...``): 272
-rules, no violation, in 3,291 s on 4 threads. On the top's GDS (``389071e3...``) the same rules were started at 17:30 on 4 threads and had not finished when this record was written; the result is below when known.
+rules, no violation, in 3,291 s on 4 threads. On the top's merged GDS of this run
+(``389071e3...``): 272 rules, no violation, in 9,103 s on 4 threads, run beside the
+release bars.
 
 Release 2.0 rebuilt
 -------------------
 
 ``make release-2.0`` built release 2.0 from commit 63fe577 in 1,255 s, in the working
 repository's build folder, and ``make release-2.0-compare`` found all 26 views of r018's
-manifest the same bytes (``runs/handoff/r021-release-2.0-compare.txt``).
+manifest the same bytes (``runs/handoff/r021-release-2.0-compare.txt``). The same
+``make release-2.0-compare`` in the clean clone of d6b34a3, after its sign-off, built it
+in 1,123 s and again found all 26 the same bytes.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 192104b with an empty ``HOME`` failed after 1,013 s: the
+placed partition's equivalence (``make equivalence-rx``) ended INCONCLUSIVE. From an
+unreset start the deskew's row pointers may hold 15, whose row the RTL leaves unknown,
+and the candidate's value there differs from the reference's free unknown. Sign-off's
+equivalence of both levels had passed. The job now holds ``rst_n`` low for two ticks at
+the start (commits b72a965 and 785059c) and is EQUIVALENT. The commands of synthesis and
+layout are unchanged; since ``tools/tools.mk`` is among the synthesis stage's hashed
+inputs, a build of the later commit redoes synthesis, which was not run again here.
 
 Not checked or still open
 -------------------------

@@ -42,7 +42,8 @@ No sign-off item is pending. The [checklist](doc/checklist.rst) gives every targ
 figure, and the [release notes](doc/release-notes.rst) what changed.
 
 The RTL of release 2.1 is frozen (see [the specification](doc/specification.rst), section
-RTL freeze). Runs are recorded in [runs/](runs/runs.rst) and excerpted in
+RTL freeze). Commits after d6b34a3 add records and documents, and make CI's partition
+equivalence start from reset (run record r021, section CI). Runs are recorded in [runs/](runs/runs.rst) and excerpted in
 [runs/signoff/](runs/signoff/). Figures below are of run r021 against release 2.0's
 (r018, and r020 for power on the `u_rx3` basis).
 
@@ -60,7 +61,7 @@ RTL freeze). Runs are recorded in [runs/](runs/runs.rst) and excerpted in
 | outlines | 2.0's, as die-area goals | 1614.72 x 661.50 um and 2335.20 x 2782.08 um; channels 30.00 um | the same | goals, `make check-decap-top` |
 | logic cells | | 14,825 a partition, 12,848 in the top, 72,148 in all | 14,130, 13,363, 69,883 | size checks |
 | throughput | four 150 MS/s streams (598 input samples per us) | 599.9 | 599.9 | bench `workload` |
-| DRC, LVS, antennas, density, decap | clean on the merged GDS; every gap | clean at both levels; no gap; the kit's extra rules on the partition's GDS: 272 rules, no violation | clean | drc, lvs checks, `make drc-extra-rx` |
+| DRC, LVS, antennas, density, decap | clean on the merged GDS; every gap | clean at both levels; no gap; the kit's extra rules on both GDS of r021: 272 rules, no violation | clean | drc, lvs checks, `make drc-extra-rx` |
 | spare cells | about 1%, every flop within 150 um | partition 1.16%, 111.9 um; top 1.34%, 125.6 um | 1.24%, 1.28% | `make check-spares-rx`, `check-spares-top` |
 | MBIST, scan | all ten SRAMs from the TAP; eight chains a level | pass on both final netlists, status 0x06 | pass | `make check-mbist-*`, `check-scan-*` |
 | mutants, faults | 85% and 70%; the faults of `DROPPED` | partition 26 of 30 and 16 of 20, top 26 of 30 and 18 of 20; faults 6 of 6 | the same | mutants, faults checks |
@@ -111,7 +112,8 @@ Release 2.1 is built from commit d6b34a3 (run r021). It drops into an integratio
   `MANIFEST.txt` and `check_report.txt`; those of r021 are in [runs/handoff/](runs/handoff/).
 - **Release 2.0:** `make release-2.0` rebuilds it from commit 63fe577 in
   `build/release-2.0/`, and `make release-2.0-compare` compares its views with r018's
-  manifest (all 26 the same bytes in r021, 1,255 s).
+  manifest (all 26 the same bytes in r021, in the working repository and again in a clean
+  clone).
 - **To build:** link `build/` to a large disk (about 10 GB), then `make signoff` (about
   105 minutes on 15 cores with `JOBS=10`).
 
