@@ -52,7 +52,9 @@ four-state run pass, and the mutant and coverage figures are those of 2.0.
 The verdicts of release 2.1's sign-off are SIGNOFF PASS at ``chiton_rx`` (29 checks) and
 ``chiton_top`` (31 checks) in ``make signoff`` (run r021, commit d6b34a3), with every own
 check passing. The release bars give SIGNOFF PASS at ``chiton_rx`` (30 checks, record 15
-of 15) and ``chiton_top`` (32 checks, record 16 of 16).
+of 15) and ``chiton_top`` (32 checks, record 16 of 16). The kit's extra DRC rules find no
+violation of their 272 rules on either GDS of run r021, and release 2.0 rebuilds from its
+commit with all 26 views the same bytes as r018's.
 
 Release 2.0
 -----------
