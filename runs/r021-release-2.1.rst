@@ -267,6 +267,8 @@ equivalence of both levels had passed. The job now holds ``rst_n`` low for two t
 the start (commits b72a965 and 785059c) and is EQUIVALENT. The commands of synthesis and
 layout are unchanged; since ``tools/tools.mk`` is among the synthesis stage's hashed
 inputs, a build of the later commit redoes synthesis, which was not run again here.
+``.ci/run`` then passed in a clean clone of 785059c with an empty ``HOME`` in 1,400 s
+(the equivalence EQUIVALENT from the reset).
 
 Not checked or still open
 -------------------------
