@@ -280,6 +280,7 @@ def main():
 
     # clock tree wire from the DEF's routed segments
     tree_wire = collections.Counter()
+    tree_layers = collections.defaultdict(collections.Counter)
     net_tree = {net: clock for clock, nets in tree_nets.items() for net in nets}
     in_nets = False
     current = None
@@ -301,11 +302,17 @@ def main():
                 current = stripped.split()[1].lstrip("\\")
                 current = current.replace("\\", "")
             if current in net_tree:
-                for segment in re.findall(r"\(\s*([\d*-]+)\s+([\d*-]+)[^)]*\)\s*\(\s*([\d*-]+)\s+([\d*-]+)[^)]*\)", stripped):
-                    x0, y0, x1, y1 = segment
-                    x1 = x0 if x1 == "*" else x1
-                    y1 = y0 if y1 == "*" else y1
-                    tree_wire[net_tree[current]] += (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / units_per_micron
+                # each ROUTED or NEW piece is one layer's path of points, '*' repeating
+                # the previous coordinate
+                for layer, path in re.findall(r"(?:ROUTED|NEW)\s+(\w+)(.*?)(?=\bNEW\b|;|$)", stripped):
+                    points = []
+                    for x, y in re.findall(r"\(\s*([\d*-]+)\s+([\d*-]+)(?:\s+[\d-]+)?\s*\)", path):
+                        last = points[-1] if points else (0, 0)
+                        points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                        length = (abs(x1 - x0) + abs(y1 - y0)) / units_per_micron
+                        tree_wire[net_tree[current]] += length
+                        tree_layers[net_tree[current]][layer] += length
 
     trees = {}
     for clock in args.clock:
@@ -317,6 +324,7 @@ def main():
             "levels": max((level for name, (tree, level) in leaf_tree.items() if tree == clock), default=0),
             "leaves": len(leaves),
             "wire_um": round(tree_wire[clock], 1),
+            "wire_by_layer_um": {layer: round(value, 1) for layer, value in sorted(tree_layers[clock].items())},
             "power_mw": round(sum(sum(power[name][:3]) for name in members) * 1e3, 3),
         }
 
