@@ -310,9 +310,10 @@ module rx_accum (
     readout_zero <= {readout_zero[1:0], {1'b0, head_bin} >= bin_count[readout_half_now]};
   end
 
+  // taken from clk with clock_enable in its enable, as no gate may follow another
   cell_clock_gate u_readout_gate (
-    .clk     (gclk),
-    .enable  (readout_valid[2]),
+    .clk     (clk),
+    .enable  (clock_enable & readout_valid[2]),
     .scan_en (scan_en),
     .gclk    (readout_clock)
   );
@@ -333,6 +334,8 @@ module rx_accum (
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
+    .ungated_clk     (clk),
+    .clk_enable      (1'b1),
     .read            (read_even),
     .write           (write_even),
     .address         (address_even),
@@ -351,6 +354,8 @@ module rx_accum (
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
+    .ungated_clk     (clk),
+    .clk_enable      (1'b1),
     .read            (read_odd),
     .write           (write_odd),
     .address         (address_odd),

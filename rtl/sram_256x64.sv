@@ -4,6 +4,10 @@ module sram_256x64 (
   input  logic        test_mode,
   input  logic        scan_en,
 
+  // clock ahead of the parent's gate, and that gate's enable
+  input  logic        ungated_clk,
+  input  logic        clk_enable,
+
   // functional port
   input  logic        read,
   input  logic        write,
@@ -144,11 +148,13 @@ module sram_256x64 (
 
   // The read register loads A_DOUT with no gate in front, since the macro's access time
   // leaves no room for a load enable at 6.667 ns; a clock gate takes the enable instead.
+  // That gate is clocked from ungated_clk with clk_enable in its enable, because a parent
+  // that gates clk must not feed a second gate.
   logic read_clock;
 
   cell_clock_gate u_read_gate (
-    .clk     (clk),
-    .enable  (read_seen),
+    .clk     (ungated_clk),
+    .enable  (clk_enable & read_seen),
     .scan_en (scan_en),
     .gclk    (read_clock)
   );
