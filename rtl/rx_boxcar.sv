@@ -19,6 +19,7 @@ module rx_boxcar (
   localparam int DECIMATE = 7;
   localparam int ENABLE = 8;
 
+  logic        clock_enable;
   logic        gclk;
   logic [39:0] sum_i;
   logic        result_clock;
@@ -30,9 +31,11 @@ module rx_boxcar (
   logic [39:0] add_i;
   logic [39:0] add_q;
 
+  assign clock_enable = flags[ENABLE] | pip_valid;
+
   cell_clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (flags[ENABLE] | pip_valid),
+    .enable  (clock_enable),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -59,10 +62,10 @@ module rx_boxcar (
     end
   end
 
-  // result at the period end
+  // result at the period end, from clk with u_clock_gate's enable in its own
   cell_clock_gate u_result_gate (
-    .clk     (gclk),
-    .enable  (flags[ENABLE] && flags[PERIOD_END]),
+    .clk     (clk),
+    .enable  (clock_enable & flags[ENABLE] & flags[PERIOD_END]),
     .scan_en (scan_en),
     .gclk    (result_clock)
   );
