@@ -254,6 +254,7 @@ module chiton_top (
   top_timing u_timing (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .adc_trigger      (adc_trigger),
     .run              (run),
     .trigger_external (trigger_external),

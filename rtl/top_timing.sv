@@ -1,6 +1,7 @@
 module top_timing (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             adc_trigger,
 
   // settings from the register file
@@ -58,6 +59,7 @@ module top_timing (
   logic        window_at_one;
   logic        stop_at_one;
   logic        external;
+  logic        shadow_clock;
 
   // run and period state
   logic        loading;
@@ -95,6 +97,7 @@ module top_timing (
   logic        flag_run_first;
   logic        flag_run_last;
   logic [3:0]  flag_half;
+  logic        settings_clock;
 
   // trigger capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,29 +165,13 @@ module top_timing (
       turn_held <= 1'b0;
       period_first <= 1'b0;
       period_last <= 1'b0;
-      window_start_before <= 21'd0;
-      window_stop_before <= 21'd0;
-      end_before <= 21'd0;
-      turn_before <= 21'd0;
-      window_at_start <= 1'b0;
-      window_at_one <= 1'b0;
-      stop_at_one <= 1'b0;
-      external <= 1'b0;
     end else begin
       run_seen <= run;
       run_held <= run_seen;
       loading <= launch;
 
-      // shadows at the first cycle after the previous run
+      // next run armed at the first cycle after the previous run
       if (loading) begin
-        window_start_before <= window_start_mark;
-        window_stop_before <= window_stop_mark;
-        end_before <= end_mark;
-        turn_before <= turn_mark;
-        window_at_start <= (window_delay == 20'd0);
-        window_at_one <= (window_start_mark == 21'd0);
-        stop_at_one <= (window_stop_mark == 21'd0);
-        external <= trigger_external;
         remaining <= repeats;
         fresh <= 1'b1;
         armed <= 1'b1;
@@ -220,6 +207,36 @@ module top_timing (
       window_held <= window_next;
       end_held <= end_next;
       turn_held <= turn_next;
+    end
+  end
+
+  // shadows at the first cycle after the previous run
+  cell_clock_gate u_shadow_gate (
+    .clk     (clk),
+    .enable  (loading),
+    .scan_en (scan_en),
+    .gclk    (shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_start_before <= 21'd0;
+      window_stop_before <= 21'd0;
+      end_before <= 21'd0;
+      turn_before <= 21'd0;
+      window_at_start <= 1'b0;
+      window_at_one <= 1'b0;
+      stop_at_one <= 1'b0;
+      external <= 1'b0;
+    end else begin
+      window_start_before <= window_start_mark;
+      window_stop_before <= window_stop_mark;
+      end_before <= end_mark;
+      turn_before <= turn_mark;
+      window_at_start <= (window_delay == 20'd0);
+      window_at_one <= (window_start_mark == 21'd0);
+      stop_at_one <= (window_stop_mark == 21'd0);
+      external <= trigger_external;
     end
   end
 
@@ -271,14 +288,21 @@ module top_timing (
   end
 
   // receiver settings, launched one edge before the run's first cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  cell_clock_gate u_settings_gate (
+    .clk     (clk),
+    .enable  (launch),
+    .scan_en (scan_en),
+    .gclk    (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 4'hF;
       cfg_deskew <= '0;
       cfg_nco_freq <= '0;
       cfg_nco_phase <= '0;
       cfg_nco_reload <= 4'h0;
-    end else if (launch) begin
+    end else begin
       cfg_enable <= rx_enable;
       cfg_deskew <= rx_deskew;
       cfg_nco_freq <= rx_nco_freq;
