@@ -542,9 +542,11 @@ flow_clock_case = env CHECK_LEFS="$(FLOW_TECH_LEFS)" CHECK_LIBS="$(FLOW_STDCELL_
   CHECK_SDC=tests/cases/clock/$(1).sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/selftest/clock_$(1).txt \
   $(call flow_pnr_script,scripts/clock_check.tcl) > $(FLOW_BUILD)/selftest/clock_$(1).log 2>&1
 
-# $(call flow_clock_check,LEVEL,LEFS,LIBS,LATENCIES)
+# $(call flow_clock_check,LEVEL,LEFS,LIBS,LATENCIES,SPEF): on the routed layout's extraction at
+# the slow corner, since placement estimates take the double-width trunks at the clock wire's
+# resistance
 define flow_clock_check
-	env CHECK_LEFS="$(2)" CHECK_LIBS="$(3)" CHECK_VIEWS="$(4)" CHECK_DEF=$(FLOW_BUILD)/$(1)/final.def \
+	env CHECK_LEFS="$(2)" CHECK_LIBS="$(3)" CHECK_VIEWS="$(4)" CHECK_SPEF=$(5) CHECK_DEF=$(FLOW_BUILD)/$(1)/final.def \
 	  CHECK_SDC=constraints/$(1)/func.sdc CHECK_LIMIT=$(CLOCK_LIMIT) CHECK_REPORT=$(FLOW_BUILD)/$(1)/reports/clock_check.txt \
 	  $(call flow_pnr_script,scripts/clock_check.tcl) > $(FLOW_BUILD)/$(1)/reports/clock_check.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/reports/clock_check.log; exit 1; }
@@ -552,11 +554,13 @@ define flow_clock_check
 endef
 
 .PHONY: check-clocks-rx check-clocks-top check-spares-rx check-spares-top
-check-clocks-rx: $(RX_DIR)/final.def
-	$(call flow_clock_check,chiton_rx,$(FLOW_TECH_LEFS),$(RX_SLOW_LIBS))
+check-clocks-rx: $(RX_DIR)/final.def $(RX_LATENCY)
+	$(call flow_clock_check,chiton_rx,$(FLOW_TECH_LEFS),$(RX_SLOW_LIBS),,$(RX_DIR)/latency_slow.spef)
 
 check-clocks-top: $(TOP_DIR)/final.def $(RX_LATENCY)
-	$(call flow_clock_check,chiton_top,$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef,$(TOP_SLOW_LIBS),$(RX_LATENCY))
+	grep -q '^\*C_UNIT 1 PF$$' $(TOP_ECO_RESULTS)/6_final.spef || { echo "6_final.spef: no '*C_UNIT 1 PF' line to scale"; exit 1; }
+	sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $(RX_VIEW_C_UNIT_slow) PF/" $(TOP_ECO_RESULTS)/6_final.spef > $(TOP_DIR)/clock_slow.spef
+	$(call flow_clock_check,chiton_top,$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef,$(TOP_SLOW_LIBS),$(RX_LATENCY),$(TOP_DIR)/clock_slow.spef)
 
 check-spares-rx: $(RX_DIR)/final.def
 	python3 scripts/check_spares.py $<

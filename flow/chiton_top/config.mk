@@ -75,10 +75,12 @@ export CHECK_SDC_FILES = constraints/chiton_top/func.sdc constraints/chiton_top/
 
 # clock tree and repair; the readout buffers join the register tree after it is built
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 1000
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew 0.1 -root_buf sg13g2_buf_16 -apply_ndr none
 # memories join their tree this far ahead of the registers' mean clock arrival (ns)
 export MEMORY_CLOCK_LEAD = 0.3
-export PRE_CTS_TCL = flow/scripts/clock_detach.tcl
+export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 export CLOCKED_SDC_FILE = constraints/chiton_top/func.sdc

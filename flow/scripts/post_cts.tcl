@@ -13,3 +13,4 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+source flow/scripts/clock_trunk.tcl

@@ -60,11 +60,14 @@ detailed_placement
 
 # The partitions' registers must arrive with the top's: their clk pin's arrival plus the
 # mean latency of the partition's registers at the slow corner, which the partition's flow
-# measures from its routed layout (chiton_rx_latency.txt beside its views). The midpoint of
-# the view's shortest and longest tree path lies 0.2 ns before that mean, because the
-# memories join the tree ahead of the registers; balanced by it, the partitions' registers
-# arrived about 0.3 ns after the top's. The tree builder leaves the pins early, so delay
-# cells go in at each partition's clk pin until it lies within 0.1 ns of the registers' mean.
+# measures from its routed layout (chiton_rx_latency.txt beside its views). The tree builder
+# leaves the pins early, so delay cells go in at each partition's clk pin. The placement
+# estimate takes the double-width trunk at the clock wire's resistance: the extracted
+# layout put all four partitions 0.18 ns (0.178 to 0.187) earlier against the top's
+# registers than this estimate did. The pins are therefore aimed partition_lag ns late by
+# the estimate, which lands the partitions' registers 0.075 ns before the top's mean, the
+# middle of the 0 to -0.15 ns band that keeps the flat reference of the port budgets.
+set partition_lag 0.105
 set latency_file [file join $::env(FLOW_PARTITION_DIR) chiton_rx_latency.txt]
 set view_latency ""
 foreach line [split [read [set file [open $latency_file]]] "\n"] {
@@ -103,7 +106,7 @@ foreach inst [$block getInsts] {
   foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4} {
     for {set count 0} {$count < 8} {incr count} {
       set gap [expr {[::register_late_mean clk] - [::partition_arrival $name] - $view_latency}]
-      if {$gap <= 0.1} {
+      if {$gap <= 0.05 - $partition_lag} {
         break
       }
       set buffer [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $cell \
@@ -112,7 +115,7 @@ foreach inst [$block getInsts] {
       if {[catch {$buffer getName} buffer_name]} {
         set buffer_name [get_full_name $buffer]
       }
-      if {[::register_late_mean clk] - [::partition_arrival $name] - $view_latency < -0.1} {
+      if {[::register_late_mean clk] - [::partition_arrival $name] - $view_latency < -0.05 - $partition_lag} {
         # an empty name would strip every buffer, the clock tree too
         if {$buffer_name eq ""} {
           utl::error FLW 947 "no name for the delay cell just inserted at $name/clk"
@@ -127,7 +130,7 @@ foreach inst [$block getInsts] {
   set gap [expr {[::partition_arrival $name] + $view_latency - [::register_late_mean clk]}]
   utl::info FLW 945 [format "%s: registers %+.3f ns from clk's mean at the slow corner (latency %.3f ns)" $name \
     $gap $view_latency]
-  if {$gap > 0.1} {
+  if {$gap > $partition_lag + 0.1} {
     utl::warn FLW 948 [format "%s: registers %.3f ns after clk's mean with no delay cell at its clk pin" $name $gap]
   }
 }
@@ -326,3 +329,4 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+source flow/scripts/clock_trunk.tcl

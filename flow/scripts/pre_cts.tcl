@@ -1,0 +1,2 @@
+source flow/scripts/clock_detach.tcl
+source flow/scripts/gate_places.tcl
