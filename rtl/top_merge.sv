@@ -109,7 +109,7 @@ module top_merge (
   logic              read_follow;
   logic [2:0]        settle;
   logic              buffer_clock_enable;
-  logic              buffer_clock;
+  logic [1:0]        buffer_clock;
 
   // stream scheduling
   logic              packet_active;
@@ -495,15 +495,18 @@ module top_merge (
   assign buffer_clock_enable = (settle != 3'd0) | (|buffer_read) | (|buffer_write) | read_follow
                              | bist_request | bist_ready_0 | bist_ready_1;
 
-  cell_clock_gate u_buffer_gate (
-    .clk     (clk),
-    .enable  (buffer_clock_enable),
-    .scan_en (scan_en),
-    .gclk    (buffer_clock)
-  );
+  // one gate for each buffer, since the two stand in opposite corners of the column
+  for (genvar b = 0; b < 2; b++) begin : g_buffer_gate
+    cell_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (buffer_clock_enable),
+      .scan_en (scan_en),
+      .gclk    (buffer_clock[b])
+    );
+  end
 
   sram_256x64 u_buf0 (
-    .clk             (buffer_clock),
+    .clk             (buffer_clock[0]),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -523,7 +526,7 @@ module top_merge (
   );
 
   sram_256x64 u_buf1 (
-    .clk             (buffer_clock),
+    .clk             (buffer_clock[1]),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
