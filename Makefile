@@ -7,6 +7,7 @@ include tools/sim.mk
 include tools/present.mk
 include flow/base.mk
 include flow/release20.mk
+include flow/release21.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tests/checks.mk
