@@ -152,6 +152,19 @@ dict for {name entries} $memories {
     utl::error FLW 943 "the clock net [lindex $roots 0] of $name is gone after the tree"
   }
   set pins [lmap entry $entries {lindex $entry 0}]
+
+  # A memory behind a clock gate hangs on the gate's own output: the gate stands beside it
+  # and drives only its tree's first buffer, and the 0.19 ns of a buffer of its own was
+  # more than the readout buffers' read path could spare (-0.013 ns at the top).
+  set gate [::attach_driver $root]
+  if {$gate ne "" && [regexp {gcp} [[[$gate getInst] getMaster] getName]]} {
+    foreach pin $pins {
+      [$inst findITerm $pin] connect $root
+    }
+    utl::info FLW 993 [format "%s clocked straight from %s, the output of gate %s, arriving %.3f ns against a target of %.3f" \
+      $name [$root getName] [[$gate getInst] getName] [::attach_memory_arrival $inst [lindex $pins 0]] $::attach_target]
+    continue
+  }
   set box [[$inst findITerm [lindex $pins 0]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -26,4 +26,4 @@ foreach net [$block getNets] {
     incr trunk
   }
 }
-utl::info FLW 981 "$trunk clock trunk nets at double width and spacing"
+utl::info FLW 994 "$trunk clock trunk nets at double width and spacing"

@@ -14,3 +14,4 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 source flow/scripts/clock_trunk.tcl
+source flow/scripts/gate_release.tcl

@@ -1,2 +1,2 @@
-source flow/scripts/clock_detach.tcl
 source flow/scripts/gate_places.tcl
+source flow/scripts/clock_detach.tcl
