@@ -133,13 +133,49 @@ foreach inst [$block getInsts] {
   dict lappend domains [list $clock $inverted] $inst
 }
 
+# A run must not end on a synchroniser's first stage. Where a chain's share of a clock
+# holds first stages alone (two of jtag_tck's in one top layout), it takes a flop from the
+# chain whose share has the most flops that are not first stages.
+proc ::scan_not_first {flop} {
+  return [expr {![regexp {\.first(\$|$)} [$flop getName]]}]
+}
+proc ::scan_mend_groups {groups} {
+  for {set chain 0} {$chain < [llength $groups]} {incr chain} {
+    set group [lindex $groups $chain]
+    if {![llength $group] || [llength [lsearch -all -inline -not -regexp [lmap flop $group {$flop getName}] {\.first(\$|$)}]]} {
+      continue
+    }
+    set donor -1
+    set most 1
+    for {set other 0} {$other < [llength $groups]} {incr other} {
+      set count 0
+      foreach flop [lindex $groups $other] {
+        incr count [::scan_not_first $flop]
+      }
+      if {$count > $most} {
+        set donor $other
+        set most $count
+      }
+    }
+    if {$donor < 0} {
+      continue
+    }
+    set given [lindex $groups $donor]
+    for {set index [expr {[llength $given] - 1}]} {![::scan_not_first [lindex $given $index]]} {incr index -1} {}
+    lset groups $chain [concat $group [list [lindex $given $index]]]
+    lset groups $donor [lreplace $given $index $index]
+    utl::info FLW 959 "chain $chain: took [[lindex $given $index] getName] from chain $donor, since its run held synchronisers' first stages alone"
+  }
+  return $groups
+}
+
 # runs in chain order: falling-edge flops ahead of the rising-edge ones of their clock
 set runs {}
 foreach clock $::env(SCAN_CLOCK_ORDER) {
   foreach inverted {1 0} {
     if {[dict exists $domains [list $clock $inverted]]} {
-      lappend runs [list $clock $inverted [::scan_groups [dict get $domains [list $clock $inverted]] \
-        $chain_count $::env(SCAN_STRIPES) $::env(SCAN_START)]]
+      lappend runs [list $clock $inverted [::scan_mend_groups [::scan_groups [dict get $domains [list $clock $inverted]] \
+        $chain_count $::env(SCAN_STRIPES) $::env(SCAN_START)]]]
     }
   }
 }
