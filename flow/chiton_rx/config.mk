@@ -67,12 +67,12 @@ export TNS_END_PERCENT = 100
 export CHECK_SDC_FILES = constraints/chiton_rx/func.sdc constraints/chiton_rx/mbist.sdc constraints/chiton_rx/scan_shift.sdc constraints/chiton_rx/scan_capture.sdc
 
 # clock tree and repair; the memories join the register tree after it is built. The
-# cluster size is the fanout limit, and the trunk's buffer distance and the skew bound are
-# derived in the specification.
+# cluster size is the fanout limit; the trunk's buffer distance, the leaves' slew aim and
+# the skew bound are derived in the specification.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 1000
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -max_skew 0.1 -root_buf sg13g2_buf_16 -apply_ndr none
+  -max_skew 0.1 -max_slew 0.15 -root_buf sg13g2_buf_16 -apply_ndr none
 # memories join their tree this far ahead of the registers' mean clock arrival (ns)
 export MEMORY_CLOCK_LEAD = 0.3
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl

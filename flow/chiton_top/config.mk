@@ -73,11 +73,12 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/top_place_repair.tcl
 export TNS_END_PERCENT = 100
 export CHECK_SDC_FILES = constraints/chiton_top/func.sdc constraints/chiton_top/mbist.sdc constraints/chiton_top/scan_shift.sdc constraints/chiton_top/scan_capture.sdc
 
-# clock tree and repair; the readout buffers join the register tree after it is built
+# clock tree and repair; the readout buffers join the register tree after it is built.
+# The settings are the partition's, derived in the specification.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 1000
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -max_skew 0.1 -root_buf sg13g2_buf_16 -apply_ndr none
+  -max_skew 0.1 -max_slew 0.15 -root_buf sg13g2_buf_16 -apply_ndr none
 # memories join their tree this far ahead of the registers' mean clock arrival (ns)
 export MEMORY_CLOCK_LEAD = 0.3
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
