@@ -377,3 +377,60 @@ before work started; its findings and what covers each are below.
        registers and holds every load condition, the register file's ``!reset_n`` among
        them.
      - mutants at both levels, the resets run and the four-state runs (``make sim-x``)
+
+Release 2.2
+-----------
+
+Release 2.2 rebuilds both clock trees of release 2.1 from a plan, with 2.1's function,
+ports, outlines, taps and clocks. The plan was read against the budgets, the modes and the
+kit's clock cells before work started; its findings and what covers each are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - #
+     - finding
+     - action in 2.2
+     - covered by
+   * - K1
+     - The kit's gates are X1 cells that drive one buffer. A tree balanced at the gates'
+       inputs leaves gated registers one gate (about 0.25 ns) or two after the ungated
+       ones, which breaks both skew bounds, the ``m_axis_tready`` margin, and hold at fast
+       from ungated to gated registers, scan hops included.
+     - The tree builder balances each gated branch to the registers' target through the
+       gate, and skew is judged at the registers, gated ones included. The gates are
+       placed at the centre of their registers and held there while the tree is built.
+     - ``make check-clocks-rx`` and ``check-clocks-top`` (gated and ungated means in
+       ``scripts/clock_tree_report.tcl``), sign-off's hold at fast in every mode, scan
+       shift on both final netlists, flat timing
+   * - K2
+     - Gates clocked by gates put about 1.29 ns of cells on the deepest branch.
+     - No gate is clocked by another: the accumulator's readout gate, the boxcar's result
+       gate and the readout buffers' read gates take the ungated clk with the product of
+       both enables. The partition's latency bound (1.3 ns) is derived from the deepest
+       gated branch in the specification.
+     - the partition's clock check and latency file, the unit benches and proofs of the
+       changed units (``make units``, ``make unit-proofs``), mutants at both levels
+   * - K3
+     - The clock trees alone bring the block to about 208.5 mW, over the 208.4 mW target.
+     - The timing generator's settings and shadows take their gates (``u_settings_gate``,
+       ``u_shadow_gate``).
+     - the power breakdown by tree and unit before (r022) and after
+   * - K4
+     - Partitions late of the top's mean move the flat reference of every port budget.
+     - The partitions' registers are held from 0.15 ns before the top's mean to the mean.
+     - ``make check-clocks-top`` and flat timing in every mode
+   * - K5
+     - With clk's insertion shorter, a chip that adds the difference at the clk pin alone
+       makes axil_clk lead clk, which the constraints never time.
+     - The integration notes give both clocks' insertion and place any added delay ahead
+       of the divider.
+     - the integration notes
+
+Two further findings came from the first layouts of 2.2. A gate that clocks several
+readout buffers' registers, placed at their centre, stood far from one memory, whose clock
+then came 0.98 ns late (setup -0.43 ns on its read registers): each buffer now has a gate of
+its own, placed beside its memory. The tree builder moved gates away from the places given
+to them (a buffer's gate 1.6 mm from its memory): the gates are locked while the tree is
+built.

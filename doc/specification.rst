@@ -162,6 +162,67 @@ A TAP reset (``jtag_trst_n`` low, or the Test-Logic-Reset state) selects IDCODE 
 clears ``MBIST_CTRL``. A memory test in progress then ends, and the SRAMs return to their
 functional ports by the same sequence as at the end of a test.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its clk tree in three parts: a trunk from the clk pin, a subtree below
+every clock gate, and the leaf clusters that drive the registers. Every gate is clocked
+from the ungated tree, never from another gate's output, and is placed at the centre of
+the registers that it clocks before the tree is built. A gate that clocks a memory is
+placed beside the memory's clock pin instead, so that the memory can be clocked ahead of
+the registers. The tree builder balances each
+gated branch against the ungated registers, so skew is judged at the registers, gated
+registers included. The memories join the tree 0.3 ns ahead of the registers' mean
+arrival. The figures below are for the slow corner (slow_1p08V_125C) unless stated.
+
+Leaf clusters
+  The kit's Liberty limits every net to a fanout of 8, and sign-off applies the limit to
+  clock nets too, so a leaf drives at most 8 clock pins. A register's clock pin is
+  2.75 fF (sg13g2_sdfrbpq_1). The leaves aim at 0.15 ns of slew at slow, which sign-off
+  read as 87 ps at typical on the partition, under 60% of its 150 ps limit there. A
+  sg13g2_buf_4 (output slew 0.032 ns plus 1.44 ns/pF) then drives at most 82 fF, which
+  leaves 60 fF or 410 um of clock wire (0.145 fF/um) beside the 22 fF of 8 pins, so its 8
+  registers must lie within a span of about 200 um. A sg13g2_buf_8 (0.025 ns plus
+  0.73 ns/pF) drives 171 fF, 1,030 um of wire, a span of about 490 um. The partition holds
+  3,732 registers in 0.82 mm2, so 8 registers lie within about 45 um on average, and the
+  fanout limit, not the slew, sets the cluster. The tree builder sizes each leaf by its
+  load, so no separate diameter is set. The aim sets the leaves' size and with it the
+  tree's power: at the builder's own aim of 0.084 ns the partition's tree drew 7.34 mW,
+  at 0.12 ns 5.87 mW and at 0.15 ns 5.19 mW, with the same structure. The fanout limit
+  also sets the least number of cells a tree can have: one leaf per 8 registers of each
+  gate, one cell per 8 leaves above them, and one cell behind each gate, which is 560
+  cells for the partition's 26 gates and 3,732 registers.
+
+Trunk
+  The trunk runs on Metal4 and Metal5 at double width and spacing (rule clock_trunk),
+  which halves Metal4's resistance to 0.32 ohm/um at about 0.2 fF/um. A segment of
+  length L driven by a sg13g2_buf_16 (0.127 ns, 0.31 ns/pF, 16 fF input) takes
+  t0 + R(cL + Cin) + rcL^2/2, and its delay per micron is least at
+  L = sqrt(2 (t0 + R Cin) / (r c)), about 2 mm. The slew at the segment's end grows
+  with L as well: 0.13 ns at 1 mm (0.105 ns from the buffer's drive of 216 fF and
+  0.07 ns from the wire), inside the leaves' aim. The trunk's
+  buffer distance is therefore 1,000 um, where a segment takes about 0.23 ns.
+
+Latency
+  The deepest branch is a gated one. From the partition's clk pin, at the middle of its
+  east edge, a gate on the west side is reached through two trunk segments (about
+  0.45 ns). The gate, a sg13g2_slgcp_1 driving one buffer (23 fF), adds 0.26 ns. Below
+  the halfband's gate, its 939 registers need 118 leaves, 15 and 2 cells above them and
+  the buffer behind the gate, four levels of about 0.13 ns. The partition's latency is
+  therefore about 0.45 + 0.26 + 0.52 = 1.23 ns, and its bound is 1.3 ns at the middle of
+  early and late arrival. A second gate in series would add 0.26 ns and one more level,
+  which is why no gate is clocked by another.
+
+The tree builder's skew bound is 0.1 ns. It leaves 0.05 ns of the partition's 0.15 ns
+bound, gated registers included, to routing, which the builder puts at about 0.04 ns.
+
+The top balances its own registers to the partitions' registers, with the partitions'
+latency read from the latency file of their routed layout
+(``chiton_rx_latency.txt``), and its mean insertion at its registers is the partitions'
+clk pin arrival plus that latency. The partitions' registers are kept between 0.15 ns
+before the top's mean and the mean itself, because they hold three quarters of the
+block's clk registers and so set the flat reference of every port budget.
+
 Data path of a receiver
 -----------------------
 
@@ -308,7 +369,9 @@ periods and runs. SRAM read data is registered beside the SRAM pins, because the
 access, about 5.4 ns at the slow corner, leaves under 1 ns of the period for the wire.
 The read register loads ``A_DOUT`` directly, with no load-enable multiplexer in the path.
 Its clock is gated instead (``u_read_gate``, enabled by ``read_seen``), so it loads only in
-the cycle after a read and holds otherwise.
+the cycle after a read and holds otherwise. The wrapper clocks that gate from
+``ungated_clk``, the clock ahead of any gate of its parent, and ands its enable with
+``clk_enable``, the parent gate's enable, so that no gate is clocked by another.
 
 When the last cycle of a run's last period has passed the accumulator's write stage,
 the run is finished: the partition pulses ``prof_done`` with the finished half on
@@ -670,8 +733,9 @@ fell 0.11 ns short of the 6.667 ns period, with ripple carries in the halfband's
 RTL freeze
 ----------
 
-The RTL of release 2.1 is frozen at commit d6b34a3 with release 2.0's outlines, which the
-limits of 2.1 hold exactly as die-area goals. The RTL of release 2.0 was frozen with the
+The RTL of release 2.2 is frozen at commit 6e6cdfc with release 2.0's outlines, pins and
+supply taps. The RTL of release 2.1 is frozen at commit d6b34a3 with release 2.0's
+outlines, which the limits of 2.1 and 2.2 hold exactly as die-area goals. The RTL of release 2.0 was frozen with the
 outlines below. Both are fixed in their flow
 configurations (``DIE_AREA`` and ``CORE_AREA``), and the floorplan scripts only report the
 utilization that the synthesized netlist gives inside them.
@@ -726,6 +790,25 @@ release 1.0's routed database, in the metal and via layers alone with the top's 
 cells (run record r013). Release 2.0 changes the RTL of both levels and is built from its
 sources at both levels. Release 1.1 stays buildable from its commit
 (``make release-1.1``).
+
+Changes in 2.2
+--------------
+
+* Both clock trees are built to the plan of `Clock trees`_: a trunk on Metal4 and Metal5 at
+  double width and spacing with a buffer every 1,000 um, every clock gate at the centre of
+  its registers, and a skew bound of 0.1 ns in the tree builder.
+* No clock gate is clocked by another. The accumulator's readout gate, the boxcar's result
+  gate and the read gates of the top's readout buffers take the ungated clk, each with the
+  product of its own enable and its former parent's. Each readout buffer has a gate of its
+  own (``g_buffer_gate[0]`` and ``[1]``, one enable), placed beside its memory.
+* The timing generator's receiver settings (``cfg_*``, 216 registers, loaded on
+  ``launch``) and run shadows (88 registers, loaded on ``loading``) are clocked through
+  ``u_settings_gate`` and ``u_shadow_gate`` in place of their hold multiplexers.
+* The clock insertion at the ports is shorter. The integration notes give each clock's
+  insertion at both levels.
+* The function, the register map, ``HB_TAPS`` (27), the clocks, the port budgets, the
+  outlines, pins and supply taps, the testbench and the reference model are those of 2.1.
+  The data path's latencies are unchanged.
 
 Changes in 2.1
 --------------
