@@ -569,6 +569,25 @@ check-spares-top: $(TOP_DIR)/final.def
 	python3 scripts/check_spares.py $<
 
 # shapes off the drawing grid, cell by cell, outside the kit's SRAM cells
+# each level's clk tree: the report of scripts/clock_tree_report.tcl on the routed layout's
+# slow extraction, and its picture (trunk, buffers, gates, registers by arrival)
+# $(call flow_clock_tree,LEVEL,LEFS,LIBS,SPEF,PICTURE_LEFS,SCALE)
+define flow_clock_tree
+	env CHECK_LEFS="$(2)" CHECK_LIBS="$(3)" CHECK_DEF=$(FLOW_BUILD)/$(1)/final.def CHECK_SDC=constraints/$(1)/func.sdc \
+	  CHECK_SPEF=$(4) TREE_REPORT=$(FLOW_BUILD)/$(1)/reports/clock_tree.txt TREE_ARRIVALS=$(FLOW_BUILD)/$(1)/reports/clock_arrivals.txt \
+	  $(call flow_pnr_script,scripts/clock_tree_report.tcl) > $(FLOW_BUILD)/$(1)/reports/clock_tree.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/reports/clock_tree.log; exit 1; }
+	mkdir -p doc/images
+	python3 scripts/clock_picture.py --def $(FLOW_BUILD)/$(1)/final.def $(foreach lef,$(5),--lef $(lef)) \
+	  --arrivals $(FLOW_BUILD)/$(1)/reports/clock_arrivals.txt --scale $(6) doc/images/$(1)_clock.png
+endef
+
+.PHONY: clock-trees
+clock-trees: $(RX_DIR)/final.def $(RX_LATENCY) $(TOP_DIR)/final.def
+	$(call flow_clock_tree,chiton_rx,$(FLOW_TECH_LEFS),$(RX_SLOW_LIBS),$(RX_DIR)/latency_slow.spef,$(FLOW_TECH_LEFS),1.0)
+	sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $(RX_VIEW_C_UNIT_slow) PF/" $(TOP_ECO_RESULTS)/6_final.spef > $(TOP_DIR)/clock_slow.spef
+	$(call flow_clock_tree,chiton_top,$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef,$(TOP_SLOW_LIBS),$(TOP_DIR)/clock_slow.spef,$(FLOW_TECH_LEFS) $(RX_VIEWS_DIR)/chiton_rx.lef,2.0)
+
 .PHONY: check-offgrid-top
 check-offgrid-top: $(TOP_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_offgrid.py $<
