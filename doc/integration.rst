@@ -49,17 +49,46 @@ is asynchronous to both.
 In the scan modes (``test_mode`` = 1) all three clocks must be driven at the scan rate
 (25 MHz for shift) and in phase with ``clk``. Capture runs at speed on ``clk``.
 
-Inside the block, the top's clk tree reaches its own registers about 3.0 ns after the
-``clk`` pin at the slow corner (3.031 ns in release 2.1, 2.994 ns in 2.0), and each
-partition's clk pin early enough that the partition's registers arrive with them: the
-partition's flow measures the mean latency of its registers on its routed layout (in
-release 2.1 1.908 ns late, 1.817 ns midway between early and late, at the slow corner;
-1.767 and 1.683 ns in 2.0), and the top balances each partition's pin against that
-figure. The
-timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.420 and 1.955 ns at
-the slow corner) bracket it; the shortest path is a memory's, since the memories are
+Release 2.2 shortens the clock insertion inside the block. The outlines, pins, taps and
+port budgets are those of 2.1, so 2.2 drops into an integration of 2.1 once the chip's
+clock balance is updated to the figures below (slow corner, midway between early and
+late, on the routed layouts' extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, where
+     - 2.1 (r021)
+     - 2.2 (r023)
+   * - clk, top's registers, mean
+     - 2.998 ns (3.031 ns on placement estimates)
+     - 2.071 ns
+   * - clk, partitions' clk pins
+     - 1.007 to 1.160 ns
+     - 0.857 to 0.886 ns
+   * - clk, partition's registers behind its pin (latency file, late / midway)
+     - 1.908 / 1.817 ns
+     - 1.186 / 1.130 ns
+   * - clk, partition's timing model, min / max clock tree path
+     - 1.420 / 1.955 ns
+     - 0.797 / 1.217 ns
+   * - axil_clk, top's registers, mean
+     - 2.967 ns
+     - 2.121 ns
+   * - jtag_tck, top's registers, mean
+     - 0.627 ns
+     - 0.554 ns
+
+The top balances each partition's clk pin so that the partition's registers arrive from
+0.15 ns before the top's mean to the mean itself (0.055 to 0.084 ns before it in 2.2).
+The shortest clock tree path of the timing models is a memory's, since the memories are
 clocked ahead of the registers. Port registers lie within 300 ps of the mean arrival of
 their clock, from which the port budgets count.
+
+A chip that kept 2.1's balance and now adds the 0.93 ns that clk lost inside the block
+must add it ahead of the axil_clk divider, so that both clocks are delayed alike: the
+constraints time axil_clk lagging clk by 0 to 0.3 ns at the pins and never leading it,
+and a delay on the clk pin alone would make axil_clk lead by up to 0.93 ns.
 
 Resets
 ------
@@ -190,19 +219,19 @@ The static drop limit is 2% per rail at 1.25 times the peak workload, which is 1
 the workload's power, shared as 0.6% inside a partition and 1.0% in the top's grid.
 TopMetal2 carries power only.
 
-At the peak workload release 2.1 draws 217.1 mW at the typical corner (1.20 V), 180.9 mA
-per rail, with 47.2 mW in the most active partition (``u_rx3``; the four copies draw 45.8
-to 47.2 mW) counted for each of the four, and the rest in the top's own cells and readout
-buffers. At 1.25 times that workload, as the limit states, it is 226 mA. Release 2.0 drew
-247.2 mW, 206.0 mA per rail, on the same basis (240.0 mW and 200 mA with ``u_rx0``
-counted, as it was signed off). Sign-off's static analysis, fed at the twelve tap points,
-gives a drop of 0.862% on VDD and 0.858% on VSS in the top's grid and 0.068% (VDD),
-0.048% (VSS) inside a partition (run r021).
+At the peak workload release 2.2 draws 203.6 mW at the typical corner (1.20 V), 169.6 mA
+per rail, with 45.1 mW in the most active partition (``u_rx3``; the four copies draw 43.8
+to 45.1 mW) counted for each of the four, and the rest in the top's own cells and readout
+buffers. At 1.25 times that workload, as the limit states, it is 212 mA. Release 2.1 drew
+217.1 mW, 180.9 mA per rail, and release 2.0 247.2 mW, 206.0 mA, on the same basis.
+Sign-off's static analysis, fed at the twelve tap points, gives a drop of 0.813% on VDD
+and 0.810% on VSS in the top's grid and 0.057% (VDD), 0.043% (VSS) inside a partition
+(run r023).
 
 Sign-off's IR analysis writes the current in each resistor of the grid but no current for
 each source point. ``make tap-currents`` sums, for each tap, the current in the resistors
 that leave its feed box (20 x 20 um on TopMetal2, on the strap or down a via), and the six
-taps of a rail add up to the rail's current. The table gives the currents of run r021.
+taps of a rail add up to the rail's current. The table gives the currents of run r023.
 
 .. list-table::
    :header-rows: 1
@@ -214,29 +243,29 @@ taps of a rail add up to the rail's current. The table gives the currents of run
      - VSS south, mA
      - VSS north, mA
    * - 1692.16
-     - 33.6
-     - 31.4
-     - 1716.16
-     - 38.5
-     - 28.9
-   * - 1932.16
+     - 31.3
      - 29.8
-     - 28.0
+     - 1716.16
+     - 35.8
+     - 27.5
+   * - 1932.16
+     - 27.6
+     - 26.6
      - 1956.16
-     - 31.7
-     - 25.2
+     - 29.4
+     - 24.0
    * - 2124.16
-     - 30.1
-     - 28.0
+     - 27.7
+     - 26.6
      - 2148.16
-     - 32.0
-     - 24.4
+     - 29.6
+     - 23.3
    * - edge
-     - 93.5 (51.7%)
-     - 87.4 (48.3%)
+     - 86.6 (51.0%)
+     - 83.0 (49.0%)
      - edge
-     - 102.3 (56.5%)
-     - 78.6 (43.5%)
+     - 94.9 (55.9%)
+     - 74.7 (44.1%)
 
 Passing bus
 -----------
@@ -277,8 +306,15 @@ and the layout hash of each GDS) and reads each view back in a fresh session
 rebuild gives the same bytes; a GDS of release 1.0, which carries the time at which it was
 written, compares with a rebuild by its layout hash (``scripts/gds_layout_hash.py``).
 
-Every view of release 2.1 is new at both levels, and drops into an integration of release
-2.0: the outlines, pins, supply taps, port budgets and clocks are 2.0's, and clk reaches
+Every view of release 2.2 is new at both levels, and drops into an integration of release
+2.1 once the chip's clock balance is updated (see `Clocks`_): the outlines, pins, supply
+taps and port budgets are 2.1's, and the timing models carry the shorter clock tree paths.
+Release 2.1's views are rebuilt from its commit by ``make release-2.1`` and compared with
+its manifest (``runs/handoff/r021-MANIFEST.txt``) by ``make release-2.1-compare``; in run
+r023 all 26 were the same bytes.
+
+Every view of release 2.1 was new at both levels, and dropped into an integration of
+release 2.0: the outlines, pins, supply taps, port budgets and clocks are 2.0's, and clk reaches
 the top's registers 3.031 ns after the pin at the slow corner (2.994 ns in 2.0). The
 timing models, netlists and parasitics differ from 2.0's inside, and the current is lower
 (see `Supply`_). Release 2.0's views are rebuilt from its commit by ``make release-2.0``

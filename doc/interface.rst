@@ -3,8 +3,8 @@ Chiton-PPD interface
 
 This page gives every port and register of ``chiton_top`` and ``chiton_rx``, and the
 outcome wherever two requests can meet on one address or resource. Cycle numbers count
-rising clk edges as in :doc:`specification`. Release 2.1 keeps every port, register and
-order of events of release 2.0; the one difference inside the partitions, the samples
+rising clk edges as in :doc:`specification`. Releases 2.1 and 2.2 keep every port,
+register and order of events of release 2.0; the one difference inside the partitions, the samples
 that the deskew line keeps through a short core reset, is given under Deskew in
 :doc:`specification`.
 
@@ -306,7 +306,7 @@ for requests that it issued before a ``prof_done`` that ends its copy.
 Registers
 ---------
 
-The register map of releases 2.0 and 2.1 is that of release 1.1, unchanged.
+The register map of releases 2.0, 2.1 and 2.2 is that of release 1.1, unchanged.
 
 The register file is a 32-bit AXI4-Lite slave with a 12-bit byte address. Addresses are
 word aligned; ``awaddr[1:0]`` and ``araddr[1:0]`` are ignored. Bytes whose ``wstrb`` bit

@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with both clock trees rebuilt from a plan. The function, the
+register map, the halfband's 27 taps, the clocks, the port budgets, the outlines, pins and
+supply taps, the testbench and the reference model are those of release 2.1. The clock
+insertion inside the block is shorter: clk reaches the top's registers 2.071 ns after the
+pin at the slow corner (2.998 ns in 2.1), and the partitions' registers 1.130 ns after
+their own pins (1.817 ns). An integration of 2.1 takes 2.2 once the chip's clock balance
+is updated, with any added delay ahead of the axil_clk divider (integration notes,
+Clocks).
+
+At the workload the block draws 203.57 mW at the typical corner, 169.6 mA a rail, against
+217.09 mW for release 2.1: 6.2% less. The top's static drop falls to 0.813% on VDD and
+0.810% on VSS.
+
+Design
+~~~~~~
+
+- Both levels' trees have a trunk with a buffer every 1,000 um, routed on Metal4 and
+  Metal5 at double width and spacing, leaves that aim at 0.15 ns of slew at slow, and a
+  skew bound of 0.1 ns in the tree builder (specification, Clock trees). The partition's
+  tree has 708 cells in 7 levels (2.1: 813 in 26) and draws 5.19 mW (6.78); the top's has
+  1,010 in 13 (2,287 in 37) and draws 4.15 mW (6.71).
+- No clock gate is clocked by another. The accumulator's readout gate, the boxcar's result
+  gate and the readout buffers' read gates take clk with the product of both enables, and
+  each readout buffer has a gate of its own beside its memory.
+- The timing generator's settings and shadows are clocked through gates in place of their
+  hold multiplexers; the timing generator drops from 2.83 to 0.87 mW.
+- Each gate is placed at the centre of its registers, or beside the memory that it clocks,
+  and held there while the tree is built.
+
+Verification
+~~~~~~~~~~~~
+
+The four reworked units (accumulator, boxcar, merger with the memory wrapper, timing
+generator) are compared with release 2.1's in unit benches (``make units``, four-state and
+two-state), each failing on a wrong input (``make units-selftest``). The boxcar and the
+timing generator are proved equal to 2.1's by k-induction; for the accumulator and the
+merger, whose memories cannot be compared, the proofs show that the read and readout
+clocks equal 2.1's gate chains at every edge (``make unit-proofs``). The twelve testbench
+runs and the four-state run pass.
+
+Open
+~~~~
+
+The partition's tree misses its cell, wire and power targets (708 cells against 488,
+which the fanout limit of 8 puts below reach; 93.5 against 90.7 mm; 5.19 against
+5.08 mW), and the top's registers spread over 0.304 ns against 0.265 ns (run record r023).
+
 Release 2.1
 -----------
 

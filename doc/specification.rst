@@ -657,7 +657,9 @@ in 2.0.
 Release 2.1 draws 217.09 mW at the workload with the most active partition copy
 (``u_rx3``) counted four times, against 247.21 mW for release 2.0 on the same basis, and
 the top's static drop falls with the current to 0.862% on VDD and 0.858% on VSS, under
-the 0.9% aim (run r021).
+the 0.9% aim (run r021). Release 2.2 draws 203.57 mW on the same basis, with both clock
+trees rebuilt and the timing generator's settings gated, and its drop is 0.813% and 0.810%
+(run r023).
 
 Size
 ----

@@ -344,3 +344,30 @@ main figures with it.
      - 0
      - 0
      - release 2.1
+   * - :doc:`r022-release-2.2-baseline`
+     - both
+     - 2.1's clock trees measured, the setup loss and the settings gate's chain traced
+     -
+     -
+     -
+     -
+     -
+     - release 2.1
+   * - :doc:`r023-release-2.2`
+     - chiton_rx
+     - make signoff, SIGNOFF PASS, 45.11 mW (``u_rx3``), latency 1.130 ns
+     - +0.199
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - release 2.2
+   * - :doc:`r023-release-2.2`
+     - chiton_top
+     - make signoff, SIGNOFF PASS, 203.57 mW, clk insertion 2.071 ns
+     - +0.459
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - release 2.2
