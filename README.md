@@ -1,8 +1,8 @@
 # Chiton-PPD
 
 Chiton-PPD is the pulsed-RF point-in-pulse and pulse-profile detector of a vector network
-analyzer's receiver ASIC, in IHP SG13G2 at 150 MHz (release 2.1, the 150 MHz grade with
-its power recovered). Four identical receiver
+analyzer's receiver ASIC, in IHP SG13G2 at 150 MHz (release 2.2, the 150 MHz grade with
+its clock network rebuilt). Four identical receiver
 partitions (`chiton_rx`, hardened and placed four times) each take one 16-bit IF sample
 per cycle, mix it to baseband with a 32-bit NCO, filter and decimate the samples inside
 the pulse window with a 27-tap halfband filter, accumulate a 256-bin pulse profile in
@@ -14,7 +14,7 @@ of a passing 144-bit calibration bus.
 ![routed top level](doc/images/chiton_top_routed.png)
 ![cells of the top level](doc/images/chiton_top_cells.png)
 
-The pictures show the routed top level of release 2.1 (run r021, drawn by
+The pictures show the routed top level of release 2.2 (run r023, drawn by
 `make layout-pictures`): on the left the four partitions in the west column with the
 TopMetal2 supply straps across them and the TopMetal1 bridges in the channels between
 them, the top's own column on the east with its TopMetal1 straps and the supply taps at
@@ -24,76 +24,119 @@ buffers yellow, logic green, decap and fill grey, blocks outlined). The
 [routed partition](doc/images/chiton_rx_routed.png) has its two SRAMs along the north edge
 ([its cells](doc/images/chiton_rx_cells.png), and
 [its registers behind a clock gate](doc/images/chiton_rx_gated.png) in magenta, drawn by
-`make power-pictures`). The static drop of the top's grid
+`make power-pictures`). The clk trees of [the partition](doc/images/chiton_rx_clock.png)
+and [the top](doc/images/chiton_top_clock.png) are drawn by `make clock-trees`: the
+trunk's wires white, clock buffers yellow, gates magenta, and each register coloured by
+its clock arrival from blue (earliest) to red (latest). The static drop of the top's grid
 ([VDD](doc/images/chiton_top_ir_vdd.png), [VSS](doc/images/chiton_top_ir_vss.png), full
 colour at 1.0%) and of the partition ([VDD](doc/images/chiton_rx_ir_vdd.png),
 [VSS](doc/images/chiton_rx_ir_vss.png), full colour at 0.6%) is drawn from sign-off's IR
-output of r021 by `make ir-pictures`.
+output of r023 by `make ir-pictures`.
 
 ## Status
 
-**Release 2.1 is signed off at both levels with every own check passing, and draws 12.2%
-less power than release 2.0 on the same basis.** One `make signoff JOBS=10
-SIGNOFF_FLAGS=--record` in a clean clone of commit d6b34a3 with an empty build (run r021)
-built both levels from the sources and gave SIGNOFF PASS at `chiton_rx` (29 checks) and
-at `chiton_top` (31 checks), with every own check passing, in 6,363 s. Sign-off's release bars in the same clone give SIGNOFF PASS at
-`chiton_rx` (30 checks, record 15 of 15) and at `chiton_top` (32 checks, record 16 of 16).
-No sign-off item is pending. The [checklist](doc/checklist.rst) gives every target with its
-figure, and the [release notes](doc/release-notes.rst) what changed.
+**Release 2.2 is signed off at both levels with every own check passing. Its clock
+insertion inside the block is 0.93 ns shorter than release 2.1's, and it draws 6.2% less
+power.** One `make signoff JOBS=10 SIGNOFF_FLAGS=--record` in a clean clone of commit
+8a5b0cd with an empty build (run r023) built both levels from the sources and gave
+SIGNOFF PASS at `chiton_rx` (29 checks) and at `chiton_top` (31 checks), with every own
+check passing, in 5,803 s. Sign-off's release bars in the same clone give SIGNOFF PASS at `chiton_rx`
+(30 checks, record 15 of 15) and at `chiton_top` (32 checks, record 16 of 16). No sign-off
+item is pending. The
+[checklist](doc/checklist.rst) gives every target with its figure, and the
+[release notes](doc/release-notes.rst) what changed.
 
-The RTL of release 2.1 is frozen (see [the specification](doc/specification.rst), section
-RTL freeze). Commits after d6b34a3 add records and documents, and make CI's partition
-equivalence start from reset (run record r021, section CI). Runs are recorded in [runs/](runs/runs.rst) and excerpted in
-[runs/signoff/](runs/signoff/). Figures below are of run r021 against release 2.0's
-(r018, and r020 for power on the `u_rx3` basis).
+The RTL of release 2.2 is frozen at commit 6e6cdfc (see [the specification](doc/specification.rst),
+section RTL freeze). Commits after 8a5b0cd add records, documents, the clock tree pictures
+and their make target. Runs are recorded in [runs/](runs/runs.rst) and excerpted in
+[runs/signoff/](runs/signoff/). Figures below are of run r023 against release 2.1's (r021,
+and r022 for its clock trees).
 
-| target | specification | 2.1 (r021) | 2.0 (r018, r020) | source |
+| target | specification | 2.2 (r023) | 2.1 (r021, r022) | source |
 |---|---|---|---|---|
 | core clock | 150 MHz | 6.667 ns | 6.667 ns | design.json, constraints |
-| power at the peak workload | at least 10% under 2.0 on the most active basis (222.49 mW) | **217.09 mW**, 180.9 mA a rail; 47.20 mW a partition (`u_rx3`; the copies 45.8 to 47.2 mW); top's own 28.31 mW | 247.21 mW, 206.0 mA (`u_rx3` basis, r020); 239.98 mW as signed off with `u_rx0` | `chiton_top` power, r020, r021 |
-| timing, partition | setup at slow, hold at fast, all four modes, +0.090 ns margin | setup +0.152 ns, hold +0.125 ns; 84 of 84 slack items | +0.530 ns, +0.148 ns | `chiton_rx` |
-| timing, top | as above | setup +0.241 ns (`m_axis_tready`), hold +0.106 ns; 84 of 84 | +0.090 ns, +0.127 ns | `chiton_top` |
-| flat timing across the hierarchy | every mode at both corners | setup +0.152 ns, hold +0.106 ns; scan_shift +0.813 ns; no net unannotated | +0.156 ns, +0.127 ns | `make flat-timing` |
-| top clock insertion | within 0.1 ns of 2.0's 2.994 ns | 3.031 ns, skew 0.265 ns; partitions' registers -0.141 to -0.030 ns from it | 2.994 ns, 0.472 ns | `make check-clocks-top` |
-| port registers against the mean clock | within 300 ps | partition +0.063 ns, top +0.184 ns | -0.056 ns, -0.144 ns | `make check-clocks-rx`, `check-clocks-top` |
-| static IR drop | 0.6% in a partition, 1.0% at the top (0.9% aim) | partition 0.068%, top 0.862% (VDD) and 0.858% (VSS) | 0.075%, 0.984% and 0.980% (`u_rx3` basis) | ir checks |
-| supply taps | 2.0's positions; currents recorded | 2.0's; VDD 51.7% and VSS 56.5% through the south taps | the same positions; 51.7%, 56.6% | `make tap-currents` |
-| outlines | 2.0's, as die-area goals | 1614.72 x 661.50 um and 2335.20 x 2782.08 um; channels 30.00 um | the same | goals, `make check-decap-top` |
-| logic cells | | 14,825 a partition, 12,848 in the top, 72,148 in all | 14,130, 13,363, 69,883 | size checks |
+| power at the peak workload | at most 208.4 mW (4% under 2.1), the top's own logic not rising; locked ceilings 48.1 mW a partition, 221.4 mW | **203.57 mW**, 169.6 mA a rail; 45.11 mW a partition (`u_rx3`; the copies 43.8 to 45.1 mW); top's own 23.15 mW | 217.09 mW, 180.9 mA; 47.20 mW; 28.31 mW | `chiton_top` power, r023 |
+| partition clk latency, midway, slow | at most 1.3 ns | **1.130 ns** (1.186 ns late) | 1.817 ns (1.908 ns) | latency file |
+| partition clk tree | at least 40% fewer cells, less wire, power at most 5.08 mW | 708 cells (-13%), 7 levels, 93.5 mm, 5.186 mW: **missed** (the fanout limit allows 560 at least) | 813, 26, 90.7 mm, 6.776 mW | `runs/clocks/`, `runs/power/` |
+| top clk insertion at its registers | at most 2.4 ns | **2.071 ns**; axil_clk 2.121 ns (+0.050 ns), jtag_tck 0.554 ns | 2.998 ns extracted (3.031 ns on estimates) | `make check-clocks-top` |
+| top clk tree | at least 40% fewer cells, less wire, power at most 5.03 mW | 1,010 cells (-56%), 13 levels, 224.8 mm, 4.153 mW | 2,287, 37, 273.1 mm, 6.711 mW | `runs/clocks/`, `runs/power/` |
+| axil_clk and jtag_tck trees | no rise | 0.389 and 0.045 mW | 0.479 and 0.046 mW | `runs/power/` |
+| skew at the registers, gated ones included | partition 0.15 ns, top 0.265 ns | partition 0.140 ns; top **0.304 ns: missed** | 0.210 ns, 0.306 ns (extracted) | `make check-clocks-rx`, `check-clocks-top` |
+| partitions' registers from the top's mean | -0.15 to 0 ns | -0.084 to -0.055 ns | -0.141 to -0.030 ns | `make check-clocks-top` |
+| timing, partition | setup at slow, hold at fast, all four modes, +0.090 ns margin | setup +0.199 ns, hold +0.138 ns; 84 of 84 slack items; the accumulator's add +0.212 ns | +0.152 ns, +0.125 ns | `chiton_rx` |
+| timing, top | as above | setup +0.459 ns, hold +0.121 ns; `m_axis_tready` +0.605 ns; 84 of 84 | +0.241 ns, +0.106 ns | `chiton_top` |
+| flat timing across the hierarchy | every mode at both corners | setup +0.199 ns, hold +0.121 ns; scan_shift +1.666 ns; no net unannotated | +0.152 ns, +0.106 ns | `make flat-timing` |
+| port registers against the mean clock | within 300 ps | partition +0.054 ns, top +0.136 ns | +0.063 ns, +0.184 ns | `make check-clocks-rx`, `check-clocks-top` |
+| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.057% (VDD), 0.043% (VSS); top 0.813% and 0.810% | 0.068%, 0.862% | ir checks |
+| supply taps | 2.1's positions; currents recorded | 2.1's; VDD 51.0% and VSS 55.9% through the south taps | 51.7%, 56.5% | `make tap-currents` |
+| outlines | 2.1's, as die-area goals | 1614.72 x 661.50 um and 2335.20 x 2782.08 um; channels 30.00 um | the same | goals, `make check-decap-top` |
+| logic cells | | 14,900 a partition, 12,150 in the top, 71,750 in all | 14,825, 12,848, 72,148 | size checks |
 | throughput | four 150 MS/s streams (598 input samples per us) | 599.9 | 599.9 | bench `workload` |
-| DRC, LVS, antennas, density, decap | clean on the merged GDS; every gap | clean at both levels; no gap; the kit's extra rules on both GDS of r021: 272 rules, no violation | clean | drc, lvs checks, `make drc-extra-rx` |
-| spare cells | about 1%, every flop within 150 um | partition 1.16%, 111.9 um; top 1.34%, 125.6 um | 1.24%, 1.28% | `make check-spares-rx`, `check-spares-top` |
+| DRC, LVS, antennas, density, decap | clean on the merged GDS; every gap | clean at both levels; no gap; the kit's extra rules on both GDS of r023: 272 rules, no violation | clean; extra rules clean | drc, lvs checks, `make drc-extra-rx` |
+| spare cells | about 1%, every flop within 150 um | partition 1.17%, 112.4 um; top 1.59%, 126.3 um | 1.16%, 1.34% | `make check-spares-rx`, `check-spares-top` |
 | MBIST, scan | all ten SRAMs from the TAP; eight chains a level | pass on both final netlists, status 0x06 | pass | `make check-mbist-*`, `check-scan-*` |
-| mutants, faults | 85% and 70%; the faults of `DROPPED` | partition 26 of 30 and 16 of 20, top 26 of 30 and 18 of 20; faults 6 of 6 | the same | mutants, faults checks |
-| coverage | 90% of lines and branches | partition 98.7% and 99.1%, top 98.8% and 97.0% | 98.7/99.1, 98.7/96.9 | coverage checks |
+| mutants, faults | 85% and 70%; the faults of `DROPPED` | partition 26 of 30 and 16 of 20, top 27 of 30 and 17 of 20; faults 6 of 6 | 26/30 16/20, 26/30 18/20 | mutants, faults checks |
+| coverage | 90% of lines and branches | partition 98.7% and 99.1%, top 98.8% and 97.0% | the same | coverage checks |
 
-Closed in 2.1: the power basis (the four copies measured, `u_rx3` as the activity
-instance, release 2.0 run again on it: 247.21 mW, 0.984%); the breakdown before and after
-by group, unit, register class and clock tree (`scripts/power_breakdown.py`); the halfband's
-delay lines in two banks on alternate edges; the deskew line as a circular buffer; clock
-gates in place of the hold multiplexers of seven register banks; the top's worst setup
-path at its cause (+0.090 to +0.241 ns); the top's static drop under the 0.9% aim; release
-2.0 rebuilt from its commit and equal to r018's views (`make release-2.0-compare`).
+Closed in 2.2: 2.1's trees measured before the rebuild (r022: cells by size and level,
+gates and nesting, arrivals, wire by layer, power); the partition's setup loss of 2.1
+traced (a buf_1 after the even memory's read register, and a read gate launched late) and
+its margin back to +0.212 ns; the cause of 2.1's chain on the settings gate (the padding
+that the partitions' 1.8 ns latency forced on branches near the clk pin); the derivations
+of the leaf cluster, the trunk's buffer distance and the latency in the specification; the
+trunk on Metal4 and Metal5 at double width and spacing; no gate clocked by another; the
+timing generator's settings and shadows behind their gates (1.96 mW); the partitions'
+registers inside their band; the integration notes with the new insertion of each clock;
+release 2.1 rebuilt from its commit and equal to r021's views (`make release-2.1-compare`).
 
 Open:
-- the timing generator's settings and shadows (304 registers, about 1.9 mW) keep their
-  hold multiplexers: gated, the tree builder delayed their branch and the top's mean clock
-  insertion rose to 3.121 ns, over the 0.1 ns bound (run record r021);
-- the clock trees were not made smaller (both grew with the new gates), and downsizing was
-  not tried;
+- the partition's clk tree has 708 cells against the target of 488 (the kit's fanout
+  limit of 8 on clock nets needs 560 at least), 93.5 mm of wire against 2.1's 90.7 mm, and
+  draws 5.186 mW against 5.08 mW (run record r023, Misses and their causes);
+- the top's registers spread over 0.304 ns against 0.265 ns: the north readout buffer's
+  ten control registers come 0.18 ns late behind the gate beside their memory; placing
+  them in the memory's band gave 0.279 ns but pushed `u_rx3` out of its band (r023);
+- downsizing at the ECO was tried on the partition and not kept (0.05 mW for 0.06 ns of
+  setup margin, r023);
 - after a core reset shorter than the deskew, the deskew line does not keep the samples
   taken before the reset (the [specification](doc/specification.rst), Deskew); the locked
   bench does not reach the case;
-- the partition's setup margin is +0.152 ns, down from 2.0's +0.530 ns, on the
-  accumulator's add; the cause was not analysed;
 - the bench is locked: `PROFILE_DROPS` is not driven to saturation, the rise of `DROPPED`
-  is checked only to within 8 to 16 cycles, and the twelve runs take 42 to 74 s in
+  is checked only to within 8 to 16 cycles, and the twelve runs take 49 to 80 s in
   sign-off, over the 40 s at which it notes that gate-level and mutant checks grow slow;
-- the mutant survivors of 2.0 remain (partition 4 of 30 and 4 of 20, top 4 of 30 and 2 of
-  20); the bench is locked, so no test was added;
+- the mutant survivors remain (partition 4 of 30 and 4 of 20, top 3 of 30 and 3 of 20);
+  the bench is locked, so no test was added;
+- in two-state simulation a register behind a closed gate takes its asynchronous reset
+  only on a reset edge, so a simulation that holds reset low from time zero leaves the
+  timing generator's settings unreset until the first launch (the unit benches lower the
+  reset after time zero; the locked bench passes);
 - the timing models carry no on-chip variation (see the [integration notes](doc/integration.rst)).
 
-Each of these is in the [checklist](doc/checklist.rst) and the run records r020 and r021.
+Each of these is in the [checklist](doc/checklist.rst) and the run records r022 and r023.
+
+## Release 2.2
+
+Release 2.2 is built from commit 8a5b0cd (run r023). It drops into an integration of 2.1
+once the chip's clock balance is updated:
+
+- **Outlines, pins, taps, port budgets:** those of 2.1.
+- **Clock insertion (slow corner):** clk reaches the top's registers 2.071 ns after the
+  pin (2.1: 2.998 ns extracted), the partitions' pins at 0.857 to 0.886 ns, and the
+  partitions' registers 1.130 ns behind their pins (2.1: 1.817 ns); axil_clk 2.121 ns
+  (2.1: 2.967 ns), jtag_tck 0.554 ns (0.627 ns). Any delay that the chip adds to match
+  2.1's balance must go ahead of the axil_clk divider, because the constraints time
+  axil_clk lagging clk by 0 to 0.3 ns and never leading it (see the
+  [integration notes](doc/integration.rst)).
+- **Power:** 203.6 mW at the workload, 169.6 mA a rail (2.1: 217.1 mW and 180.9 mA),
+  51.0% (VDD) and 55.9% (VSS) through the south taps. The top's static drop is 0.813%.
+- **Function:** unchanged at the ports.
+- **Views:** `make handoff` writes every view of both levels into `build/handoff/` with
+  `MANIFEST.txt` and `check_report.txt`; those of r023 are in [runs/handoff/](runs/handoff/).
+- **Release 2.1:** `make release-2.1` rebuilds it from commit d6b34a3 in
+  `build/release-2.1/`, and `make release-2.1-compare` compares its views with r021's
+  manifest (all 26 the same bytes in r023).
+- **To build:** link `build/` to a large disk (about 10 GB), then `make signoff` (about
+  100 minutes on 15 cores with `JOBS=10`).
 
 ## Release 2.1
 
@@ -187,11 +230,12 @@ SG13G2 PDK at `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: sign-off's lock, design, bench, coverage and mutant checks at both levels, the unit benches with their self-test and proofs, the partition's flow through placement with the equivalence check, the early sign-off of both levels and the floorplan check's self-test |
-| `make units`, `units-selftest`, `unit-proofs` | the reworked deskew and halfband units against release 2.0's in a unit bench (four-state and two-state), each bench failing on a wrong input (`+inject`), and their equivalence proofs by k-induction |
+| `make units`, `units-selftest`, `unit-proofs` | the units reworked in 2.1 (deskew, halfband) and 2.2 (accumulator, boxcar, merger with its memory wrapper, timing generator) against the previous release's in a unit bench (four-state and two-state), each bench failing on a wrong input (`+inject`), and their equivalence proofs by k-induction |
 | `make tools-present` | fails if a tool that the flow needs is missing (the list is in [tools/](tools/README.rst)) |
 | `make bench` | every testbench run in Verilator; `make sim-x` the four-state check of the control outputs |
 | `make synth-rx`, `make place-rx`, `make final-rx` | the partition from synthesis to placement, or through routing and its ECO stage to GDS with its LEF and Liberty views |
 | `make release-1.1`, `make release-1.1-compare` | release 1.1 rebuilt from its commit 8de1cf2 in `build/release-1.1/` (a clone of this repository running that commit's own `make handoff`, which rebuilds release 1.0 from 885f245 first), and its views compared with `runs/handoff/r013-MANIFEST.txt`, each GDS by its layout hash where the bytes differ |
+| `make release-2.1`, `make release-2.1-compare` | release 2.1 rebuilt from its commit d6b34a3 in `build/release-2.1/` (a clone of this repository running that commit's own `make handoff`), and its views compared with `runs/handoff/r021-MANIFEST.txt`, each GDS by its layout hash where the bytes differ |
 | `make release-2.0`, `make release-2.0-compare` | release 2.0 rebuilt from its commit 63fe577 in `build/release-2.0/` (a clone of this repository running that commit's own `make handoff`), and its views compared with `runs/handoff/r018-MANIFEST.txt`, each GDS by its layout hash where the bytes differ |
 | `make final-top` | the top from synthesis through routing and its ECO stage to the merged GDS |
 | `make drc-extra-rx`, `drc-extra-top` | the kit's extra DRC rules on a level's GDS, which sign-off leaves out (about an hour for the partition and 2.7 hours for the top on 6 threads) |
@@ -201,6 +245,7 @@ SG13G2 PDK at `$PDK_ROOT`.
 | `make check-floorplan-rx`, `check-floorplan-top`, `check-clocks-rx`, `check-clocks-top`, `check-spares-top`, `check-decap-top`, `check-offgrid-top` | floorplan, clock, spare-cell, decap and channel, and off-grid checks of the final layouts |
 | `make check-fill-rx`, `check-fill-top`, `column-wires-top` | fill-to-fill spacing of every fill layer of both finished GDS, and the top column's vertical wires at mid-height and across both readout buffers against its tracks |
 | `make check-selftest`, `check-own-selftest`, `handoff-check-selftest`, `base-compare-selftest`, `tap-currents-selftest`, `drc-extra-selftest`, `fill-selftest`, `column-wires-selftest` | each own check failing on its bad case |
+| `make clock-trees` | each level's clk tree report (cells by size and level, gates, arrivals by gate) on the routed slow extraction in `build/flow/LEVEL/reports/clock_tree.txt`, and its picture in `doc/images/` |
 | `make layout-pictures`, `make ir-pictures`, `make power-pictures` | the pictures in `doc/images/` from the final DEFs, the static drop of each level from sign-off's IR output, and the partition with its registers behind a clock gate marked, from sign-off's power run (`IR_SIGNOFF=DIR` names the runs' folder) |
 | `make signoff` | both levels from the sources to GDS, the hand-off views, the whole sign-off of each level (`signoff run signoff/chiton_rx.toml`, then `signoff/chiton_top.toml`) and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `JOBS=N` sets sign-off's threads |
 
