@@ -9,7 +9,7 @@ FLOW_MODES := func mbist scan_shift scan_capture
 
 # scripts that the stock flow runs; a change in one redoes the level from its floorplan.
 # Each level skips the other's own hooks (rx_*, top_*).
-FLOW_OWN_SCRIPTS := eco mode_timing stage_timing write_def
+FLOW_OWN_SCRIPTS := eco clock_mend mode_timing stage_timing write_def
 FLOW_HOOKS = $(filter-out $(FLOW_OWN_SCRIPTS:%=flow/scripts/%.tcl),$(sort $(wildcard flow/scripts/*.tcl)))
 RX_HOOKS = $(filter-out flow/scripts/top_%,$(FLOW_HOOKS))
 TOP_HOOKS = $(filter-out flow/scripts/rx_%,$(FLOW_HOOKS))
@@ -469,6 +469,8 @@ ECO_HOLD_MARGIN_chiton_top := 0.10
 # The top's long nets were left with weak drivers at slews up to 1.2 ns in sign-off's
 # extraction, which cost the partitions' readout path 0.55 ns against the flow's estimate.
 ECO_MAX_SLEW_chiton_top := 0.75
+# the partition's latency, by which the top's clock mend places the partitions' registers
+ECO_PARTITION_LATENCY_chiton_top = $(RX_LATENCY)
 
 # $(call flow_eco,LEVEL,RESULTS,SLOW_LIBS,FAST_LIBS) runs the ECO round on the routed database:
 # repairs on the kit's extraction, then the level's edit list
@@ -476,7 +478,7 @@ define flow_eco
 	env ECO_ODB=$(2)/6_final.odb ECO_SDC_DIR=constraints/$(1) ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" \
 	  ECO_EDITS=flow/$(1)/eco_edits.tcl ECO_RCX_RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
 	  ECO_WORK=$(FLOW_BUILD)/$(1)/eco ECO_OUT=$(2)/7_eco.odb ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_MAX_SLEW=$(ECO_MAX_SLEW_$(1)) \
-	  ECO_DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1" \
+	  ECO_DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1" ECO_PARTITION_LATENCY=$(ECO_PARTITION_LATENCY_$(1)) \
 	  $(call flow_pnr_script,flow/scripts/eco.tcl) > $(FLOW_BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco.log; exit 1; }
 	grep -E 'FLW-0(98[1-8]|992)' $(FLOW_BUILD)/$(1)/eco.log | grep -v 'delay cell at'
 endef
@@ -495,7 +497,7 @@ endef
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/kit_vias.tcl flow/scripts/decap_runs.tcl
 
 $(RX_RESULTS)/7_eco.odb.sha: $(RX_RESULTS)/6_final.gds flow-always
-	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb flow/chiton_rx/eco_edits.tcl $(ECO_SCRIPTS) \
+	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb flow/chiton_rx/eco_edits.tcl flow/scripts/clock_mend.tcl $(ECO_SCRIPTS) \
 	  $(RX_SDC_FILES),$(FLOW_PNR_VARS) $(ECO_HOLD_MARGIN_chiton_rx))
 
 $(RX_RESULTS)/7_eco.odb: $(RX_RESULTS)/7_eco.odb.sha
@@ -511,7 +513,7 @@ $(RX_ECO_RESULTS)/6_final.gds: $(RX_ECO_RESULTS)/6_final.gds.sha
 	$(flow_record)
 
 $(TOP_RESULTS)/7_eco.odb.sha: $(TOP_RESULTS)/6_final.gds flow-always
-	$(call flow_stamp,$@,$(TOP_RESULTS)/6_final.gds.sha $(TOP_RESULTS)/6_final.odb flow/chiton_top/eco_edits.tcl $(ECO_SCRIPTS) \
+	$(call flow_stamp,$@,$(TOP_RESULTS)/6_final.gds.sha $(TOP_RESULTS)/6_final.odb flow/chiton_top/eco_edits.tcl flow/scripts/clock_mend.tcl $(ECO_SCRIPTS) \
 	  $(TOP_SDC_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS) $(ECO_HOLD_MARGIN_chiton_top) $(ECO_MAX_SLEW_chiton_top))
 
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/7_eco.odb.sha

@@ -1,0 +1,2 @@
+# the clock skew mend on the extracted layout (see the script)
+source flow/scripts/clock_mend.tcl

@@ -8,7 +8,8 @@
 #
 # Environment: ECO_ODB, ECO_SLOW_LIBS, ECO_FAST_LIBS, ECO_SDC_DIR (func.sdc, scan_shift.sdc),
 # ECO_EDITS, ECO_RCX_RULES, ECO_WORK (scratch folder), ECO_OUT, ECO_SETUP_MARGIN,
-# ECO_HOLD_MARGIN, ECO_MAX_SLEW (optional, ns), ECO_DECAP_CELLS, FILL_CELLS, FLOW_HOME
+# ECO_HOLD_MARGIN, ECO_MAX_SLEW (optional, ns), ECO_DECAP_CELLS, FILL_CELLS, FLOW_HOME,
+# ECO_PARTITION_LATENCY (optional: the partition latency file that the edit list may read)
 
 set ::eco_work $::env(ECO_WORK)
 file mkdir $::eco_work
