@@ -178,17 +178,19 @@ arrival. The figures below are for the slow corner (slow_1p08V_125C) unless stat
 Leaf clusters
   The kit's Liberty limits every net to a fanout of 8, and sign-off applies the limit to
   clock nets too, so a leaf drives at most 8 clock pins. A register's clock pin is
-  2.75 fF (sg13g2_sdfrbpq_1). The leaves aim at 0.15 ns of slew at slow, which sign-off
-  read as 87 ps at typical on the partition, under 60% of its 150 ps limit there. A
-  sg13g2_buf_4 (output slew 0.032 ns plus 1.44 ns/pF) then drives at most 82 fF, which
-  leaves 60 fF or 410 um of clock wire (0.145 fF/um) beside the 22 fF of 8 pins, so its 8
-  registers must lie within a span of about 200 um. A sg13g2_buf_8 (0.025 ns plus
-  0.73 ns/pF) drives 171 fF, 1,030 um of wire, a span of about 490 um. The partition holds
-  3,732 registers in 0.82 mm2, so 8 registers lie within about 45 um on average, and the
-  fanout limit, not the slew, sets the cluster. The tree builder sizes each leaf by its
-  load, so no separate diameter is set. The aim sets the leaves' size and with it the
-  tree's power: at the builder's own aim of 0.084 ns the partition's tree drew 7.34 mW,
-  at 0.12 ns 5.87 mW and at 0.15 ns 5.19 mW, with the same structure. The fanout limit
+  2.75 fF (sg13g2_sdfrbpq_1). The leaves aim at 0.18 ns of slew at slow, which sign-off
+  read as 100 ps at typical on the partition's trial layout, two thirds of its 150 ps
+  limit there. A sg13g2_buf_4 (output slew 0.032 ns plus 1.44 ns/pF) then drives at most
+  103 fF, which leaves 81 fF or 560 um of clock wire (0.145 fF/um) beside the 22 fF of 8
+  pins, so its 8 registers must lie within a span of about 280 um. A sg13g2_buf_8
+  (0.025 ns plus 0.73 ns/pF) drives 212 fF, 1,310 um of wire, a span of about 650 um. The
+  partition holds 3,732 registers in 0.82 mm2, so 8 registers lie within about 45 um on
+  average, and the fanout limit, not the slew, sets the cluster. The tree builder sizes
+  each leaf by its load, so no separate diameter is set. The aim sets the leaves' size
+  and with it the tree's power: at the builder's own aim of 0.084 ns the partition's tree
+  drew 7.34 mW, at 0.12 ns 5.87 mW, at 0.15 ns 5.19 mW (run r023) and at 0.18 ns 5.01 mW
+  (trial layout before run r024), with the same structure. A slower edge costs the
+  registers' own clock power little: their group stayed at 25.34 mW. The fanout limit
   also sets the least number of cells a tree can have: one leaf per 8 registers of each
   gate, one cell per 8 leaves above them, and one cell behind each gate, which is 560
   cells for the partition's 26 gates and 3,732 registers.
@@ -215,6 +217,19 @@ Latency
 
 The tree builder's skew bound is 0.1 ns. It leaves 0.05 ns of the partition's 0.15 ns
 bound, gated registers included, to routing, which the builder puts at about 0.04 ns.
+
+Skew mend
+  The builder balances on its own estimate, and the extracted layout can differ by more
+  than that margin for single gates and, at the top, single partitions: the partition's
+  odd read gate came out 0.114 ns late on the trial layout at the 0.18 ns aim, where the
+  estimate after the tree had it 0.030 ns late. The ECO round therefore mends the tree on
+  the extraction (``flow/scripts/clock_mend.tcl``). A gate whose registers lie more than
+  0.08 ns after the level's mean takes its clock from above the buffers that pad its
+  input, and a partition whose registers lie more than 0.13 ns before the top's mean
+  gets a delay cell at its clk pin (one within 0.02 ns of the band's late edge is
+  reported, not mended). Each candidate is judged by the
+  difference that it makes to the placement estimate, applied to the extracted arrival,
+  and is refused if it moves another register by more than 0.02 ns.
 
 The top balances its own registers to the partitions' registers, with the partitions'
 latency read from the latency file of their routed layout

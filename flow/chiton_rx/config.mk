@@ -72,7 +72,7 @@ export CHECK_SDC_FILES = constraints/chiton_rx/func.sdc constraints/chiton_rx/mb
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 1000
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -max_skew 0.1 -max_slew 0.15 -root_buf sg13g2_buf_16 -apply_ndr none
+  -max_skew 0.1 -max_slew 0.18 -root_buf sg13g2_buf_16 -apply_ndr none
 # memories join their tree this far ahead of the registers' mean clock arrival (ns)
 export MEMORY_CLOCK_LEAD = 0.3
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
