@@ -303,8 +303,13 @@ TOP_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/chiton_top/base
 TOP_NETLIST := $(TOP_DIR)/synth/chiton_top.v
 TOP_SDC_FILES = $(sort $(wildcard constraints/chiton_top/*))
 RX_SLOW_VIEW = $(wildcard $(RX_VIEWS_DIR)/chiton_rx_slow.lib)
+# The top is synthesized against the partition's slow timing view, so the view is built
+# first: without this order a clean 'make final-top' synthesized the top before the view
+# existed and laid out another netlist than 'make signoff' did. Continuous integration
+# synthesizes the top alone, against no view (TOP_SYNTH_AFTER empty).
+TOP_SYNTH_AFTER ?= $(RX_VIEWS_DIR)/views.stamp
 
-$(TOP_DIR)/synth.sha: flow-always
+$(TOP_DIR)/synth.sha: flow-always | $(TOP_SYNTH_AFTER)
 	$(call flow_stamp,$@,$(FLOW_RTL) tools/synth.tcl tools/tools.mk tools/cell_summary.awk $(TOP_SDC_FILES) $(RX_SLOW_VIEW),chiton_top)
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.sha
@@ -648,7 +653,8 @@ check-floorplan-selftest:
 	grep -q 'adc_sample\[0\] on the east edge, expected west' $(FLOW_BUILD)/selftest.log
 
 .PHONY: ci-flow
-ci-flow: synth-rx place-rx equivalence-rx check-floorplan-rx synth-top
+ci-flow: synth-rx place-rx equivalence-rx check-floorplan-rx
+	$(MAKE) synth-top TOP_SYNTH_AFTER=
 
 # pictures of the routed levels for the documentation, drawn by OpenROAD from the final DEFs
 .PHONY: layout-pictures
