@@ -2,13 +2,14 @@ Checklist results
 =================
 
 Each target of the specification against its measured figure on the final layouts of
-both levels of release 2.2, from ``make signoff`` of release 2.2 (run r023, commit 8a5b0cd:
+both levels of release 2.2, from ``make signoff`` of release 2.2 (run r024, commit 00b5672:
 SIGNOFF PASS at both levels, every own check passing), whose own checks ran on the same
 layouts. Slack is the worst over every path of the mode, with 5% on-chip variation, the
 specification's clock uncertainty and the extraction's parasitics. Clock figures are at
 the slow corner, midway between early and late, on the routed layouts' extraction. Timing
 of the top treats the partitions as their timing models, and flat timing reads both
-netlists with their own parasitics. Release 2.1's figures follow under `Release 2.1`_,
+netlists with their own parasitics. The first sign-off of 2.2 (run r023) is in its run
+record. Release 2.1's figures follow under `Release 2.1`_,
 release 2.0's under `Release 2.0`_; release 1.1's are in run record r013.
 
 Release 2.2
@@ -20,72 +21,72 @@ Release 2.2
 
    * - target
      - required
-     - measured (r023)
+     - measured (r024)
      - result
      - source
    * - power at the peak workload, typical corner
      - at most 208.4 mW (4% under 2.1), the top's own logic not rising; locked ceilings 48.1 mW (partition) and 221.4 mW
-     - 203.57 mW (2.1: 217.09 mW), 6.2% less; partition 45.11 mW (``u_rx3``), the other copies 43.80 to 44.49 mW; top's own 23.15 mW (2.1: 28.31 mW)
+     - 204.15 mW (2.1: 217.09 mW), 6.0% less; partition 45.09 mW (``u_rx3``), the other copies 43.78 to 44.48 mW; top's own 23.78 mW (2.1: 28.31 mW)
      - met
      - ``chiton_top`` and ``chiton_rx`` power, goals
    * - partition clk latency, midway, slow
      - at most 1.3 ns
-     - 1.130 ns (late 1.186 ns; 2.1: 1.817 and 1.908 ns)
+     - 1.177 ns (late 1.236 ns; 2.1: 1.817 and 1.908 ns)
      - met
-     - latency file, r023
+     - latency file, r024
    * - partition clk tree
      - at least 40% fewer cells than 813, less wire than 90.7 mm, power at most 5.08 mW
-     - 708 cells, 7 levels, 93.5 mm, 5.186 mW; the fanout limit of 8 needs 560 cells at least
-     - missed
-     - ``runs/clocks/r023-rx_tree.txt``, ``runs/power/r023-chiton_rx-u_rx3.txt``
+     - 683 cells (-16%), 8 levels, 91.2 mm, 5.013 mW; the fanout limit of 8 needs 560 cells at least
+     - power met; cells and wire missed
+     - ``runs/clocks/r024-rx_tree.txt``, ``runs/power/r024-chiton_rx-u_rx3.txt``
    * - top clk mean insertion at its registers
      - at most 2.4 ns
-     - 2.071 ns (2.1: 2.998 ns extracted)
+     - 2.053 ns (2.1: 2.998 ns extracted)
      - met
      - ``make check-clocks-top``
    * - top clk tree
      - at least 40% fewer cells than 2,287, less wire than 273.1 mm, power at most 5.03 mW
-     - 1,010 cells, 13 levels, 224.8 mm, 4.153 mW
+     - 1,104 cells (-52%), 13 levels, 254.8 mm, 4.651 mW
      - met
-     - ``runs/clocks/r023-top_tree.txt``, ``runs/power/r023-chiton_top.txt``
+     - ``runs/clocks/r024-top_tree.txt``, ``runs/power/r024-chiton_top.txt``
    * - axil_clk and jtag_tck trees
      - no rise over 0.479 and 0.046 mW
-     - 0.389 and 0.045 mW; axil_clk 0.050 ns after clk's mean
+     - 0.430 and 0.044 mW; axil_clk 0.174 ns after clk's mean (0 to 0.3 ns allowed)
      - met
-     - ``runs/power/r023-chiton_top.txt``, ``make check-clocks-top``
+     - ``runs/power/r024-chiton_top.txt``, ``make check-clocks-top``
    * - timing generator's settings and shadows
      - gated, about 1.9 mW less
-     - ``u_timing`` 2.833 -> 0.871 mW
+     - ``u_timing`` 2.833 -> 0.873 mW
      - met
-     - ``runs/power/r023-chiton_top.txt``
+     - ``runs/power/r024-chiton_top.txt``
    * - skew at the registers, gated registers included
      - partition 0.15 ns, top 0.265 ns
-     - partition 0.140 ns; top 0.304 ns
-     - partition met, top missed
+     - partition 0.140 ns; top 0.208 ns
+     - met
      - ``make check-clocks-rx``, ``check-clocks-top``
    * - partitions' registers from the top's mean
      - -0.15 to 0 ns
-     - -0.084 to -0.055 ns
+     - -0.066 to -0.006 ns
      - met
      - ``make check-clocks-top``
    * - core clock, every mode, partition
      - 6.667 ns; setup and hold at least +0.090 ns
-     - setup +0.199 ns, hold +0.138 ns (func, mbist, scan_capture); scan_shift +22.536 ns and +0.143 ns; 84 of 84 slack items; the accumulator's add +0.212 ns
+     - setup +0.269 ns, hold +0.140 ns (func, mbist, scan_capture); scan_shift +22.572 ns and +0.141 ns; 84 of 84 slack items; the accumulator's add +0.269 ns
      - met
      - ``chiton_rx`` slack
    * - core clock, every mode, top
      - as above
-     - setup +0.459 ns, hold +0.121 ns (func, mbist, scan_capture); scan_shift +1.680 ns and +0.121 ns; 84 of 84 slack items, gating checks among them; ``m_axis_tready`` +0.605 ns
+     - setup +0.223 ns, hold +0.119 ns (func, mbist, scan_capture); scan_shift +1.605 ns and +0.119 ns; 84 of 84 slack items, gating checks among them; ``m_axis_tready`` +0.223 ns
      - met
      - ``chiton_top`` slack
    * - flat timing across the hierarchy
      - every mode at slow and fast, at least +0.090 ns
-     - setup +0.199 ns, hold +0.121 ns; scan_shift setup +1.666 ns; no net unannotated
+     - setup +0.204 ns, hold +0.124 ns; scan_shift setup +1.586 ns; no net unannotated
      - met
      - ``make flat-timing``
    * - port registers against the mean clock
      - within 300 ps
-     - partition +0.054 ns, top +0.136 ns
+     - partition -0.084 ns, top -0.075 ns
      - met
      - ``make check-clocks-rx``, ``check-clocks-top``
    * - outlines, pins and taps
@@ -95,12 +96,12 @@ Release 2.2
      - goals, ``make check-floorplan-rx``, ``check-floorplan-top``
    * - static IR drop
      - 0.6% in a partition, 1.0% at the top
-     - partition 0.057% (VDD), 0.043% (VSS); top 0.813% and 0.810%
+     - partition 0.109% (VDD), 0.046% (VSS); top 0.813% and 0.809%
      - met
      - ``chiton_rx`` and ``chiton_top`` ir
    * - supply current at each tap
      - recorded
-     - 169.6 mA a rail; VDD south 51.0%, VSS south 55.9%; each tap in the integration notes
+     - 170.1 mA a rail; VDD south 51.6%, VSS south 56.5%; each tap in the integration notes
      - recorded
      - ``make tap-currents``
    * - channels, decap
@@ -110,7 +111,7 @@ Release 2.2
      - ``make check-decap-rx``, ``check-decap-top``
    * - spare cells
      - about 1%, every flop within 150 um of a group
-     - partition 1.17%, 112.4 um; top 1.59%, 126.3 um
+     - partition 1.17%, 112.1 um; top 1.57%, 128.0 um
      - met
      - ``make check-spares-rx``, ``check-spares-top``
    * - DRC, LVS, antennas, density on the merged GDS
@@ -120,7 +121,7 @@ Release 2.2
      - drc, lvs, antenna checks, ``make check-fill-rx``, ``check-fill-top``
    * - the kit's extra DRC rules
      - recorded
-     - partition GDS of r023: 272 rules, no violation (3,467 s); top GDS of r023: 272 rules, no violation (9,162 s)
+     - partition GDS of r024: 272 rules, no violation (1,631 s); top GDS of r024: 272 rules, no violation (4,583 s)
      - met
      - ``make drc-extra-rx``, ``drc-extra-top``
    * - scan
@@ -155,14 +156,14 @@ Release 2.2
      - ``signoff run --release``
    * - release 2.1 buildable
      - rebuilt from d6b34a3 equal to r021's views
-     - 26 of 26 the same bytes (1,118 s)
+     - 26 of 26 the same bytes, in the working repository (r023, 1,118 s) and as a new user in a clean clone with an empty HOME (619 s)
      - met
      - ``make release-2.1-compare``
 
-Open items of 2.2: the partition's tree against its cell, wire and power targets (the
-cell target is below the fanout limit's bound), the top's register spread (0.304 ns), the
-deskew line after a short core reset, the locked bench's gaps and mutant survivors, and
-timing models without on-chip variation (README, Open).
+Open items of 2.2: the partition's tree against its cell and wire targets (the cell
+target is below the fanout limit's bound), the deskew line after a short core reset, the
+locked bench's gaps and mutant survivors, and timing models without on-chip variation
+(README, Open).
 
 Release 2.1
 -----------

@@ -434,3 +434,15 @@ then came 0.98 ns late (setup -0.43 ns on its read registers): each buffer now h
 its own, placed beside its memory. The tree builder moved gates away from the places given
 to them (a buffer's gate 1.6 mm from its memory): the gates are locked while the tree is
 built.
+
+Three more came from the second sign-off of 2.2 (run r024). The tree builder balances on
+its own estimate, and the extracted layout put single gates and single partitions
+outside their bounds: the partition's odd read gate 0.114 ns late (0.030 ns at the
+estimate) once its leaves aimed at 0.18 ns, and a partition's registers 0.18 ns before
+the top's mean. The ECO round now mends both on the extraction (specification, Skew
+mend), covered by both levels' clock checks and sign-off's clocks and slack checks on
+the routed layouts. A clean ``make final-top`` synthesized the top before the partition's
+timing view existed and so laid out another netlist than ``make signoff``; the view is
+now ordered first, covered by the layout hashes of two builds of the same commit (run
+record r024). And run r023's record placed the late control registers behind the north
+readout buffer's gate, where the gate was the south buffer's; r024's record corrects it.

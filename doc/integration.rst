@@ -59,36 +59,38 @@ late, on the routed layouts' extraction).
 
    * - clock, where
      - 2.1 (r021)
-     - 2.2 (r023)
+     - 2.2 (r024)
    * - clk, top's registers, mean
      - 2.998 ns (3.031 ns on placement estimates)
-     - 2.071 ns
+     - 2.053 ns
    * - clk, partitions' clk pins
      - 1.007 to 1.160 ns
-     - 0.857 to 0.886 ns
+     - 0.810 to 0.871 ns
    * - clk, partition's registers behind its pin (latency file, late / midway)
      - 1.908 / 1.817 ns
-     - 1.186 / 1.130 ns
+     - 1.236 / 1.177 ns
    * - clk, partition's timing model, min / max clock tree path
      - 1.420 / 1.955 ns
-     - 0.797 / 1.217 ns
+     - 0.875 / 1.233 ns
    * - axil_clk, top's registers, mean
      - 2.967 ns
-     - 2.121 ns
+     - 2.227 ns
    * - jtag_tck, top's registers, mean
      - 0.627 ns
-     - 0.554 ns
+     - 0.435 ns
 
 The top balances each partition's clk pin so that the partition's registers arrive from
-0.15 ns before the top's mean to the mean itself (0.055 to 0.084 ns before it in 2.2).
+0.15 ns before the top's mean to the mean itself (0.006 to 0.066 ns before it in 2.2,
+run r024; the ECO round adds a delay cell at a partition's clk pin where the extracted
+layout puts its registers more than 0.13 ns early, as it did for ``u_rx0``).
 The shortest clock tree path of the timing models is a memory's, since the memories are
 clocked ahead of the registers. Port registers lie within 300 ps of the mean arrival of
 their clock, from which the port budgets count.
 
-A chip that kept 2.1's balance and now adds the 0.93 ns that clk lost inside the block
+A chip that kept 2.1's balance and now adds the 0.95 ns that clk lost inside the block
 must add it ahead of the axil_clk divider, so that both clocks are delayed alike: the
 constraints time axil_clk lagging clk by 0 to 0.3 ns at the pins and never leading it,
-and a delay on the clk pin alone would make axil_clk lead by up to 0.93 ns.
+and a delay on the clk pin alone would make axil_clk lead by up to 0.95 ns.
 
 Resets
 ------
@@ -219,19 +221,19 @@ The static drop limit is 2% per rail at 1.25 times the peak workload, which is 1
 the workload's power, shared as 0.6% inside a partition and 1.0% in the top's grid.
 TopMetal2 carries power only.
 
-At the peak workload release 2.2 draws 203.6 mW at the typical corner (1.20 V), 169.6 mA
+At the peak workload release 2.2 draws 204.2 mW at the typical corner (1.20 V), 170.1 mA
 per rail, with 45.1 mW in the most active partition (``u_rx3``; the four copies draw 43.8
 to 45.1 mW) counted for each of the four, and the rest in the top's own cells and readout
-buffers. At 1.25 times that workload, as the limit states, it is 212 mA. Release 2.1 drew
+buffers. At 1.25 times that workload, as the limit states, it is 213 mA. Release 2.1 drew
 217.1 mW, 180.9 mA per rail, and release 2.0 247.2 mW, 206.0 mA, on the same basis.
 Sign-off's static analysis, fed at the twelve tap points, gives a drop of 0.813% on VDD
-and 0.810% on VSS in the top's grid and 0.057% (VDD), 0.043% (VSS) inside a partition
-(run r023).
+and 0.809% on VSS in the top's grid and 0.109% (VDD), 0.046% (VSS) inside a partition
+(run r024).
 
 Sign-off's IR analysis writes the current in each resistor of the grid but no current for
 each source point. ``make tap-currents`` sums, for each tap, the current in the resistors
 that leave its feed box (20 x 20 um on TopMetal2, on the strap or down a via), and the six
-taps of a rail add up to the rail's current. The table gives the currents of run r023.
+taps of a rail add up to the rail's current. The table gives the currents of run r024.
 
 .. list-table::
    :header-rows: 1
@@ -243,29 +245,29 @@ taps of a rail add up to the rail's current. The table gives the currents of run
      - VSS south, mA
      - VSS north, mA
    * - 1692.16
-     - 31.3
-     - 29.8
-     - 1716.16
-     - 35.8
-     - 27.5
-   * - 1932.16
-     - 27.6
-     - 26.6
-     - 1956.16
-     - 29.4
-     - 24.0
-   * - 2124.16
-     - 27.7
-     - 26.6
-     - 2148.16
+     - 31.7
      - 29.6
-     - 23.3
+     - 1716.16
+     - 36.2
+     - 27.3
+   * - 1932.16
+     - 28.0
+     - 26.4
+     - 1956.16
+     - 29.8
+     - 23.7
+   * - 2124.16
+     - 28.2
+     - 26.3
+     - 2148.16
+     - 30.2
+     - 22.9
    * - edge
-     - 86.6 (51.0%)
-     - 83.0 (49.0%)
+     - 87.8 (51.6%)
+     - 82.2 (48.4%)
      - edge
-     - 94.9 (55.9%)
-     - 74.7 (44.1%)
+     - 96.1 (56.5%)
+     - 74.0 (43.5%)
 
 Passing bus
 -----------
@@ -282,7 +284,7 @@ Test access
 
 Scan has eight chains at each level. At the top, chain *i* runs from ``scan_in[i]``
 through the top's segment *i* and then through chain *i* of ``u_rx0`` to ``u_rx3`` to
-``scan_out[i]``, 2,534 to 2,542 flops long, with lockup latches where a chain crosses a
+``scan_out[i]``, 2,546 to 2,554 flops long (run r024), with lockup latches where a chain crosses a
 level or a clock domain. The tester holds ``test_mode`` at 1 in both scan modes, drives
 ``clk``, ``axil_clk`` and ``jtag_tck`` in phase at the scan rate (25 MHz for shift), holds
 the three resets high, and raises ``scan_en`` only for shift. ``scan_out`` reads 0 while
@@ -311,7 +313,8 @@ Every view of release 2.2 is new at both levels, and drops into an integration o
 taps and port budgets are 2.1's, and the timing models carry the shorter clock tree paths.
 Release 2.1's views are rebuilt from its commit by ``make release-2.1`` and compared with
 its manifest (``runs/handoff/r021-MANIFEST.txt``) by ``make release-2.1-compare``; in run
-r023 all 26 were the same bytes.
+r023 all 26 were the same bytes, and again in r024 as a new user would build it, in a
+clean clone with an empty HOME.
 
 Every view of release 2.1 was new at both levels, and dropped into an integration of
 release 2.0: the outlines, pins, supply taps, port budgets and clocks are 2.0's, and clk reaches

@@ -7,24 +7,30 @@ Release 2.2
 Release 2.2 is release 2.1 with both clock trees rebuilt from a plan. The function, the
 register map, the halfband's 27 taps, the clocks, the port budgets, the outlines, pins and
 supply taps, the testbench and the reference model are those of release 2.1. The clock
-insertion inside the block is shorter: clk reaches the top's registers 2.071 ns after the
-pin at the slow corner (2.998 ns in 2.1), and the partitions' registers 1.130 ns after
+insertion inside the block is shorter: clk reaches the top's registers 2.053 ns after the
+pin at the slow corner (2.998 ns in 2.1), and the partitions' registers 1.177 ns after
 their own pins (1.817 ns). An integration of 2.1 takes 2.2 once the chip's clock balance
 is updated, with any added delay ahead of the axil_clk divider (integration notes,
-Clocks).
+Clocks). The release is built from commit 00b5672 (run r024); the first sign-off of 2.2
+(run r023, commit 8a5b0cd) had the same RTL and other layouts.
 
-At the workload the block draws 203.57 mW at the typical corner, 169.6 mA a rail, against
-217.09 mW for release 2.1: 6.2% less. The top's static drop falls to 0.813% on VDD and
-0.810% on VSS.
+At the workload the block draws 204.15 mW at the typical corner, 170.1 mA a rail, against
+217.09 mW for release 2.1: 6.0% less. The top's static drop falls to 0.813% on VDD and
+0.809% on VSS.
 
 Design
 ~~~~~~
 
 - Both levels' trees have a trunk with a buffer every 1,000 um, routed on Metal4 and
-  Metal5 at double width and spacing, leaves that aim at 0.15 ns of slew at slow, and a
-  skew bound of 0.1 ns in the tree builder (specification, Clock trees). The partition's
-  tree has 708 cells in 7 levels (2.1: 813 in 26) and draws 5.19 mW (6.78); the top's has
-  1,010 in 13 (2,287 in 37) and draws 4.15 mW (6.71).
+  Metal5 at double width and spacing, and a skew bound of 0.1 ns in the tree builder; the
+  partition's leaves aim at 0.18 ns of slew at slow and the top's at 0.15 ns
+  (specification, Clock trees). The partition's tree has 683 cells in 8 levels (2.1: 813
+  in 26) and draws 5.01 mW (6.78); the top's has 1,104 in 13 (2,287 in 37) and draws
+  4.65 mW (6.71).
+- The ECO round mends the tree on the extracted layout: a gate whose registers come out
+  late takes its clock from above the buffers that pad its input, and a partition whose
+  registers come out early gets a delay cell at its clk pin (specification, Skew mend).
+  The registers of the top spread over 0.208 ns, the partition's over 0.140 ns.
 - No clock gate is clocked by another. The accumulator's readout gate, the boxcar's result
   gate and the readout buffers' read gates take clk with the product of both enables, and
   each readout buffer has a gate of its own beside its memory.
@@ -32,6 +38,8 @@ Design
   hold multiplexers; the timing generator drops from 2.83 to 0.87 mW.
 - Each gate is placed at the centre of its registers, or beside the memory that it clocks,
   and held there while the tree is built.
+- A clean ``make final-top`` synthesizes the top against the partition's timing view, as
+  ``make signoff`` does; before, it synthesized the top first, against no view.
 
 Verification
 ~~~~~~~~~~~~
@@ -47,9 +55,10 @@ runs and the four-state run pass.
 Open
 ~~~~
 
-The partition's tree misses its cell, wire and power targets (708 cells against 488,
-which the fanout limit of 8 puts below reach; 93.5 against 90.7 mm; 5.19 against
-5.08 mW), and the top's registers spread over 0.304 ns against 0.265 ns (run record r023).
+The partition's tree misses its cell and wire targets (683 cells against 488, which the
+fanout limit of 8 puts below reach; 91.2 against 90.7 mm). Its power target (5.08 mW) and
+the top's skew bound (0.265 ns), missed in run r023, are met in run r024 (run record
+r024).
 
 Release 2.1
 -----------

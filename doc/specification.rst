@@ -178,8 +178,9 @@ arrival. The figures below are for the slow corner (slow_1p08V_125C) unless stat
 Leaf clusters
   The kit's Liberty limits every net to a fanout of 8, and sign-off applies the limit to
   clock nets too, so a leaf drives at most 8 clock pins. A register's clock pin is
-  2.75 fF (sg13g2_sdfrbpq_1). The leaves aim at 0.18 ns of slew at slow, which sign-off
-  read as 100 ps at typical on the partition's trial layout, two thirds of its 150 ps
+  2.75 fF (sg13g2_sdfrbpq_1). The partition's leaves aim at 0.18 ns of slew at slow (the
+  top's at 0.15 ns), which sign-off read as 100 ps at typical on the partition (run r024),
+  two thirds of its 150 ps
   limit there. A sg13g2_buf_4 (output slew 0.032 ns plus 1.44 ns/pF) then drives at most
   103 fF, which leaves 81 fF or 560 um of clock wire (0.145 fF/um) beside the 22 fF of 8
   pins, so its 8 registers must lie within a span of about 280 um. A sg13g2_buf_8
@@ -189,7 +190,7 @@ Leaf clusters
   each leaf by its load, so no separate diameter is set. The aim sets the leaves' size
   and with it the tree's power: at the builder's own aim of 0.084 ns the partition's tree
   drew 7.34 mW, at 0.12 ns 5.87 mW, at 0.15 ns 5.19 mW (run r023) and at 0.18 ns 5.01 mW
-  (trial layout before run r024), with the same structure. A slower edge costs the
+  (run r024), with the same structure. A slower edge costs the
   registers' own clock power little: their group stayed at 25.34 mW. The fanout limit
   also sets the least number of cells a tree can have: one leaf per 8 registers of each
   gate, one cell per 8 leaves above them, and one cell behind each gate, which is 560
@@ -221,7 +222,7 @@ bound, gated registers included, to routing, which the builder puts at about 0.0
 Skew mend
   The builder balances on its own estimate, and the extracted layout can differ by more
   than that margin for single gates and, at the top, single partitions: the partition's
-  odd read gate came out 0.114 ns late on the trial layout at the 0.18 ns aim, where the
+  odd read gate came out 0.114 ns late on the extracted layout at the 0.18 ns aim, where the
   estimate after the tree had it 0.030 ns late. The ECO round therefore mends the tree on
   the extraction (``flow/scripts/clock_mend.tcl``). A gate whose registers lie more than
   0.08 ns after the level's mean takes its clock from above the buffers that pad its
@@ -674,7 +675,8 @@ Release 2.1 draws 217.09 mW at the workload with the most active partition copy
 the top's static drop falls with the current to 0.862% on VDD and 0.858% on VSS, under
 the 0.9% aim (run r021). Release 2.2 draws 203.57 mW on the same basis, with both clock
 trees rebuilt and the timing generator's settings gated, and its drop is 0.813% and 0.810%
-(run r023).
+(run r023); as signed off again in run r024 it draws 204.15 mW, with a drop of 0.813% and
+0.809%.
 
 Size
 ----

@@ -371,3 +371,21 @@ main figures with it.
      - 0
      - 0
      - release 2.2
+   * - :doc:`r024-release-2.2`
+     - chiton_rx
+     - make signoff, SIGNOFF PASS, 45.09 mW (``u_rx3``), latency 1.177 ns, tree 5.013 mW
+     - +0.269
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - release 2.2
+   * - :doc:`r024-release-2.2`
+     - chiton_top
+     - make signoff, SIGNOFF PASS, 204.15 mW, clk insertion 2.053 ns, spread 0.208 ns
+     - +0.223
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - release 2.2

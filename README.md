@@ -14,7 +14,7 @@ of a passing 144-bit calibration bus.
 ![routed top level](doc/images/chiton_top_routed.png)
 ![cells of the top level](doc/images/chiton_top_cells.png)
 
-The pictures show the routed top level of release 2.2 (run r023, drawn by
+The pictures show the routed top level of release 2.2 (run r024, drawn by
 `make layout-pictures`): on the left the four partitions in the west column with the
 TopMetal2 supply straps across them and the TopMetal1 bridges in the channels between
 them, the top's own column on the east with its TopMetal1 straps and the supply taps at
@@ -31,49 +31,51 @@ its clock arrival from blue (earliest) to red (latest). The static drop of the t
 ([VDD](doc/images/chiton_top_ir_vdd.png), [VSS](doc/images/chiton_top_ir_vss.png), full
 colour at 1.0%) and of the partition ([VDD](doc/images/chiton_rx_ir_vdd.png),
 [VSS](doc/images/chiton_rx_ir_vss.png), full colour at 0.6%) is drawn from sign-off's IR
-output of r023 by `make ir-pictures`.
+output of r024 by `make ir-pictures`.
 
 ## Status
 
 **Release 2.2 is signed off at both levels with every own check passing. Its clock
-insertion inside the block is 0.93 ns shorter than release 2.1's, and it draws 6.2% less
+insertion inside the block is 0.95 ns shorter than release 2.1's, and it draws 6.0% less
 power.** One `make signoff JOBS=10 SIGNOFF_FLAGS=--record` in a clean clone of commit
-8a5b0cd with an empty build (run r023) built both levels from the sources and gave
+00b5672 with an empty build (run r024) built both levels from the sources and gave
 SIGNOFF PASS at `chiton_rx` (29 checks) and at `chiton_top` (31 checks), with every own
-check passing, in 5,803 s. Sign-off's release bars in the same clone give SIGNOFF PASS at `chiton_rx`
-(30 checks, record 15 of 15) and at `chiton_top` (32 checks, record 16 of 16). No sign-off
-item is pending. The
-[checklist](doc/checklist.rst) gives every target with its figure, and the
-[release notes](doc/release-notes.rst) what changed.
+check passing, in 2,769 s. Sign-off's release bars in the same clone: SIGNOFF PASS at `chiton_rx` (30 checks, record 15 of 15) and at `chiton_top` (32 checks, record 16 of 16).
+No sign-off item is pending. The [checklist](doc/checklist.rst) gives every target with
+its figure, and the [release notes](doc/release-notes.rst) what changed.
 
-The RTL of release 2.2 is frozen at commit 6e6cdfc (see [the specification](doc/specification.rst),
-section RTL freeze). Commits after 8a5b0cd add records, documents, the clock tree pictures
-and their make target. Runs are recorded in [runs/](runs/runs.rst) and excerpted in
-[runs/signoff/](runs/signoff/). Figures below are of run r023 against release 2.1's (r021,
-and r022 for its clock trees).
+Run r024 follows the first sign-off of 2.2 (run r023, commit 8a5b0cd) with three changes
+to the flow, none to the RTL: a clock skew mend on the extracted layout in the ECO round,
+the partition's leaves aiming at 0.18 ns of slew instead of 0.15 ns, and the top's
+synthesis ordered after the partition's timing view (run record r024). The RTL of
+release 2.2 is frozen at commit 6e6cdfc (see [the specification](doc/specification.rst),
+section RTL freeze). Commits after 00b5672 add records and documents. Runs are recorded
+in [runs/](runs/runs.rst) and excerpted in [runs/signoff/](runs/signoff/). Figures below
+are of run r024 against release 2.1's (r021, and r022 for its clock trees); r023's are in
+its run record.
 
-| target | specification | 2.2 (r023) | 2.1 (r021, r022) | source |
+| target | specification | 2.2 (r024) | 2.1 (r021, r022) | source |
 |---|---|---|---|---|
 | core clock | 150 MHz | 6.667 ns | 6.667 ns | design.json, constraints |
-| power at the peak workload | at most 208.4 mW (4% under 2.1), the top's own logic not rising; locked ceilings 48.1 mW a partition, 221.4 mW | **203.57 mW**, 169.6 mA a rail; 45.11 mW a partition (`u_rx3`; the copies 43.8 to 45.1 mW); top's own 23.15 mW | 217.09 mW, 180.9 mA; 47.20 mW; 28.31 mW | `chiton_top` power, r023 |
-| partition clk latency, midway, slow | at most 1.3 ns | **1.130 ns** (1.186 ns late) | 1.817 ns (1.908 ns) | latency file |
-| partition clk tree | at least 40% fewer cells, less wire, power at most 5.08 mW | 708 cells (-13%), 7 levels, 93.5 mm, 5.186 mW: **missed** (the fanout limit allows 560 at least) | 813, 26, 90.7 mm, 6.776 mW | `runs/clocks/`, `runs/power/` |
-| top clk insertion at its registers | at most 2.4 ns | **2.071 ns**; axil_clk 2.121 ns (+0.050 ns), jtag_tck 0.554 ns | 2.998 ns extracted (3.031 ns on estimates) | `make check-clocks-top` |
-| top clk tree | at least 40% fewer cells, less wire, power at most 5.03 mW | 1,010 cells (-56%), 13 levels, 224.8 mm, 4.153 mW | 2,287, 37, 273.1 mm, 6.711 mW | `runs/clocks/`, `runs/power/` |
-| axil_clk and jtag_tck trees | no rise | 0.389 and 0.045 mW | 0.479 and 0.046 mW | `runs/power/` |
-| skew at the registers, gated ones included | partition 0.15 ns, top 0.265 ns | partition 0.140 ns; top **0.304 ns: missed** | 0.210 ns, 0.306 ns (extracted) | `make check-clocks-rx`, `check-clocks-top` |
-| partitions' registers from the top's mean | -0.15 to 0 ns | -0.084 to -0.055 ns | -0.141 to -0.030 ns | `make check-clocks-top` |
-| timing, partition | setup at slow, hold at fast, all four modes, +0.090 ns margin | setup +0.199 ns, hold +0.138 ns; 84 of 84 slack items; the accumulator's add +0.212 ns | +0.152 ns, +0.125 ns | `chiton_rx` |
-| timing, top | as above | setup +0.459 ns, hold +0.121 ns; `m_axis_tready` +0.605 ns; 84 of 84 | +0.241 ns, +0.106 ns | `chiton_top` |
-| flat timing across the hierarchy | every mode at both corners | setup +0.199 ns, hold +0.121 ns; scan_shift +1.666 ns; no net unannotated | +0.152 ns, +0.106 ns | `make flat-timing` |
-| port registers against the mean clock | within 300 ps | partition +0.054 ns, top +0.136 ns | +0.063 ns, +0.184 ns | `make check-clocks-rx`, `check-clocks-top` |
-| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.057% (VDD), 0.043% (VSS); top 0.813% and 0.810% | 0.068%, 0.862% | ir checks |
-| supply taps | 2.1's positions; currents recorded | 2.1's; VDD 51.0% and VSS 55.9% through the south taps | 51.7%, 56.5% | `make tap-currents` |
+| power at the peak workload | at most 208.4 mW (4% under 2.1), the top's own logic not rising; locked ceilings 48.1 mW a partition, 221.4 mW | **204.15 mW**, 170.1 mA a rail; 45.09 mW a partition (`u_rx3`; the copies 43.8 to 45.1 mW); top's own 23.78 mW | 217.09 mW, 180.9 mA; 47.20 mW; 28.31 mW | `chiton_top` power, r024 |
+| partition clk latency, midway, slow | at most 1.3 ns | **1.177 ns** (1.236 ns late) | 1.817 ns (1.908 ns) | latency file |
+| partition clk tree | at least 40% fewer cells, less wire, power at most 5.08 mW | 683 cells (-16%), 8 levels, 91.2 mm, **5.013 mW**; cells and wire **missed** (the fanout limit allows 560 cells at least) | 813, 26, 90.7 mm, 6.776 mW | `runs/clocks/`, `runs/power/` |
+| top clk insertion at its registers | at most 2.4 ns | **2.053 ns**; axil_clk 2.227 ns (+0.174 ns), jtag_tck 0.435 ns | 2.998 ns extracted (3.031 ns on estimates) | `make check-clocks-top` |
+| top clk tree | at least 40% fewer cells, less wire, power at most 5.03 mW | 1,104 cells (-52%), 13 levels, 254.8 mm, 4.651 mW | 2,287, 37, 273.1 mm, 6.711 mW | `runs/clocks/`, `runs/power/` |
+| axil_clk and jtag_tck trees | no rise | 0.430 and 0.044 mW | 0.479 and 0.046 mW | `runs/power/` |
+| skew at the registers, gated ones included | partition 0.15 ns, top 0.265 ns | partition 0.140 ns, top **0.208 ns** | 0.210 ns, 0.306 ns (extracted) | `make check-clocks-rx`, `check-clocks-top` |
+| partitions' registers from the top's mean | -0.15 to 0 ns | -0.066 to -0.006 ns | -0.141 to -0.030 ns | `make check-clocks-top` |
+| timing, partition | setup at slow, hold at fast, all four modes, +0.090 ns margin | setup +0.269 ns, hold +0.140 ns; 84 of 84 slack items; the accumulator's add +0.269 ns | +0.152 ns, +0.125 ns | `chiton_rx` |
+| timing, top | as above | setup +0.223 ns, hold +0.119 ns; `m_axis_tready` +0.223 ns; 84 of 84 | +0.241 ns, +0.106 ns | `chiton_top` |
+| flat timing across the hierarchy | every mode at both corners | setup +0.204 ns, hold +0.124 ns; scan_shift +1.586 ns; no net unannotated | +0.152 ns, +0.106 ns | `make flat-timing` |
+| port registers against the mean clock | within 300 ps | partition -0.084 ns, top -0.075 ns | +0.063 ns, +0.184 ns | `make check-clocks-rx`, `check-clocks-top` |
+| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.109% (VDD), 0.046% (VSS); top 0.813% and 0.809% | 0.068%, 0.862% | ir checks |
+| supply taps | 2.1's positions; currents recorded | 2.1's; VDD 51.6% and VSS 56.5% through the south taps | 51.7%, 56.5% | `make tap-currents` |
 | outlines | 2.1's, as die-area goals | 1614.72 x 661.50 um and 2335.20 x 2782.08 um; channels 30.00 um | the same | goals, `make check-decap-top` |
-| logic cells | | 14,900 a partition, 12,150 in the top, 71,750 in all | 14,825, 12,848, 72,148 | size checks |
+| logic cells | | 14,900 a partition, 12,134 in the top, 71,734 in all | 14,825, 12,848, 72,148 | size checks |
 | throughput | four 150 MS/s streams (598 input samples per us) | 599.9 | 599.9 | bench `workload` |
-| DRC, LVS, antennas, density, decap | clean on the merged GDS; every gap | clean at both levels; no gap; the kit's extra rules on both GDS of r023: 272 rules, no violation | clean; extra rules clean | drc, lvs checks, `make drc-extra-rx` |
-| spare cells | about 1%, every flop within 150 um | partition 1.17%, 112.4 um; top 1.59%, 126.3 um | 1.16%, 1.34% | `make check-spares-rx`, `check-spares-top` |
+| DRC, LVS, antennas, density, decap | clean on the merged GDS; every gap | clean at both levels; no gap; the kit's extra rules on both GDS of r024: 272 rules, no violation | clean; extra rules clean | drc, lvs checks, `make drc-extra-rx` |
+| spare cells | about 1%, every flop within 150 um | partition 1.17%, 112.1 um; top 1.57%, 128.0 um | 1.16%, 1.34% | `make check-spares-rx`, `check-spares-top` |
 | MBIST, scan | all ten SRAMs from the TAP; eight chains a level | pass on both final netlists, status 0x06 | pass | `make check-mbist-*`, `check-scan-*` |
 | mutants, faults | 85% and 70%; the faults of `DROPPED` | partition 26 of 30 and 16 of 20, top 27 of 30 and 17 of 20; faults 6 of 6 | 26/30 16/20, 26/30 18/20 | mutants, faults checks |
 | coverage | 90% of lines and branches | partition 98.7% and 99.1%, top 98.8% and 97.0% | the same | coverage checks |
@@ -81,21 +83,27 @@ and r022 for its clock trees).
 Closed in 2.2: 2.1's trees measured before the rebuild (r022: cells by size and level,
 gates and nesting, arrivals, wire by layer, power); the partition's setup loss of 2.1
 traced (a buf_1 after the even memory's read register, and a read gate launched late) and
-its margin back to +0.212 ns; the cause of 2.1's chain on the settings gate (the padding
+its margin back to +0.269 ns; the cause of 2.1's chain on the settings gate (the padding
 that the partitions' 1.8 ns latency forced on branches near the clk pin); the derivations
 of the leaf cluster, the trunk's buffer distance and the latency in the specification; the
 trunk on Metal4 and Metal5 at double width and spacing; no gate clocked by another; the
 timing generator's settings and shadows behind their gates (1.96 mW); the partitions'
-registers inside their band; the integration notes with the new insertion of each clock;
-release 2.1 rebuilt from its commit and equal to r021's views (`make release-2.1-compare`).
+registers inside their band; the partition's tree power (5.013 mW) and the top's register
+spread (0.208 ns), met in r024 by the clock skew mend and the leaves' slew aim of 0.18 ns;
+the integration notes with the new insertion of each clock; release 2.1 rebuilt from its
+commit and equal to r021's views (`make release-2.1-compare`), in the working repository
+(r023) and as a new user in a clean clone with an empty HOME (r024); a clean
+`make final-top` now synthesizes the top against the partition's view, as `make signoff`
+does.
 
 Open:
-- the partition's clk tree has 708 cells against the target of 488 (the kit's fanout
-  limit of 8 on clock nets needs 560 at least), 93.5 mm of wire against 2.1's 90.7 mm, and
-  draws 5.186 mW against 5.08 mW (run record r023, Misses and their causes);
-- the top's registers spread over 0.304 ns against 0.265 ns: the north readout buffer's
-  ten control registers come 0.18 ns late behind the gate beside their memory; placing
-  them in the memory's band gave 0.279 ns but pushed `u_rx3` out of its band (r023);
+- the partition's clk tree has 683 cells against the target of 488 (the kit's fanout
+  limit of 8 on clock nets needs 560 at least) and 91.2 mm of wire against 2.1's 90.7 mm:
+  the gates' subtrees overlap on Metal4 and Metal5 (run record r024, Misses and their
+  causes);
+- two of the top's gates lie more than 0.08 ns after its mean (the north readout
+  buffer's gate +0.111 ns, the settings gate +0.083 ns, late arrivals) with no padding
+  that the clock mend could take out; the spread (0.208 ns) is within its bound with them;
 - downsizing at the ECO was tried on the partition and not kept (0.05 mW for 0.06 ns of
   setup margin, r023);
 - after a core reset shorter than the deskew, the deskew line does not keep the samples
@@ -112,31 +120,33 @@ Open:
   reset after time zero; the locked bench passes);
 - the timing models carry no on-chip variation (see the [integration notes](doc/integration.rst)).
 
-Each of these is in the [checklist](doc/checklist.rst) and the run records r022 and r023.
+Each of these is in the [checklist](doc/checklist.rst) and the run records r022, r023 and r024.
 
 ## Release 2.2
 
-Release 2.2 is built from commit 8a5b0cd (run r023). It drops into an integration of 2.1
-once the chip's clock balance is updated:
+Release 2.2 is built from commit 00b5672 (run r024; the first sign-off of 2.2, run r023 at
+commit 8a5b0cd, differs only in its layouts). It drops into an integration of 2.1 once
+the chip's clock balance is updated:
 
 - **Outlines, pins, taps, port budgets:** those of 2.1.
-- **Clock insertion (slow corner):** clk reaches the top's registers 2.071 ns after the
-  pin (2.1: 2.998 ns extracted), the partitions' pins at 0.857 to 0.886 ns, and the
-  partitions' registers 1.130 ns behind their pins (2.1: 1.817 ns); axil_clk 2.121 ns
-  (2.1: 2.967 ns), jtag_tck 0.554 ns (0.627 ns). Any delay that the chip adds to match
+- **Clock insertion (slow corner):** clk reaches the top's registers 2.053 ns after the
+  pin (2.1: 2.998 ns extracted), the partitions' pins at 0.810 to 0.871 ns, and the
+  partitions' registers 1.177 ns behind their pins (2.1: 1.817 ns); axil_clk 2.227 ns
+  (2.1: 2.967 ns), jtag_tck 0.435 ns (0.627 ns). Any delay that the chip adds to match
   2.1's balance must go ahead of the axil_clk divider, because the constraints time
   axil_clk lagging clk by 0 to 0.3 ns and never leading it (see the
   [integration notes](doc/integration.rst)).
-- **Power:** 203.6 mW at the workload, 169.6 mA a rail (2.1: 217.1 mW and 180.9 mA),
-  51.0% (VDD) and 55.9% (VSS) through the south taps. The top's static drop is 0.813%.
+- **Power:** 204.2 mW at the workload, 170.1 mA a rail (2.1: 217.1 mW and 180.9 mA),
+  51.6% (VDD) and 56.5% (VSS) through the south taps. The top's static drop is 0.813%.
 - **Function:** unchanged at the ports.
 - **Views:** `make handoff` writes every view of both levels into `build/handoff/` with
-  `MANIFEST.txt` and `check_report.txt`; those of r023 are in [runs/handoff/](runs/handoff/).
+  `MANIFEST.txt` and `check_report.txt`; those of r024 are in [runs/handoff/](runs/handoff/).
 - **Release 2.1:** `make release-2.1` rebuilds it from commit d6b34a3 in
   `build/release-2.1/`, and `make release-2.1-compare` compares its views with r021's
-  manifest (all 26 the same bytes in r023).
-- **To build:** link `build/` to a large disk (about 10 GB), then `make signoff` (about
-  100 minutes on 15 cores with `JOBS=10`).
+  manifest (all 26 the same bytes, in the working repository in r023 and as a new user
+  in a clean clone with an empty HOME in r024).
+- **To build:** link `build/` to a large disk (about 10 GB), then `make signoff` (46
+  minutes for r024 on 15 cores with `JOBS=10`; r023 took 97).
 
 ## Release 2.1
 
