@@ -140,8 +140,6 @@ module rx_accum (
       first_valid <= 1'b0;
       first_done <= 1'b0;
       first_done_half <= 1'b0;
-      bin_count[0] <= 9'd0;
-      bin_count[1] <= 9'd0;
     end else begin
       if (sample_valid) begin
         bin_counter <= bin_next;
@@ -149,12 +147,6 @@ module rx_accum (
       first_valid <= sample_valid & !bin_index[8];
       first_done <= run_done;
       first_done_half <= flags[HALF];
-      if (clear) begin
-        bin_count[0] <= 9'd0;
-        bin_count[1] <= 9'd0;
-      end else if (sample_valid && !bin_index[8] && flags[RUN_FIRST]) begin
-        bin_count[flags[HALF]] <= bin_index + 9'd1;
-      end
     end
   end
 
@@ -244,6 +236,20 @@ module rx_accum (
     pipe_q[1] <= pipe_q[0];
     pipe_q[2] <= pipe_q[1];
     pipe_done_half <= {pipe_done_half[2:0], first_done_half};
+  end
+
+  // A half's bin count follows the first repetition's writes, not its reads, because
+  // readout goes on reading the half until prof_done of the run before.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_count[0] <= 9'd0;
+      bin_count[1] <= 9'd0;
+    end else if (clear) begin
+      bin_count[0] <= 9'd0;
+      bin_count[1] <= 9'd0;
+    end else if (pipe_valid[2] && pipe_repeat[2]) begin
+      bin_count[pipe_address[2][7]] <= {1'b0, pipe_address[2][6:0], pipe_odd[2]} + 9'd1;
+    end
   end
 
   // the first repetition of a run writes the sample, later ones add to the stored sum

@@ -5,6 +5,7 @@ module accum_tb;
   localparam real PERIOD = 6.667;
   localparam int CYCLES = 300000;
   localparam int DIRECTED = 4000;
+  localparam int BACK_TO_BACK = 6000;
   localparam int INJECT_CYCLE = 200;
 
   localparam int WINDOW_START = 1;
@@ -146,6 +147,30 @@ module accum_tb;
   int   request_rate = 1;
   logic readout_random = 1'b0;
 
+  // readout rule: a served bin reads the half of the last prof_done, stored below its
+  // bin count and zero above, with the bin counts kept by the bench from the flags
+  int   bin_counter = 0;
+  int   run_count [2] = '{0, 0};
+  int   run_count_last [2] = '{0, 0};
+  int   finished_count [2] = '{0, 0};
+  logic run_cleared [2] = '{1'b1, 1'b1};
+  logic finished_known [2] = '{1'b0, 1'b0};
+  logic readout_half = 1'b0;
+  logic run_first_last = 1'b0;
+  logic done_pending = 1'b0;
+  int   requested [$];
+  logic served_zero [$];
+  logic served_known [$];
+  logic [63:0] stored_word;
+  int   rule_checked = 0;
+  int   rule_stored = 0;
+  int   rule_misses = 0;
+  int   rule_unknown = 0;
+  int   release_2_1_differs = 0;
+  logic alternate_bins = 1'b0;
+  logic back_to_back = 1'b0;
+  logic alternate_next = 1'b0;
+
   // memory test state
   int   bist_state = 0;
   int   bist_left = 0;
@@ -158,14 +183,24 @@ module accum_tb;
     return low + int'($urandom % (high - low + 1));
   endfunction
 
+  // profile data is checked by the readout rule, every other output against release 2.1
   task automatic compare_outputs();
-    if (gated !== reference) begin
+    outputs_t gated_masked;
+    outputs_t reference_masked;
+
+    gated_masked = gated;
+    reference_masked = reference;
+    gated_masked.prof_data = '0;
+    reference_masked.prof_data = '0;
+    if (gated_masked !== reference_masked) begin
       mismatches++;
       if (mismatches <= 10) begin
         $display("mismatch at cycle %0d: new %h", cycle, gated);
         $display("                  release 2.1 %h", reference);
       end
     end
+    if (gated.prof_data_valid === 1'b1 && gated.prof_data !== reference.prof_data) release_2_1_differs++;
+    check_readout_rule();
     if (rst_n) begin
       if (reference.prof_data_valid === 1'b1) begin
         readouts++;
@@ -181,6 +216,107 @@ module accum_tb;
       if (test_mode) test_cycles++;
     end
     compared++;
+  endtask
+
+  // The rule is applied in the order of the edge that the outputs come from: prof_done,
+  // the data of an earlier service, the service, then the inputs that the edge took.
+  // The stored word is the memory word that the readout register loads, so the rule
+  // decides only between it and zero.
+  task automatic check_readout_rule();
+    logic zero;
+    logic [63:0] expected;
+
+    if (!rst_n) begin
+      requested.delete();
+      served_zero.delete();
+      served_known.delete();
+      readout_half = 1'b0;
+      run_first_last = 1'b0;
+      done_pending = 1'b0;
+      bin_counter = 0;
+      run_count = '{0, 0};
+      run_count_last = '{0, 0};
+      finished_count = '{0, 0};
+      run_cleared = '{1'b1, 1'b1};
+      finished_known = '{1'b0, 1'b0};
+      return;
+    end
+
+    if (gated.prof_done === 1'b1) begin
+      done_pending = 1'b0;
+      readout_half = gated.prof_done_half;
+      finished_count[readout_half] = run_count_last[readout_half];
+      finished_known[readout_half] = !run_cleared[readout_half];
+    end
+
+    if (gated.prof_data_valid === 1'b1) begin
+      if (served_zero.size() == 0) begin
+        rule_misses++;
+        $display("cycle %0d: profile data with no bin served", cycle);
+      end else begin
+        zero = served_zero.pop_front();
+        expected = zero ? 64'd0 : stored_word;
+        if (!served_known.pop_front()) begin
+          rule_unknown++;
+        end else begin
+          rule_checked++;
+          if (!zero) rule_stored++;
+          if (gated.prof_data !== expected) begin
+            rule_misses++;
+            if (rule_misses <= 10) begin
+              $display("cycle %0d: profile data %h, the rule gives %h (bin count %0d/%0d, half %0d, counts %0d %0d)", cycle, gated.prof_data, expected, finished_count[0], finished_count[1], readout_half, dut.bin_count[0], dut.bin_count[1]);
+            end
+          end
+        end
+      end
+    end
+
+    if (gated.prof_rd_ready === 1'b1) begin
+      if (requested.size() == 0) begin
+        rule_misses++;
+        $display("cycle %0d: a bin served with none requested", cycle);
+      end else begin
+        served_zero.push_back(requested[0] >= finished_count[readout_half]);
+        served_known.push_back(finished_known[readout_half]);
+        void'(requested.pop_front());
+      end
+    end
+
+    if (dut.readout_valid[2] === 1'b1) begin
+      stored_word = dut.readout_odd[2] ? gated.read_data_odd : gated.read_data_even;
+    end
+
+    count_bins();
+    if (dut.request_valid === 1'b1) requested.push_back(int'(dut.request_bin));
+  endtask
+
+  // bin counts from the flags that the last edge took; a clear or a memory test write
+  // leaves both halves unknown until a run on each has finished
+  task automatic count_bins();
+    logic sample_valid;
+    int   bin;
+
+    if (clear || bist_write) begin
+      run_cleared = '{1'b1, 1'b1};
+      finished_known = '{1'b0, 1'b0};
+    end
+    if (clear) run_count = '{0, 0};
+    sample_valid = flags[DECIMATE] && flags[ENABLE];
+    bin = flags[WINDOW_START] ? 0 : bin_counter;
+    if (flags[RUN_FIRST] && !run_first_last) run_cleared[flags[HALF]] = clear || bist_write;
+    run_first_last = flags[RUN_FIRST];
+    if (sample_valid) bin_counter = (bin == 256) ? 256 : bin + 1;
+    if (sample_valid && bin < 256 && flags[RUN_FIRST]) begin
+      run_count[flags[HALF]] = bin + 1;
+
+      // a run that writes the half being read, with no prof_done on its way to switch
+      // readout first (the run before gave none), changes what the half reads
+      if (flags[HALF] == readout_half && !done_pending) finished_known[readout_half] = 1'b0;
+    end
+    if (flags[ENABLE] && flags[PERIOD_END] && flags[RUN_LAST]) begin
+      run_count_last[flags[HALF]] = run_count[flags[HALF]];
+      done_pending = 1'b1;
+    end
   endtask
 
   // requests and their credits, returned by prof_rd_ready
@@ -199,7 +335,16 @@ module accum_tb;
     end
 
     prof_rd_valid = 1'b0;
-    if (pending_bins.size() != 0 && outstanding < CREDITS && $urandom % request_rate == 0) begin
+    if (alternate_bins) begin
+      if (outstanding < CREDITS) begin
+        prof_rd_valid = 1'b1;
+        prof_rd_bin = alternate_next ? 8'd3 : 8'd2;
+        alternate_next = !alternate_next;
+        outstanding++;
+      end else begin
+        prof_rd_bin = 8'($urandom);
+      end
+    end else if (pending_bins.size() != 0 && outstanding < CREDITS && $urandom % request_rate == 0) begin
       prof_rd_valid = 1'b1;
       prof_rd_bin = 8'(pending_bins.pop_front());
       outstanding++;
@@ -229,6 +374,14 @@ module accum_tb;
         period_length = directed ? 600 : random_range(8, 700);
         window_at = directed ? 4 : random_range(0, period_length / 3);
         data_mode = directed ? 0 : random_range(0, 2);
+
+        // runs of seven 212-cycle periods back to back, the window open throughout and
+        // starting on a decimated sample
+        if (back_to_back) begin
+          periods_left = 7;
+          period_length = 212;
+          window_at = cycle[0] ? 0 : 1;
+        end
       end
     end
 
@@ -281,6 +434,7 @@ module accum_tb;
         if (periods_left == 0) begin
           in_run = 1'b0;
           gap_left = directed ? 600 : (($urandom % 3 == 0) ? random_range(0, 20) : random_range(100, 3000));
+          if (back_to_back) gap_left = 0;
         end
       end else begin
         period_cycle++;
@@ -413,7 +567,9 @@ module accum_tb;
         bist_state = 0;
       end
 
-      directed = cycle < DIRECTED;
+      directed = cycle < DIRECTED + BACK_TO_BACK;
+      back_to_back = directed && cycle >= DIRECTED;
+      alternate_bins = back_to_back;
       next_inputs(directed);
 
       // one flipped sample bit into the new unit only, on a sample in the window
@@ -429,18 +585,21 @@ module accum_tb;
     $display("%0d readouts (%0d zero, %0d of stored sums, %0d odd, %0d during a run)", readouts,
              readouts_zero, readouts_data, readouts_odd, readouts_during_run);
     $display("%0d serves held by the accumulator", serves_held);
+    $display("readout rule: %0d readouts checked (%0d of stored sums), %0d misses, %0d not checked after a reset, clear or memory test",
+             rule_checked, rule_stored, rule_misses, rule_unknown);
+    $display("%0d readouts where release 2.1 gives other data", release_2_1_differs);
     $display("profiles %0d/%0d on halves 0/1, %0d memory test reads, %0d clears", profiles[0], profiles[1],
              bist_reads, clears);
     $display("%0d cycles with the clock gated off, %0d in scan mode, %0d in test mode", gated_off,
              scan_cycles, test_cycles);
 
-    if (mismatches != 0) begin
-      $display("UNIT FAIL %0d mismatches in %0d cycles", mismatches, compared);
-      $fatal(1, "accumulator outputs differ from release 2.1");
+    if (mismatches != 0 || rule_misses != 0) begin
+      $display("UNIT FAIL %0d mismatches in %0d cycles, %0d readout rule misses", mismatches, compared, rule_misses);
+      $fatal(1, "accumulator outputs differ from release 2.1 or the readout rule");
     end else if (readouts == 0 || readouts_zero == 0 || readouts_data == 0 || readouts_odd == 0
                  || readouts_during_run == 0 || serves_held == 0 || profiles[0] == 0 || profiles[1] == 0
                  || bist_reads == 0 || clears == 0 || gated_off == 0 || scan_cycles == 0
-                 || test_cycles == 0 || resets == 0) begin
+                 || test_cycles == 0 || resets == 0 || rule_checked < 10000 || rule_stored == 0) begin
       $display("UNIT FAIL cases not reached");
       $fatal(1, "accumulator stimulus missed a case");
     end else begin

@@ -19,7 +19,6 @@ module deskew_tb;
   logic [15:0] reference_out;
 
   bit          inject;
-  bit          strict;
   int          cycle;
   int          comparisons;
   int          mismatches;
@@ -30,8 +29,6 @@ module deskew_tb;
 
   // reads that reach a sample taken before the last reset was asserted
   int          early_reads;
-  int          early_differ;
-  int          early_unknown;
 
   // bench copy of the deskew register and of the edges since reset release
   logic [3:0]  held_deskew;
@@ -87,12 +84,7 @@ module deskew_tb;
     if (!reference_known && !$isunknown(reference_out)) reference_known = 1'b1;
     if (!reference_known) return;
     if ($isunknown(reference_out)) unknown_outputs++;
-    if (!fresh) begin
-      early_reads++;
-      if (sample_out !== reference_out) early_differ++;
-      if ($isunknown(sample_out) && !$isunknown(reference_out)) early_unknown++;
-      if (!strict) return;
-    end
+    if (!fresh) early_reads++;
     comparisons++;
     if (sample_out !== reference_out) begin
       mismatches++;
@@ -154,7 +146,6 @@ module deskew_tb;
     int         hold;
 
     inject = $test$plusargs("inject");
-    strict = $test$plusargs("strict");
 
     // power-up reset with clk running
     drive_sample();
@@ -176,6 +167,15 @@ module deskew_tb;
     for (int k = 0; k < SWEEP_CYCLES; k++) step(4'(15 - k));
     for (int k = 0; k < SWEEP_CYCLES; k++) step((k % 2 == 0) ? 4'd0 : 4'd15);
     for (int k = 0; k < EVERY_CYCLES; k++) step(4'($urandom));
+
+    // resets of every length shorter than the line under the deepest deskews
+    for (int d = 9; d < 16; d++) begin
+      for (int length = 1; length <= 16; length++) begin
+        repeat (40) step(4'(d));
+        pulse_reset(length);
+        repeat (40) step(4'(d));
+      end
+    end
 
     // random holds with resets mid-run
     deskew = 4'd0;
@@ -199,8 +199,7 @@ module deskew_tb;
     compare();
     $display("cycles %0d, comparisons %0d, mismatches %0d, resets %0d", cycle, comparisons, mismatches, resets);
     $display("samples with unknown bits %0d, compared outputs with unknown bits %0d", unknown_samples, unknown_outputs);
-    $display("reads before the last reset %0d, differing from release 2.0 %0d, unknown where 2.0 is known %0d%s",
-             early_reads, early_differ, early_unknown, strict ? " (compared)" : " (not compared)");
+    $display("compared reads of a sample taken before the last reset %0d", early_reads);
     if (mismatches == 0 && comparisons >= 100000) begin
       $display("UNIT PASS");
       $finish;
