@@ -5,6 +5,7 @@ include tools/tools.mk
 
 FLOW_BUILD := build/flow
 FLOW_RTL = $(sort $(wildcard rtl/*.sv rtl/*.v))
+RX_RTL = $(sort $(wildcard rtl/cell_*.sv rtl/sram_*.sv rtl/rx_*.sv rtl/chiton_rx.sv))
 FLOW_MODES := func mbist scan_shift scan_capture
 
 # scripts that the stock flow runs; a change in one redoes the level from its floorplan.
@@ -110,10 +111,10 @@ RX_VIEWS_DIR := $(RX_DIR)/views
 RX_ECO_RESULTS := $(RX_DIR)/results/ihp-sg13g2/chiton_rx/eco
 
 $(RX_DIR)/synth.sha: flow-always
-	$(call flow_stamp,$@,$(FLOW_RTL) tools/synth.tcl tools/tools.mk tools/cell_summary.awk $(RX_SDC_FILES),chiton_rx)
+	$(call flow_stamp,$@,$(RX_RTL) tools/synth.tcl tools/tools.mk tools/cell_summary.awk $(RX_SDC_FILES),chiton_rx)
 
 $(RX_NETLIST): $(RX_DIR)/synth.sha
-	$(call flow_synthesize,chiton_rx,$(RX_DIR)/synth,constraints/chiton_rx/func.sdc,,$(FLOW_SRAM_SLOW),$(FLOW_RTL),rst_n)
+	$(call flow_synthesize,chiton_rx,$(RX_DIR)/synth,constraints/chiton_rx/func.sdc,,$(FLOW_SRAM_SLOW),$(RX_RTL),rst_n)
 	$(call flow_record,$<)
 
 $(RX_DIR)/synth.v.sha: $(RX_NETLIST) flow-always
@@ -289,7 +290,7 @@ final-rx: $(RX_DIR)/final.def $(RX_DIR)/final.gds $(RX_DIR)/synth.v views-rx
 
 .PHONY: equivalence-rx
 equivalence-rx: $(RX_RESULTS)/3_place.odb
-	$(call flow_equivalence,chiton_rx,$(FLOW_RTL),$(FLOW_SRAM_SLOW),$(RX_RESULTS)/3_3_place_gp.v,$(RX_DIR)/equivalence,clk,rst_n)
+	$(call flow_equivalence,chiton_rx,$(RX_RTL),$(FLOW_SRAM_SLOW),$(RX_RESULTS)/3_3_place_gp.v,$(RX_DIR)/equivalence,clk,rst_n)
 
 .PHONY: check-floorplan-rx
 check-floorplan-rx: place-rx
