@@ -58,12 +58,11 @@ module top_merge (
   logic [2:0]        entry_tag [32];
   logic [5:0]        write_pointer;
   logic [5:0]        read_pointer;
-  logic [5:0]        issue_pointer;
   logic              full;
   logic              push;
   logic              result_drop;
   logic [79:0]       head;
-  logic [2:0]        next_tag;
+  logic [2:0]        head_tag;
   logic              result_waiting;
 
   // partition inputs
@@ -111,45 +110,46 @@ module top_merge (
   logic              buffer_clock_enable;
   logic [1:0]        buffer_clock;
 
-  // stream scheduling
+  // profile beats to the queue
   logic              packet_active;
-  logic              packet_profile;
   logic              packet_buffer;
   logic [7:0]        beat;
-  logic              second;
   logic              space;
   logic              issue_beat;
-  logic              issue_profile;
   logic              issue_buffer;
   logic [7:0]        issue_bin;
-  logic              issue_second;
   logic              issue_last;
-  logic [3:0]        issue_user;
-  logic              start_result;
+  logic [2:0]        issue_user;
   logic              start_profile;
 
-  // beats in flight to the queue, three stages
+  // beats in flight to the queue, three stages; user is {mark, receiver}
   logic [2:0]        tag_valid;
-  logic [2:0]        tag_profile;
   logic [2:0]        tag_buffer;
-  logic [2:0]        tag_second;
   logic [2:0]        tag_last;
-  logic [2:0][3:0]   tag_user;
+  logic [2:0][2:0]   tag_user;
   logic [1:0]        tag_count;
 
-  // beat queue and output register
-  logic [68:0]       queue [QUEUE_DEPTH];
+  // beat queue, {last, mark, receiver, data}
+  logic [67:0]       queue [QUEUE_DEPTH];
   logic [2:0]        queue_write;
   logic [2:0]        queue_read;
   logic [2:0]        queue_count;
-  logic [68:0]       queue_entry;
-  logic [68:0]       queue_head;
+  logic [67:0]       queue_entry;
+  logic [67:0]       queue_head;
   logic [63:0]       queue_data;
-  logic              queue_pop;
   logic              pop_ready;
   logic              pop_stalled;
   logic [2:0]        read_next;
   logic [2:0]        count_added;
+
+  // output register
+  logic              result_open;
+  logic              take_result;
+  logic              beat_ready;
+  logic              beat_load;
+  logic [63:0]       next_data;
+  logic              next_last;
+  logic [3:0]        next_user;
 
   // result slots; a receiver sends at most one result per period
   always_ff @(posedge clk or negedge rst_n) begin
@@ -255,8 +255,8 @@ module top_merge (
   end
 
   assign head = entry_data[read_pointer[4:0]];
-  assign next_tag = entry_tag[issue_pointer[4:0]];
-  assign result_waiting = (issue_pointer != write_pointer);
+  assign head_tag = entry_tag[read_pointer[4:0]];
+  assign result_waiting = (read_pointer != write_pointer);
 
   // partition inputs, registered at the top's side of the channel
   always_ff @(posedge clk or negedge rst_n) begin
@@ -295,8 +295,8 @@ module top_merge (
     end
   end
 
-  assign buffer_streaming[0] = packet_active & packet_profile & !packet_buffer;
-  assign buffer_streaming[1] = packet_active & packet_profile & packet_buffer;
+  assign buffer_streaming[0] = packet_active & !packet_buffer;
+  assign buffer_streaming[1] = packet_active & packet_buffer;
   assign buffer_empty[0] = !buffer_full[0] & !buffer_streaming[0] & !(copy_active & !copy_buffer);
   assign buffer_empty[1] = !buffer_full[1] & !buffer_streaming[1] & !(copy_active & copy_buffer);
   assign begin_copy = !copy_active & (|pending) & (|buffer_empty) & !(|done_pin);
@@ -407,51 +407,26 @@ module top_merge (
     end
   end
 
-  // stream scheduling; at a packet boundary a waiting result goes first
+  // Profiles are read ahead into the beat queue, oldest full buffer first. The queue
+  // carries profile beats alone, since results are chosen at the port.
   assign stream_pick = (buffer_full[0] & buffer_full[1]) ? buffer_older : buffer_full[1];
   assign space = (4'(queue_count) + 4'(tag_count)) < 4'(QUEUE_DEPTH);
-  assign start_result = !packet_active & space & result_waiting;
-  assign start_profile = !packet_active & space & !result_waiting & (|buffer_full);
-  assign issue_beat = (packet_active & space) | start_result | start_profile;
-
-  always_comb begin
-    if (packet_active) begin
-      issue_profile = packet_profile;
-      issue_buffer = packet_buffer;
-      issue_bin = beat;
-      issue_second = second;
-    end else begin
-      issue_profile = start_profile;
-      issue_buffer = stream_pick;
-      issue_bin = 8'd0;
-      issue_second = 1'b0;
-    end
-    if (issue_profile) begin
-      issue_last = (issue_bin == 8'd255);
-      issue_user = {buffer_mark[issue_buffer], 1'b1, buffer_rx[issue_buffer]};
-    end else begin
-      issue_last = issue_second;
-      issue_user = {next_tag[2], 1'b0, next_tag[1:0]};
-    end
-  end
+  assign start_profile = !packet_active & space & (|buffer_full);
+  assign issue_beat = (packet_active & space) | start_profile;
+  assign issue_buffer = packet_active ? packet_buffer : stream_pick;
+  assign issue_bin = packet_active ? beat : 8'd0;
+  assign issue_last = (issue_bin == 8'd255);
+  assign issue_user = {buffer_mark[issue_buffer], buffer_rx[issue_buffer]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_active <= 1'b0;
-      packet_profile <= 1'b0;
       packet_buffer <= 1'b0;
       beat <= 8'd0;
-      second <= 1'b0;
-      issue_pointer <= 6'd0;
     end else if (issue_beat) begin
       packet_active <= !issue_last;
-      packet_profile <= issue_profile;
       packet_buffer <= issue_buffer;
       beat <= issue_bin + 8'd1;
-      second <= !issue_second;
-      if (!issue_profile && issue_second) begin
-        issue_pointer <= issue_pointer + 6'd1;
-      end
     end
   end
 
@@ -464,9 +439,9 @@ module top_merge (
       read_follow <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        buffer_read[b] <= issue_beat & issue_profile & (issue_buffer == 1'(b));
+        buffer_read[b] <= issue_beat & (issue_buffer == 1'(b));
         buffer_write[b] <= keep & (copy_buffer == 1'(b));
-        if (issue_beat && issue_profile && issue_buffer == 1'(b)) begin
+        if (issue_beat && issue_buffer == 1'(b)) begin
           buffer_address[b] <= issue_bin;
         end else if (keep && copy_buffer == 1'(b)) begin
           buffer_address[b] <= bin_order(write_count[7:0]);
@@ -549,43 +524,25 @@ module top_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= 3'd0;
-      tag_profile <= 3'd0;
       tag_buffer <= 3'd0;
-      tag_second <= 3'd0;
       tag_last <= 3'd0;
       tag_user <= '0;
-      read_pointer <= 6'd0;
     end else begin
       tag_valid <= {tag_valid[1:0], issue_beat};
-      tag_profile <= {tag_profile[1:0], issue_profile};
       tag_buffer <= {tag_buffer[1:0], issue_buffer};
-      tag_second <= {tag_second[1:0], issue_second};
       tag_last <= {tag_last[1:0], issue_last};
       tag_user <= {tag_user[1:0], issue_user};
-      if (tag_valid[2] && !tag_profile[2] && tag_second[2]) begin
-        read_pointer <= read_pointer + 6'd1;
-      end
     end
   end
 
   assign tag_count = 2'(tag_valid[0]) + 2'(tag_valid[1]) + 2'(tag_valid[2]);
-
-  always_comb begin
-    if (tag_profile[2]) begin
-      queue_data = tag_buffer[2] ? read_data_1 : read_data_0;
-    end else if (tag_second[2]) begin
-      queue_data = {{24{head[79]}}, head[79:40]};
-    end else begin
-      queue_data = {{24{head[39]}}, head[39:0]};
-    end
-  end
-
+  assign queue_data = tag_buffer[2] ? read_data_1 : read_data_0;
   assign queue_entry = {tag_last[2], tag_user[2], queue_data};
 
   // beat queue, one clock gate per entry
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
     logic        queue_clock;
-    logic [68:0] stored;
+    logic [67:0] stored;
 
     cell_clock_gate u_gate (
       .clk     (clk),
@@ -610,10 +567,33 @@ module top_merge (
     end
   end
 
+  // Packets are chosen at the port. A result's second beat follows its first, and at a
+  // packet boundary (idle, or tlast in the register) a waiting result goes ahead of the
+  // queue. The queue never runs dry inside a profile, so a low tvalid marks a boundary.
+  assign result_open = m_axis_tvalid & !m_axis_tlast & !m_axis_tuser[2];
+  assign take_result = result_open | ((!m_axis_tvalid | m_axis_tlast) & result_waiting);
+  assign beat_ready = take_result | (queue_count != 3'd0);
+  assign beat_load = beat_ready & (!m_axis_tvalid | m_axis_tready);
+
+  always_comb begin
+    if (!take_result) begin
+      next_data = queue_head[63:0];
+      next_last = queue_head[67];
+      next_user = {queue_head[66], 1'b1, queue_head[65:64]};
+    end else if (result_open) begin
+      next_data = {{24{head[79]}}, head[79:40]};
+      next_last = 1'b1;
+      next_user = {head_tag[2], 1'b0, head_tag[1:0]};
+    end else begin
+      next_data = {{24{head[39]}}, head[39:0]};
+      next_last = 1'b0;
+      next_user = {head_tag[2], 1'b0, head_tag[1:0]};
+    end
+  end
+
   // Every register that m_axis_tready loads takes one of two next values worked out from
   // registers alone, so the port drives one select into it (a late ready at the east edge).
-  assign queue_pop = (queue_count != 3'd0) & (!m_axis_tvalid | m_axis_tready);
-  assign pop_ready = (queue_count != 3'd0);
+  assign pop_ready = !take_result & (queue_count != 3'd0);
   assign pop_stalled = pop_ready & !m_axis_tvalid;
   assign read_next = (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
   assign count_added = queue_count + 3'(tag_valid[2]);
@@ -623,6 +603,7 @@ module top_merge (
       queue_write <= 3'd0;
       queue_read <= 3'd0;
       queue_count <= 3'd0;
+      read_pointer <= 6'd0;
       m_axis_tvalid <= 1'b0;
     end else begin
       if (tag_valid[2]) begin
@@ -632,22 +613,25 @@ module top_merge (
         if (pop_ready) begin
           queue_read <= read_next;
         end
+        if (result_open) begin
+          read_pointer <= read_pointer + 6'd1;
+        end
         queue_count <= count_added - 3'(pop_ready);
-        m_axis_tvalid <= pop_ready;
+        m_axis_tvalid <= beat_ready;
       end else begin
         if (pop_stalled) begin
           queue_read <= read_next;
         end
         queue_count <= count_added - 3'(pop_stalled);
-        m_axis_tvalid <= pop_ready | m_axis_tvalid;
+        m_axis_tvalid <= beat_ready | m_axis_tvalid;
       end
     end
   end
 
-  // the data may load while tvalid is low, so its load enable skips the queue count
+  // the data may load while tvalid is low, so its load enable skips beat_ready
   always_ff @(posedge clk) begin
     if (!m_axis_tvalid || m_axis_tready) begin
-      m_axis_tdata <= queue_head[63:0];
+      m_axis_tdata <= next_data;
     end
   end
 
@@ -655,17 +639,16 @@ module top_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       {m_axis_tlast, m_axis_tuser} <= 5'd0;
-    end else if (queue_pop) begin
-      {m_axis_tlast, m_axis_tuser} <= queue_head[68:64];
+    end else if (beat_load) begin
+      {m_axis_tlast, m_axis_tuser} <= {next_last, next_user};
     end
   end
 
   // memory test may start
-  assign idle = !(|pending) & !copy_active & !(|buffer_full) & !(packet_active & packet_profile)
-              & !(|(tag_valid & tag_profile));
+  assign idle = !(|pending) & !copy_active & !(|buffer_full) & !packet_active & !(|tag_valid);
 
   // checks
   single_port_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(buffer_read[0] & buffer_write[0]) && !(buffer_read[1] & buffer_write[1]));
-  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_valid[2] |-> (queue_count != 3'(QUEUE_DEPTH)) || queue_pop);
+  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_valid[2] |-> (queue_count != 3'(QUEUE_DEPTH)) || (beat_load && !take_result));
 
 endmodule
