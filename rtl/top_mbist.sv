@@ -50,6 +50,7 @@ module top_mbist (
   logic        start;
   logic        completed;
   logic        done;
+  logic [1:0]  done_settle;
   logic [4:0]  fault;
 
   logic [3:0]  engine_busy_rx;
@@ -199,12 +200,23 @@ module top_mbist (
     .read_data_1     (read_data_1)
   );
 
+  // The status done bit rises two edges after busy and passed take their final values.
+  // Each status wire into jtag_tck is bounded at one clk period, so done then reaches its
+  // synchroniser at least a period after the other bits, whatever the skew between them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_settle <= 2'd0;
+    end else begin
+      done_settle <= {done_settle[0], done};
+    end
+  end
+
   // status leaves through synchronisers, so it comes straight from flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= 8'd0;
     end else begin
-      status <= {fault, done & (fault == 5'd0), done, active};
+      status <= {fault, done & (fault == 5'd0), done & (done_settle == 2'b11), active};
     end
   end
 

@@ -39,6 +39,9 @@ module top_tap (
   logic [3:0]  instruction;
   logic [3:0]  instruction_shift;
   logic [31:0] data_shift;
+  logic [7:0]  status_sync;
+  logic        status_done;
+  logic [6:0]  status_held;
   logic [7:0]  status;
 
   // controller
@@ -94,9 +97,26 @@ module top_tap (
       .clk   (jtag_tck),
       .rst_n (jtag_trst_n),
       .d     (mbist_status[b]),
-      .q     (status[b])
+      .q     (status_sync[b])
     );
   end
+
+  // Done takes one stage more than the other bits, which are held while it reads 1. A
+  // capture with done set then shows the bits as synchronised when done rose, and a fall
+  // of done (core reset, new test) never shows beside bits that have already changed.
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      status_done <= 1'b0;
+      status_held <= 7'd0;
+    end else begin
+      status_done <= status_sync[1];
+      if (!status_done) begin
+        status_held <= {status_sync[7:2], status_sync[0]};
+      end
+    end
+  end
+
+  assign status = {status_held[6:1], status_done, status_held[0]};
 
   // data registers share one shift register; its length follows the instruction
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
