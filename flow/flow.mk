@@ -472,6 +472,10 @@ final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v
 # hold margins of the ECO round, which keep each level's hold slack at release 1.1's or more
 ECO_HOLD_MARGIN_chiton_rx := 0.12
 ECO_HOLD_MARGIN_chiton_top := 0.10
+# The partition's ECO round repairs setup to 0.2 ns: a layout left the accumulator's add
+# at +0.10 ns in sign-off, behind a buf_1 that drove 167 fF from the memory's read register.
+ECO_SETUP_MARGIN_chiton_rx := 0.20
+ECO_SETUP_MARGIN_chiton_top := 0.05
 # The top's long nets were left with weak drivers at slews up to 1.2 ns in sign-off's
 # extraction, which cost the partitions' readout path 0.55 ns against the flow's estimate.
 ECO_MAX_SLEW_chiton_top := 0.75
@@ -483,7 +487,7 @@ ECO_PARTITION_LATENCY_chiton_top = $(RX_LATENCY)
 define flow_eco
 	env ECO_ODB=$(2)/6_final.odb ECO_SDC_DIR=constraints/$(1) ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" \
 	  ECO_EDITS=flow/$(1)/eco_edits.tcl ECO_RCX_RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
-	  ECO_WORK=$(FLOW_BUILD)/$(1)/eco ECO_OUT=$(2)/7_eco.odb ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_MAX_SLEW=$(ECO_MAX_SLEW_$(1)) \
+	  ECO_WORK=$(FLOW_BUILD)/$(1)/eco ECO_OUT=$(2)/7_eco.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_MAX_SLEW=$(ECO_MAX_SLEW_$(1)) \
 	  ECO_DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1" ECO_PARTITION_LATENCY=$(ECO_PARTITION_LATENCY_$(1)) \
 	  $(call flow_pnr_script,flow/scripts/eco.tcl) > $(FLOW_BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco.log; exit 1; }
 	grep -E 'FLW-0(98[1-8]|992)' $(FLOW_BUILD)/$(1)/eco.log | grep -v 'delay cell at'
@@ -504,7 +508,7 @@ ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/kit_vias.tcl flow/scripts/decap
 
 $(RX_RESULTS)/7_eco.odb.sha: $(RX_RESULTS)/6_final.gds flow-always
 	$(call flow_stamp,$@,$(RX_RESULTS)/6_final.gds.sha $(RX_RESULTS)/6_final.odb flow/chiton_rx/eco_edits.tcl flow/scripts/clock_mend.tcl $(ECO_SCRIPTS) \
-	  $(RX_SDC_FILES),$(FLOW_PNR_VARS) $(ECO_HOLD_MARGIN_chiton_rx))
+	  $(RX_SDC_FILES),$(FLOW_PNR_VARS) $(ECO_SETUP_MARGIN_chiton_rx) $(ECO_HOLD_MARGIN_chiton_rx))
 
 $(RX_RESULTS)/7_eco.odb: $(RX_RESULTS)/7_eco.odb.sha
 	$(call flow_eco,chiton_rx,$(RX_RESULTS),$(RX_SLOW_LIBS),$(RX_FAST_LIBS))
@@ -520,7 +524,7 @@ $(RX_ECO_RESULTS)/6_final.gds: $(RX_ECO_RESULTS)/6_final.gds.sha
 
 $(TOP_RESULTS)/7_eco.odb.sha: $(TOP_RESULTS)/6_final.gds flow-always
 	$(call flow_stamp,$@,$(TOP_RESULTS)/6_final.gds.sha $(TOP_RESULTS)/6_final.odb flow/chiton_top/eco_edits.tcl flow/scripts/clock_mend.tcl $(ECO_SCRIPTS) \
-	  $(TOP_SDC_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS) $(ECO_HOLD_MARGIN_chiton_top) $(ECO_MAX_SLEW_chiton_top))
+	  $(TOP_SDC_FILES) $(RX_VIEW_FILES),$(FLOW_PNR_VARS) $(ECO_SETUP_MARGIN_chiton_top) $(ECO_HOLD_MARGIN_chiton_top) $(ECO_MAX_SLEW_chiton_top))
 
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/7_eco.odb.sha
 	$(call flow_eco,chiton_top,$(TOP_RESULTS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))

@@ -18,7 +18,11 @@
 # the padding buffers, at the pin's polarity, with the buffer that then drives it at its
 # own size or one or two sizes up. Each candidate is timed by the placement estimate
 # before and after, and its registers' extracted mean moved by that difference; one that
-# moves any other register of the level by more than mend_collateral ns is refused. The
+# moves any other register of the level more than mend_collateral ns further from the
+# level's mean is refused. A gate with no padding of its own, whose driver also clocks
+# other loads, has three more kinds of candidate: its clock pin taken from the net above
+# that driver, directly or through a new buffer of one to eight times the least drive,
+# and the driver one or two sizes up. The
 # candidate that brings the registers nearest the mean is kept if it gains at least
 # 0.02 ns, and the padding left with no load is removed. A memory hung on the gate's
 # output moves with it. The extraction is then read again for the ECO's repairs; the
@@ -34,7 +38,7 @@
 # Sizing the gate's own cells alone, timed on the extraction, gained 0.031 ns of the
 # 0.114: the gate, an X1 cell, drives its subtree's buf_16 root.
 
-set ::mend_gate_band 0.08
+set ::mend_gate_band 0.06
 set ::mend_collateral 0.02
 set ::mend_sizes {1 2 4 8 16}
 
@@ -175,9 +179,25 @@ proc ::mend_prune {net} {
   return $removed
 }
 
-# the gate's clock pin on 'net' with 'inst' at 'master' (either may be ""), timed by the
-# placement estimate: {gate's registers' mean, largest change at any other register}
-proc ::mend_try {clock net inst master pins base} {
+# a new buffer of 'cell' at a gate's clock pin; its name
+proc ::mend_buffer {clock cell name} {
+  set buffer [insert_buffer -load_pins [get_pins [::mend_iterm_name $clock]] -buffer_cell $cell \
+    -buffer_name $name -net_name ${name}_net]
+  if {[catch {$buffer getName} buffer_name]} {
+    set buffer_name [get_full_name $buffer]
+  }
+  # an empty name would strip every buffer, the clock tree too
+  if {$buffer_name eq ""} {
+    utl::error FLW 1020 "clock mend: no name for the buffer just inserted at [::mend_iterm_name $clock]"
+  }
+  return $buffer_name
+}
+
+# the gate's clock pin on 'net' with 'inst' at 'master' (either may be ""), and a new
+# buffer of 'cell' at the pin where one is named, timed by the
+# placement estimate: {gate's registers' mean, largest move of any other register away
+# from the level's mean}
+proc ::mend_try {clock net inst master pins base {cell ""}} {
   set old_net [$clock getNet]
   if {$net ne ""} {
     $clock disconnect
@@ -187,8 +207,14 @@ proc ::mend_try {clock net inst master pins base} {
     set old_master [$inst getMaster]
     $inst swapMaster $master
   }
+  if {$cell ne ""} {
+    set buffer [::mend_buffer $clock $cell mend_trial]
+  }
   estimate_parasitics -placement
   set now [::mend_arrivals]
+  if {$cell ne ""} {
+    remove_buffers $buffer
+  }
   if {$inst ne ""} {
     $inst swapMaster $old_master
   }
@@ -200,10 +226,12 @@ proc ::mend_try {clock net inst master pins base} {
   foreach pin $pins {
     dict set own $pin 1
   }
+  set middle [::mend_mean $base [dict keys $base]]
   set collateral 0.0
   dict for {pin arrival} $base {
     if {![dict exists $own $pin] && [dict exists $now $pin]} {
-      set collateral [expr {max($collateral, abs([dict get $now $pin] - $arrival))}]
+      set worse [expr {abs([dict get $now $pin] - $middle) - abs($arrival - $middle)}]
+      set collateral [expr {max($collateral, $worse)}]
     }
   }
   return [list [::mend_mean $now $pins] $collateral]
@@ -290,14 +318,39 @@ proc ::clock_mend {} {
           }
         }
       }
+      # A gate with no padding of its own shares its driver with other loads: the net above
+      # that driver, and the driver one or two sizes up.
+      if {![llength $chain]} {
+        set driver [::mend_driver [$clock getNet]]
+        if {$driver ne ""} {
+          set inst [$driver getInst]
+          if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+            if {$net ne "NULL" && [::mend_driver $net] ne ""} {
+              lappend candidates [list $net "" "" "from [$net getName]"]
+              foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+                lappend candidates [list $net "" "" "from [$net getName] through a new $cell" $cell]
+              }
+            }
+          }
+          if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            foreach steps {1 2} {
+              set master [::mend_larger $inst $steps]
+              if {$master ne ""} {
+                lappend candidates [list "" $inst $master "[$inst getName] as [$master getName]"]
+              }
+            }
+          }
+        }
+      }
       set best ""
       foreach candidate $candidates {
-        lassign $candidate net inst master label
-        lassign [::mend_try $clock $net $inst $master $pins $base] trial collateral
+        lassign $candidate net inst master label cell
+        lassign [::mend_try $clock $net $inst $master $pins $base $cell] trial collateral
         set predicted [expr {$offset + $trial - $estimated}]
-        utl::info FLW 1009 [format "clock mend: gate %s, candidate %s: expected %+.3f ns, others moved %.3f ns at most" $gate $label $predicted $collateral]
+        utl::info FLW 1009 [format "clock mend: gate %s, candidate %s: expected %+.3f ns, others moved off the mean by %.3f ns at most" $gate $label $predicted $collateral]
         if {$collateral <= $::mend_collateral && ($best eq "" || abs($predicted) < abs([lindex $best 4]))} {
-          set best [list $net $inst $master $label $predicted $collateral]
+          set best [list $net $inst $master $label $predicted $collateral $cell]
         }
       }
       if {$best eq "" || abs([lindex $best 4]) > $offset - 0.02} {
@@ -305,18 +358,26 @@ proc ::clock_mend {} {
           $gate [llength $pins] $offset [llength $candidates] [llength $chain]]
         continue
       }
-      lassign $best net inst master label predicted collateral
-      set old_net [$clock getNet]
-      $clock disconnect
-      $clock connect $net
+      lassign $best net inst master label predicted collateral cell
+      set removed {}
+      if {$net ne ""} {
+        set old_net [$clock getNet]
+        $clock disconnect
+        $clock connect $net
+      }
       if {$inst ne ""} {
         $inst swapMaster $master
       }
-      set removed [::mend_prune $old_net]
+      if {$cell ne ""} {
+        ::mend_buffer $clock $cell mend_gate_buffer_$::mend_gates
+      }
+      if {$net ne ""} {
+        set removed [::mend_prune $old_net]
+      }
       estimate_parasitics -placement
       set base [::mend_arrivals]
       incr ::mend_gates
-      utl::info FLW 1008 [format "clock mend: gate %s, %d registers %+.3f ns from the mean, clock %s, expected %+.3f ns (others moved %.3f ns at most); removed: %s" \
+      utl::info FLW 1008 [format "clock mend: gate %s, %d registers %+.3f ns from the mean, clock %s, expected %+.3f ns (others moved off the mean by %.3f ns at most); removed: %s" \
         $gate [llength $pins] $offset $label $predicted $collateral [join $removed " "]]
     }
     # the extraction again for the ECO's repairs; a moved pin's net keeps its old parasitics
