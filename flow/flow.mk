@@ -472,10 +472,11 @@ final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v
 # hold margins of the ECO round, which keep each level's hold slack at release 1.1's or more
 ECO_HOLD_MARGIN_chiton_rx := 0.12
 ECO_HOLD_MARGIN_chiton_top := 0.10
-# The partition's ECO round repairs setup to 0.2 ns: a layout left the accumulator's add
-# at +0.10 ns in sign-off, behind a buf_1 that drove 167 fF from the memory's read register.
+# The ECO round repairs setup to 0.2 ns at both levels. Layouts left the partition's
+# accumulator add at +0.10 ns and the top's result path from the FIFO's read pointer to
+# m_axis_tdata at +0.02 ns in sign-off, each behind buf_1 cells that drove over 100 fF.
 ECO_SETUP_MARGIN_chiton_rx := 0.20
-ECO_SETUP_MARGIN_chiton_top := 0.05
+ECO_SETUP_MARGIN_chiton_top := 0.20
 # The top's long nets were left with weak drivers at slews up to 1.2 ns in sign-off's
 # extraction, which cost the partitions' readout path 0.55 ns against the flow's estimate.
 ECO_MAX_SLEW_chiton_top := 0.75
