@@ -102,7 +102,7 @@ units: $(addprefix unit-,$(UNIT_BENCHES))
 
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%: tests/units/%.f tests/units/%_tb.sv
 	@mkdir -p $(UNIT_DIR)/$*
-	@poppy sim -f tests/units/$*.f tests/units/$*_tb.sv --top $*_tb --seed 1 > $(UNIT_DIR)/$*/four_state.log 2>&1; \
+	@poppy sim -f tests/units/$*.f tests/units/$*_tb.sv --top $*_tb --threads $(BENCH_THREADS) --seed 1 > $(UNIT_DIR)/$*/four_state.log 2>&1; \
 	status=$$?; \
 	last=$$(grep 'UNIT' $(UNIT_DIR)/$*/four_state.log | tail -1); \
 	echo "$* four-state: $$last"; \
@@ -123,7 +123,7 @@ units-selftest:
 	@mkdir -p $(UNIT_DIR)
 	@for unit in $(UNIT_BENCHES); do \
 	  log=$(UNIT_DIR)/$$unit/inject.log; mkdir -p $(UNIT_DIR)/$$unit; \
-	  if poppy sim -f tests/units/$$unit.f tests/units/$${unit}_tb.sv --top $${unit}_tb --seed 1 +inject > $$log 2>&1; then \
+	  if poppy sim -f tests/units/$$unit.f tests/units/$${unit}_tb.sv --top $${unit}_tb --threads $(BENCH_THREADS) --seed 1 +inject > $$log 2>&1; then \
 	    echo "$$unit: the bench passed a wrong input"; exit 1; fi; \
 	  grep -q '^UNIT FAIL' $$log || { echo "$$unit: no UNIT FAIL line with +inject"; exit 1; }; \
 	  echo "$$unit: +inject fails as it must"; \

@@ -27,8 +27,7 @@ endef
 # $(call flow_equivalence,TOP,RTL,MACRO_LIBS,NETLIST,FOLDER,CLOCKS,RESETS)
 # eqcheck refuses links and inputs beside its job, so it runs in the real folder with
 # its inputs one level down. RESETS (active low) are held for two ticks at the start, so
-# the designs are compared from their reset: unreset, the deskew's row pointers may start
-# at 15, whose row the RTL leaves unknown and eqcheck reports INCONCLUSIVE.
+# the designs are compared from their reset.
 define flow_equivalence
 	rm -rf $(5) && mkdir -p $(5)/in
 	cp $(4) $(5)/in/netlist.v
