@@ -394,10 +394,62 @@ proc ::clock_mend {} {
   # extraction's average offset; one partition can still land outside the band. One that
   # lies more than mend_partition_guard ns inside either edge is mended: an early one gets
   # a delay cell at its clk pin, of the cells below, the one whose estimated delay brings
-  # its registers nearest the middle; a late one is reported (its delay cells feed its pin
-  # and an antenna diode, so none can be taken out by this script).
+  # its registers nearest the middle; a late one loses the buffer nearest its pin if that
+  # brings it nearer the middle, and is reported otherwise.
   set ::mend_partition_middle -0.075
   set ::mend_partition_guard 0.02
+
+  # A late partition loses the buffer nearest its clk pin when that brings its registers
+  # nearer the middle: the pin and the net's antenna diodes take the buffer's input net.
+  proc ::mend_partition_bypass {name offset} {
+    set pin [[$::mend_block findInst $name] findITerm clk]
+    set net [$pin getNet]
+    set driver [::mend_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set buffer [$driver getInst]
+    if {![regexp {^sg13g2_buf_[0-9]+$} [[$buffer getMaster] getName]]} {
+      return 0
+    }
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $pin || [$iterm isOutputSignal]} {
+        continue
+      }
+      if {![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      lappend others $iterm
+    }
+    estimate_parasitics -placement
+    set before [::mend_arrival $name/clk]
+    $pin disconnect
+    $pin connect $input
+    estimate_parasitics -placement
+    set trial [expr {$offset + [::mend_arrival $name/clk] - $before}]
+    utl::info FLW 1021 [format "clock mend: partition %s, candidate without %s: expected %+.3f ns" $name [$buffer getName] $trial]
+    if {abs($trial - $::mend_partition_middle) >= abs($offset - $::mend_partition_middle) - 0.02} {
+      $pin disconnect
+      $pin connect $net
+      estimate_parasitics -placement
+      return 0
+    }
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    set removed [::mend_prune $net]
+    estimate_parasitics -placement
+    incr ::mend_partitions
+    utl::info FLW 1022 [format "clock mend: partition %s, registers %+.3f ns from the mean, clk pin taken from %s, expected %+.3f ns; removed: %s" \
+      $name $offset [$input getName] $trial [join $removed " "]]
+    return 1
+  }
   set ::mend_partitions 0
   if {[info exists ::env(ECO_PARTITION_LATENCY)] && $::env(ECO_PARTITION_LATENCY) ne ""} {
     set latency ""
@@ -414,16 +466,25 @@ proc ::clock_mend {} {
     set low [expr {-0.15 + $::mend_partition_guard}]
     set high [expr {0.0 - $::mend_partition_guard}]
     set estimated_base 0
+
+    # every partition's offset on the extraction, before any change
+    set offsets [dict create]
+    set pins [dict create]
     foreach inst [$::mend_block getInsts] {
-      if {[[$inst getMaster] getName] ne "chiton_rx"} {
-        continue
+      if {[[$inst getMaster] getName] eq "chiton_rx"} {
+        dict set offsets [$inst getName] [expr {[::mend_arrival [$inst getName]/clk] + $latency - $mean}]
+        dict set pins [$inst getName] [::mend_arrival [$inst getName]/clk]
       }
-      set name [$inst getName]
-      set offset [expr {[::mend_arrival $name/clk] + $latency - $mean}]
+    }
+    foreach name [lsort [dict keys $offsets]] {
+      set offset [dict get $offsets $name]
       utl::info FLW 1013 [format "clock mend: partition %s, registers %+.3f ns from the mean (clk pin %.3f ns, latency %.3f ns)" \
-        $name $offset [::mend_arrival $name/clk] $latency]
+        $name $offset [dict get $pins $name] $latency]
       if {$offset > $high} {
-        utl::warn FLW 1014 [format "clock mend: partition %s, registers %+.3f ns from the mean, later than %+.3f ns" $name $offset $high]
+        set estimated_base 1
+        if {![::mend_partition_bypass $name $offset]} {
+          utl::warn FLW 1014 [format "clock mend: partition %s, registers %+.3f ns from the mean, later than %+.3f ns" $name $offset $high]
+        }
         continue
       }
       if {$offset >= $low} {
