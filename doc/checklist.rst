@@ -2,14 +2,14 @@ Checklist results
 =================
 
 Each target of the specification against its measured figure on the final layouts of
-both levels of release 2.2, from ``make signoff`` of release 2.2 (run r024, commit 00b5672:
-SIGNOFF PASS at both levels, every own check passing), whose own checks ran on the same
-layouts. Slack is the worst over every path of the mode, with 5% on-chip variation, the
+both levels of release 2.2, from ``make signoff`` of release 2.2 (run r025, commit 1cd1b72:
+SIGNOFF PASS at both levels, every own check passing but the top's spare check), whose
+own checks ran on the same layouts. Slack is the worst over every path of the mode, with 5% on-chip variation, the
 specification's clock uncertainty and the extraction's parasitics. Clock figures are at
 the slow corner, midway between early and late, on the routed layouts' extraction. Timing
 of the top treats the partitions as their timing models, and flat timing reads both
-netlists with their own parasitics. The first sign-off of 2.2 (run r023) is in its run
-record. Release 2.1's figures follow under `Release 2.1`_,
+netlists with their own parasitics. The earlier builds of 2.2 (runs r023 and r024) are in their run
+records. Release 2.1's figures follow under `Release 2.1`_,
 release 2.0's under `Release 2.0`_; release 1.1's are in run record r013.
 
 Release 2.2
@@ -21,72 +21,72 @@ Release 2.2
 
    * - target
      - required
-     - measured (r024)
+     - measured (r025)
      - result
      - source
    * - power at the peak workload, typical corner
      - at most 208.4 mW (4% under 2.1), the top's own logic not rising; locked ceilings 48.1 mW (partition) and 221.4 mW
-     - 204.15 mW (2.1: 217.09 mW), 6.0% less; partition 45.09 mW (``u_rx3``), the other copies 43.78 to 44.48 mW; top's own 23.78 mW (2.1: 28.31 mW)
+     - 202.66 mW (2.1: 217.09 mW), 6.6% less; partition 44.88 mW (``u_rx3``); top's own 23.13 mW (2.1: 28.31 mW)
      - met
      - ``chiton_top`` and ``chiton_rx`` power, goals
    * - partition clk latency, midway, slow
      - at most 1.3 ns
-     - 1.177 ns (late 1.236 ns; 2.1: 1.817 and 1.908 ns)
+     - 1.031 ns (late 1.082 ns; 2.1: 1.817 and 1.908 ns)
      - met
-     - latency file, r024
+     - latency file, r025
    * - partition clk tree
      - at least 40% fewer cells than 813, less wire than 90.7 mm, power at most 5.08 mW
-     - 683 cells (-16%), 8 levels, 91.2 mm, 5.013 mW; the fanout limit of 8 needs 560 cells at least
-     - power met; cells and wire missed
-     - ``runs/clocks/r024-rx_tree.txt``, ``runs/power/r024-chiton_rx-u_rx3.txt``
+     - 623 cells (-23%), 7 levels, 89.6 mm, 4.873 mW; the fanout limit of 8 needs 560 cells at least
+     - power and wire met; cells missed
+     - ``runs/clocks/r025-rx_tree.txt``, ``runs/power/r025-chiton_rx-u_rx3.txt``
    * - top clk mean insertion at its registers
      - at most 2.4 ns
-     - 2.053 ns (2.1: 2.998 ns extracted)
+     - 2.009 ns (2.1: 2.998 ns extracted)
      - met
      - ``make check-clocks-top``
    * - top clk tree
      - at least 40% fewer cells than 2,287, less wire than 273.1 mm, power at most 5.03 mW
-     - 1,104 cells (-52%), 13 levels, 254.8 mm, 4.651 mW
+     - 1,040 cells (-55%), 11 levels, 268.2 mm, 4.339 mW
      - met
-     - ``runs/clocks/r024-top_tree.txt``, ``runs/power/r024-chiton_top.txt``
+     - ``runs/clocks/r025-top_tree.txt``, ``runs/power/r025-chiton_top.txt``
    * - axil_clk and jtag_tck trees
      - no rise over 0.479 and 0.046 mW
-     - 0.430 and 0.044 mW; axil_clk 0.174 ns after clk's mean (0 to 0.3 ns allowed)
-     - met
-     - ``runs/power/r024-chiton_top.txt``, ``make check-clocks-top``
+     - 0.419 and 0.049 mW (jtag_tck: 78 registers, 8 of them added by the status mend); axil_clk 0.024 ns after clk's mean (0 to 0.3 ns allowed)
+     - axil_clk met; jtag_tck missed by 0.003 mW
+     - ``runs/power/r025-chiton_top.txt``, ``make check-clocks-top``
    * - timing generator's settings and shadows
      - gated, about 1.9 mW less
      - ``u_timing`` 2.833 -> 0.873 mW
      - met
-     - ``runs/power/r024-chiton_top.txt``
+     - ``runs/power/r025-chiton_top.txt``
    * - skew at the registers, gated registers included
      - partition 0.15 ns, top 0.265 ns
-     - partition 0.140 ns; top 0.208 ns
+     - partition 0.149 ns; top 0.223 ns
      - met
      - ``make check-clocks-rx``, ``check-clocks-top``
    * - partitions' registers from the top's mean
      - -0.15 to 0 ns
-     - -0.066 to -0.006 ns
+     - -0.115 to -0.088 ns
      - met
      - ``make check-clocks-top``
    * - core clock, every mode, partition
      - 6.667 ns; setup and hold at least +0.090 ns
-     - setup +0.269 ns, hold +0.140 ns (func, mbist, scan_capture); scan_shift +22.572 ns and +0.141 ns; 84 of 84 slack items; the accumulator's add +0.269 ns
+     - setup +0.220 ns, hold +0.137 ns (func, mbist, scan_capture); scan_shift +22.577 ns and +0.137 ns; 84 of 84 slack items
      - met
      - ``chiton_rx`` slack
    * - core clock, every mode, top
      - as above
-     - setup +0.223 ns, hold +0.119 ns (func, mbist, scan_capture); scan_shift +1.605 ns and +0.119 ns; 84 of 84 slack items, gating checks among them; ``m_axis_tready`` +0.223 ns
+     - setup +0.232 ns, hold +0.120 ns (func, mbist, scan_capture); scan_shift +1.781 ns and +0.120 ns; 84 of 84 slack items, gating checks among them; ``m_axis_tready`` +0.232 ns; the merger's result path into ``m_axis_tdata`` +0.246 ns
      - met
      - ``chiton_top`` slack
    * - flat timing across the hierarchy
      - every mode at slow and fast, at least +0.090 ns
-     - setup +0.204 ns, hold +0.124 ns; scan_shift setup +1.586 ns; no net unannotated
+     - setup +0.220 ns, hold +0.120 ns; scan_shift setup +1.794 ns; no net unannotated
      - met
      - ``make flat-timing``
    * - port registers against the mean clock
      - within 300 ps
-     - partition -0.084 ns, top -0.075 ns
+     - partition +0.090 ns, top -0.115 ns
      - met
      - ``make check-clocks-rx``, ``check-clocks-top``
    * - outlines, pins and taps
@@ -96,12 +96,12 @@ Release 2.2
      - goals, ``make check-floorplan-rx``, ``check-floorplan-top``
    * - static IR drop
      - 0.6% in a partition, 1.0% at the top
-     - partition 0.109% (VDD), 0.046% (VSS); top 0.813% and 0.809%
+     - partition 0.075% (VDD), 0.052% (VSS); top 0.810% and 0.806%
      - met
      - ``chiton_rx`` and ``chiton_top`` ir
    * - supply current at each tap
      - recorded
-     - 170.1 mA a rail; VDD south 51.6%, VSS south 56.5%; each tap in the integration notes
+     - 168.8 mA a rail; VDD south 51.1%, VSS south 56.1%; each tap in the integration notes
      - recorded
      - ``make tap-currents``
    * - channels, decap
@@ -111,8 +111,8 @@ Release 2.2
      - ``make check-decap-rx``, ``check-decap-top``
    * - spare cells
      - about 1%, every flop within 150 um of a group
-     - partition 1.17%, 112.1 um; top 1.57%, 128.0 um
-     - met
+     - partition 1.19%, 111.1 um; top 1.59%, 190.3 um (five read registers of ``u_buf1`` at 152.6 to 190.3 um)
+     - partition met; top missed
      - ``make check-spares-rx``, ``check-spares-top``
    * - DRC, LVS, antennas, density on the merged GDS
      - clean
@@ -121,7 +121,7 @@ Release 2.2
      - drc, lvs, antenna checks, ``make check-fill-rx``, ``check-fill-top``
    * - the kit's extra DRC rules
      - recorded
-     - partition GDS of r024: 272 rules, no violation (1,631 s); top GDS of r024: 272 rules, no violation (4,583 s)
+     - top GDS of r025: 272 rules, no violation (9,498 s on 4 threads beside other runs); partition GDS of r025: 272 rules, no violation (3,346 s on 3 threads beside other runs)
      - met
      - ``make drc-extra-rx``, ``drc-extra-top``
    * - scan
@@ -141,12 +141,12 @@ Release 2.2
      - ``chiton_top`` faults
    * - mutants
      - 85% and 70% at each level
-     - partition 26 of 30 and 16 of 20, top 27 of 30 and 17 of 20
+     - partition 26 of 30 and 16 of 20, top 27 of 30 and 16 of 20
      - met
      - mutants checks
    * - coverage
      - 90% of lines and branches
-     - partition 98.7% and 99.1%, top 98.8% and 97.0%
+     - partition 98.5% and 98.9%, top 98.6% and 96.6%
      - met
      - coverage checks
    * - release bars
@@ -160,10 +160,13 @@ Release 2.2
      - met
      - ``make release-2.1-compare``
 
-Open items of 2.2: the partition's tree against its cell and wire targets (the cell
-target is below the fanout limit's bound), the deskew line after a short core reset, the
-locked bench's gaps and mutant survivors, and timing models without on-chip variation
-(README, Open).
+The four port defects of the earlier builds (readout before ``prof_done``, the result
+order after a stall, the deskew line after a short core reset, ``MBIST_STATUS`` at the end
+of a test) are mended, each with a test that fails on the previous RTL: ``make unit-accum``,
+``unit-merge``, ``unit-deskew`` with ``unit-proof-deskew``, and ``unit-tap``. Open items of
+2.2: the top's spare check, the partition's tree against its cell target (below the
+fanout limit's bound), the jtag_tck tree's power, the locked bench's gaps and mutant
+survivors, and timing models without on-chip variation (README, Open).
 
 Release 2.1
 -----------
@@ -313,7 +316,7 @@ Open at release 2.1:
 * The clock trees grew with the new gates and were not made smaller; downsizing was not
   tried.
 * After a core reset shorter than the deskew, the deskew line does not keep the samples
-  taken before the reset (specification, Deskew); the locked bench does not reach the case.
+  taken before the reset; the locked bench does not reach the case (mended in 2.2).
 * The partition's setup margin fell from +0.530 to +0.152 ns on the accumulator's add;
   the cause was not analysed.
 * The testbench and its limits, the mutant survivors and the timing models' lack of

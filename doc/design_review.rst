@@ -446,3 +446,53 @@ timing view existed and so laid out another netlist than ``make signoff``; the v
 now ordered first, covered by the layout hashes of two builds of the same commit (run
 record r024). And run r023's record placed the late control registers behind the north
 readout buffer's gate, where the gate was the south buffer's; r024's record corrects it.
+
+Four defects at the ports of 2.2 were found after run r024, each a case at a level's
+ports that breaks a rule of the interface or the specification. Each was mended at its
+cause in the RTL, and each has a test that fails on the RTL of r024 (run record r025).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - P6
+     - Runs back to back at a partition (P = W = 212, N = 7): a bin above 0 served in the
+       cycles before ``prof_done`` reads zero, because the next run set the half's bin
+       count at the accumulator's first stage.
+     - The bin count changes at the write stage, with the sums.
+     - the accumulator bench's readout rule and its back-to-back section (``make unit-accum``)
+   * - P7
+     - The stream held off while a profile waits: a result that arrives before the stall
+       ends goes out behind the whole profile, and results that arrive during it can be
+       dropped, because the next packet was chosen when the last beat entered the output
+       queue.
+     - The packet is chosen at the output register; results leave the FIFO's head straight
+       into it at each packet boundary, and the queue carries profile beats alone.
+     - the merger bench's stall case and boundary rule under random stalls, the rate at the
+       run rule's least N P, and the proof of equality with 2.1 while no result arrives
+       (``make unit-merge``, ``unit-proof-merge``)
+   * - P8
+     - A core reset of eight cycles before a run at deskew 15: the first result is formed
+       from samples in another order, because the deskew rows shifted towards a parked
+       pointer in reset.
+     - The write pointer has no reset and steps through a reset; its unused value 15 acts
+       as row 0.
+     - the deskew bench compared in every cycle with resets of 1 to 16 edges, and the proof
+       from the start across resets (``make unit-deskew``, ``unit-proof-deskew``)
+   * - P9
+     - A jtag_tck edge between the arrivals of done and passed at the synchronisers
+       captures ``MBIST_STATUS`` = 0x02 (done, not passed).
+     - done rises two clk edges after the other bits and passes one more stage at the TAP,
+       where the other bits are held while done reads 1.
+     - the TAP bench with a delay on each status wire and swept jtag_tck phases
+       (``make unit-tap``)
+
+The new layouts of the mended RTL brought two more findings. With no buffer above the
+partition's read gates that fed them alone, the clock skew mend had no candidate, and the
+partition's spread was 0.169 ns; the mend now also takes such gates. A partition with one
+delay cell too many at its clk pin lay 0.008 ns after the top's mean; the mend now takes
+that cell out. Both are covered by the clock checks of both levels (run record r025).

@@ -59,38 +59,39 @@ late, on the routed layouts' extraction).
 
    * - clock, where
      - 2.1 (r021)
-     - 2.2 (r024)
+     - 2.2 (r025)
    * - clk, top's registers, mean
      - 2.998 ns (3.031 ns on placement estimates)
-     - 2.053 ns
+     - 2.009 ns
    * - clk, partitions' clk pins
      - 1.007 to 1.160 ns
-     - 0.810 to 0.871 ns
+     - 0.864 to 0.890 ns
    * - clk, partition's registers behind its pin (latency file, late / midway)
      - 1.908 / 1.817 ns
-     - 1.236 / 1.177 ns
-   * - clk, partition's timing model, min / max clock tree path
+     - 1.082 / 1.031 ns
+   * - clk, partition's timing model, min / max clock tree path, at the lowest input slew
      - 1.420 / 1.955 ns
-     - 0.875 / 1.233 ns
+     - 0.585 / 1.120 ns
    * - axil_clk, top's registers, mean
      - 2.967 ns
-     - 2.227 ns
+     - 2.034 ns
    * - jtag_tck, top's registers, mean
      - 0.627 ns
-     - 0.435 ns
+     - 0.620 ns
 
 The top balances each partition's clk pin so that the partition's registers arrive from
-0.15 ns before the top's mean to the mean itself (0.006 to 0.066 ns before it in 2.2,
-run r024; the ECO round adds a delay cell at a partition's clk pin where the extracted
-layout puts its registers more than 0.13 ns early, as it did for ``u_rx0``).
+0.15 ns before the top's mean to the mean itself (0.088 to 0.115 ns before it in 2.2,
+run r025; the ECO round adds a delay cell at a partition's clk pin where the extracted
+layout puts its registers more than 0.13 ns early, and takes one out where they lie
+within 0.02 ns of the mean or after it, as it did for ``u_rx2``).
 The shortest clock tree path of the timing models is a memory's, since the memories are
 clocked ahead of the registers. Port registers lie within 300 ps of the mean arrival of
 their clock, from which the port budgets count.
 
-A chip that kept 2.1's balance and now adds the 0.95 ns that clk lost inside the block
+A chip that kept 2.1's balance and now adds the 0.99 ns that clk lost inside the block
 must add it ahead of the axil_clk divider, so that both clocks are delayed alike: the
 constraints time axil_clk lagging clk by 0 to 0.3 ns at the pins and never leading it,
-and a delay on the clk pin alone would make axil_clk lead by up to 0.95 ns.
+and a delay on the clk pin alone would make axil_clk lead by up to 0.99 ns.
 
 Resets
 ------
@@ -221,19 +222,19 @@ The static drop limit is 2% per rail at 1.25 times the peak workload, which is 1
 the workload's power, shared as 0.6% inside a partition and 1.0% in the top's grid.
 TopMetal2 carries power only.
 
-At the peak workload release 2.2 draws 204.2 mW at the typical corner (1.20 V), 170.1 mA
-per rail, with 45.1 mW in the most active partition (``u_rx3``; the four copies draw 43.8
-to 45.1 mW) counted for each of the four, and the rest in the top's own cells and readout
-buffers. At 1.25 times that workload, as the limit states, it is 213 mA. Release 2.1 drew
+At the peak workload release 2.2 draws 202.7 mW at the typical corner (1.20 V), 168.8 mA
+per rail, with 44.9 mW in the most active partition (``u_rx3``) counted for each of the
+four, and the rest in the top's own cells and readout buffers. At 1.25 times that
+workload, as the limit states, it is 211 mA. Release 2.1 drew
 217.1 mW, 180.9 mA per rail, and release 2.0 247.2 mW, 206.0 mA, on the same basis.
-Sign-off's static analysis, fed at the twelve tap points, gives a drop of 0.813% on VDD
-and 0.809% on VSS in the top's grid and 0.109% (VDD), 0.046% (VSS) inside a partition
-(run r024).
+Sign-off's static analysis, fed at the twelve tap points, gives a drop of 0.810% on VDD
+and 0.806% on VSS in the top's grid and 0.075% (VDD), 0.052% (VSS) inside a partition
+(run r025).
 
 Sign-off's IR analysis writes the current in each resistor of the grid but no current for
 each source point. ``make tap-currents`` sums, for each tap, the current in the resistors
 that leave its feed box (20 x 20 um on TopMetal2, on the strap or down a via), and the six
-taps of a rail add up to the rail's current. The table gives the currents of run r024.
+taps of a rail add up to the rail's current. The table gives the currents of run r025.
 
 .. list-table::
    :header-rows: 1
@@ -245,29 +246,29 @@ taps of a rail add up to the rail's current. The table gives the currents of run
      - VSS south, mA
      - VSS north, mA
    * - 1692.16
-     - 31.7
+     - 31.1
      - 29.6
      - 1716.16
-     - 36.2
+     - 35.7
      - 27.3
    * - 1932.16
-     - 28.0
-     - 26.4
+     - 27.5
+     - 26.5
      - 1956.16
-     - 29.8
-     - 23.7
+     - 29.3
+     - 23.9
    * - 2124.16
-     - 28.2
-     - 26.3
+     - 27.7
+     - 26.4
      - 2148.16
-     - 30.2
-     - 22.9
+     - 29.6
+     - 23.1
    * - edge
-     - 87.8 (51.6%)
-     - 82.2 (48.4%)
+     - 86.3 (51.1%)
+     - 82.5 (48.9%)
      - edge
-     - 96.1 (56.5%)
-     - 74.0 (43.5%)
+     - 94.6 (56.1%)
+     - 74.3 (43.9%)
 
 Passing bus
 -----------
@@ -284,7 +285,7 @@ Test access
 
 Scan has eight chains at each level. At the top, chain *i* runs from ``scan_in[i]``
 through the top's segment *i* and then through chain *i* of ``u_rx0`` to ``u_rx3`` to
-``scan_out[i]``, 2,546 to 2,554 flops long (run r024), with lockup latches where a chain crosses a
+``scan_out[i]``, 2,544 to 2,552 flops long (run r025), with lockup latches where a chain crosses a
 level or a clock domain. The tester holds ``test_mode`` at 1 in both scan modes, drives
 ``clk``, ``axil_clk`` and ``jtag_tck`` in phase at the scan rate (25 MHz for shift), holds
 the three resets high, and raises ``scan_en`` only for shift. ``scan_out`` reads 0 while
@@ -294,8 +295,14 @@ Memory test runs from the TAP, in the functional mode: shift ``MBIST_CTRL`` (cod
 into the instruction register and write 1 into its data register. The controller stops
 the runs at a boundary, tests all ten SRAMs with March C- and two data backgrounds, and
 reports in ``MBIST_STATUS`` (code 1001): busy, done, passed and one fault bit for each of
-the five engines. A partition's engine finishes in 5,136 clk
+the five engines. Poll until ``done`` reads 1 and take passed and the fault bits from that
+capture, in which they are final. A partition's engine finishes in 5,136 clk
 cycles on the final netlist.
+
+``jtag_tdo`` has no output enable and reads 0 outside Shift-IR and Shift-DR. To give a
+chip-level TDO pin the inactive state that IEEE 1149.1 asks for, drive it through a
+three-state pad buffer enabled only in those two states, updated on the falling edge of
+TCK, by a TAP state follower of the chip's own or by the chip's TAP controller.
 The instruction codes and the status bits are given in :doc:`interface`.
 
 Views
@@ -311,7 +318,8 @@ written, compares with a rebuild by its layout hash (``scripts/gds_layout_hash.p
 Every view of release 2.2 is new at both levels, and drops into an integration of release
 2.1 once the chip's clock balance is updated (see `Clocks`_): the outlines, pins, supply
 taps and port budgets are 2.1's, and the timing models carry the shorter clock tree paths.
-Release 2.1's views are rebuilt from its commit by ``make release-2.1`` and compared with
+The views of run r025 replace those of runs r023 and r024, whose RTL carried four defects
+at the ports (release notes, Fixed). Release 2.1's views are rebuilt from its commit by ``make release-2.1`` and compared with
 its manifest (``runs/handoff/r021-MANIFEST.txt``) by ``make release-2.1-compare``; in run
 r023 all 26 were the same bytes, and again in r024 as a new user would build it, in a
 clean clone with an empty HOME.

@@ -3,10 +3,8 @@ Chiton-PPD interface
 
 This page gives every port and register of ``chiton_top`` and ``chiton_rx``, and the
 outcome wherever two requests can meet on one address or resource. Cycle numbers count
-rising clk edges as in :doc:`specification`. Releases 2.1 and 2.2 keep every port,
-register and order of events of release 2.0; the one difference inside the partitions, the samples
-that the deskew line keeps through a short core reset, is given under Deskew in
-:doc:`specification`.
+rising clk edges as in :doc:`specification`. Releases 2.1 and 2.2 keep every port and
+register of release 2.0.
 
 Ports of chiton_top
 -------------------
@@ -113,7 +111,8 @@ Ports of chiton_top
      - jtag_tck
      - south
      - IEEE 1149.1 TAP; ``jtag_tdo`` changes on the falling edge of ``jtag_tck``;
-       ``jtag_trst_n`` is asynchronous
+       ``jtag_trst_n`` is asynchronous; ``jtag_tdo`` is a plain output with no enable
+       (see `JTAG TAP`_)
    * - ``test_mode``
      - in
      - 1
@@ -159,7 +158,8 @@ partition's pins at edge *A*, the first cycle after the previous run's last peri
 the first run after ``CTRL.RUN`` is set, *A = E + 4*), and they stay until the next run's
 values arrive. *A* equals the first cycle *T_0* of the run's first period with the
 internal timer and lies at or before it with external triggers, so no cycle between the
-two is inside a period. ``cfg_deskew`` applies from cycle *A* on: the gate register
+two is inside a period. The register rule that follows from *A* is given under
+`Write rules`_. ``cfg_deskew`` applies from cycle *A* on: the gate register
 joins *x[t - d]* with the new *d* for every *t* >= *A*. The partition loads
 ``cfg_enable`` and ``cfg_nco_*`` into its own copies when the flags of cycle *T_0* reach
 its NCO.
@@ -303,6 +303,11 @@ word by counting. A request served in the cycle in which ``prof_done`` is output
 later, reads the newly finished half. The merger therefore ignores every word returned
 for requests that it issued before a ``prof_done`` that ends its copy.
 
+A request served before the first ``prof_done`` after a core reset or a memory test
+returns no defined value. After a core reset such a request reads half 0, which the
+first run is already filling, and after a memory test it reads zeros. The merger never
+issues a request then.
+
 Registers
 ---------
 
@@ -370,7 +375,8 @@ is 0 keep their value. Bits not listed read 0 and ignore writes.
      - ``TRIG_IGNORED``
      - RO
      - 0
-     - [15:0] triggers ignored inside a period, saturating
+     - [15:0] triggers ignored inside a period of a run with external triggers,
+       saturating; with the internal timer triggers are not counted
    * - 0x024
      - ``PROFILE_DROPS``
      - RO
@@ -421,9 +427,18 @@ A write takes effect at the axil_clk edge at which it is accepted. The slave ans
 * Any write to a read-only or unmapped address: refused. A read of an unmapped address
   returns 0 with ``SLVERR``.
 
-``RX_*`` registers may be written at any time. A run uses the values written before its
-first period starts. For a write accepted within the eight clk cycles before a run's
-first period, the order is free: the value takes effect in that run or in the next.
+The rules judge the value that the register would hold after the write, with its byte
+strobes applied, not ``wdata`` alone. While ``RUN`` is 0, for example, a write of
+``CTRL`` with ``wdata[0]`` = 1 and ``wstrb[0]`` = 0 leaves ``RUN`` at 0, so it is taken
+whatever the run rule says.
+
+``RX_*`` registers may be written at any time. A run uses the values written before the
+previous run's last period ended, at edge *A* (see `Ports of chiton_rx`_), or before
+*E* + 4 for the first run after ``CTRL.RUN`` is set. With the internal timer that point
+is the run's first cycle. With external triggers it can lie well before the run's first
+trigger, and a write accepted between the two applies to the run after next. For a write
+accepted within the eight clk cycles before that point, the order is free: the value
+takes effect in the one run or in the next.
 
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -467,13 +482,23 @@ Stream
      - beat *b*: ``{Q sum[31:0], I sum[31:0]}`` of bin *b*
      - 1
 
-``tuser[1:0]`` holds the receiver (0 to 3) and ``tuser[3]`` is 1 on every beat of the
-first packet of a type and receiver that is delivered after one of that type and
-receiver was dropped. Results of one receiver leave in period order, and results that
-reach the merger in the same cycle leave in receiver order. A receiver's profiles leave
-in run order. When the stream is held off, results queue in the 32-entry FIFO and
-profiles wait in their buffers or in their receivers' SRAM halves until the drop rules
-of :doc:`specification` apply.
+``tuser[1:0]`` holds the receiver (0 to 3). ``tuser[3]`` is 1 on every beat of the
+packet that follows a dropped one of the same type and receiver in that receiver's own
+order, which is the first packet after the gap. Older results of that receiver, still in
+the FIFO when the drop occurs, are delivered unmarked ahead of it. A core reset clears a
+pending mark, so the first packet after the reset is not marked. Results of one receiver
+leave in period order, and results that reach the merger in the same cycle leave in
+receiver order. A receiver's profiles leave
+in run order. When the stream is held off, results queue in the 32-entry FIFO, in which a result
+stays until its second beat is loaded onto the port, so a stall keeps 32 results before
+the next is dropped. Profiles wait in their buffers or in their receivers' SRAM halves
+until the drop rules of :doc:`specification` apply. At every packet boundary on the
+stream a waiting result goes out before the next profile, also after a stall.
+
+``rst_n`` is the stream's reset and must reset the stream's receiver too. A core reset
+lowers ``m_axis_tvalid`` with the merger's own reset, so a packet in progress ends
+without ``tlast`` and is lost. AXI4-Stream allows ``tvalid`` to fall before its handshake
+only in reset.
 
 JTAG TAP
 --------
@@ -503,8 +528,25 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
      - 1 bit, captures 0
 
 A rise of ``MBIST_CTRL.RUN`` requests a test; clearing it ends any test in progress.
-After a core reset a test starts only on a new rise. ``MBIST_STATUS`` crosses into the
-TCK domain through synchronisers. Its bits are stable once ``done`` reads 1.
+After a core reset a test starts only on a new rise. ``done`` and ``passed`` hold through
+clearing ``MBIST_CTRL.RUN`` and through Test-Logic-Reset until the next rise. A test
+ended early leaves ``done`` at 0, and a core reset clears the whole status.
+
+``MBIST_STATUS`` crosses into the TCK domain through synchronisers. Its bits are stable
+once ``done`` reads 1. In the clk domain ``done`` rises two edges after the other bits
+have taken their final values, and on the TCK side it passes one synchroniser stage more
+than they do, while they are held for as long as ``done`` reads 1. A capture that reads
+``done`` = 1 therefore holds the final ``busy``, ``passed`` and fault bits. At the end of
+a test ``busy`` falls, and ``passed`` and the fault bits appear, up to two jtag_tck
+cycles before ``done`` reads 1, so a tester polls ``done`` and takes the result from the
+capture in which ``done`` reads 1. After ``jtag_trst_n`` is released, captures at the
+first three rising jtag_tck edges read 0.
+
+``jtag_tdo`` is a plain output with no output enable. It changes on the falling edge of
+``jtag_tck`` and reads 0 outside Shift-IR and Shift-DR, where IEEE 1149.1 asks for an
+inactive TDO. A chip that brings it to a TDO pin must drive that pin through a
+three-state pad buffer enabled only in Shift-IR and Shift-DR, updated on the falling
+edge of TCK, from a TAP state follower of its own or from the chip's TAP controller.
 
 Requests that meet
 ------------------
@@ -519,9 +561,16 @@ Requests that meet
    * - write of a timing register during a run
      - refused with ``SLVERR``
    * - write of an ``RX_*`` register during a run
-     - taken; applies from the next run start (free within eight cycles of it)
+     - taken; applies to the run launched at the end of this run's last period (free
+       within the eight cycles before that end)
    * - ``CTRL.RUN`` cleared during a run
-     - the run completes; no further run starts
+     - the run completes; no further run starts. A clear accepted within the last eight
+       cycles of the run's last period is free: the next run may start, and then
+       completes all *N* periods
+   * - ``CTRL.RUN`` cleared and set again during a run
+     - the next run follows back to back if ``RUN`` reads 1 at the decision point of
+       :doc:`specification` (Timing generator); otherwise the timer stops, and a later
+       set starts a first run at *E* + 4
    * - trigger inside a period
      - ignored and counted; the period keeps its length
    * - MBIST requested during traffic
@@ -530,8 +579,8 @@ Requests that meet
    * - AXI transfer during MBIST
      - taken; ``CTRL.RUN`` = 1 refused while ``STATUS.MBIST_ACTIVE`` is 1
    * - stream held off
-     - results queue (up to 32, then dropped and counted); profiles wait, then drop
-       whole as in :doc:`specification`
+     - results queue (32 kept, counting the one whose first beat waits on the port; then
+       dropped and counted); profiles wait, then drop whole as in :doc:`specification`
    * - readout request while the accumulator uses the SRAM
      - accumulation first; the request is served in the SRAM's next free cycle
    * - ``prof_done`` during a copy

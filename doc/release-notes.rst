@@ -4,19 +4,39 @@ Release notes
 Release 2.2
 -----------
 
-Release 2.2 is release 2.1 with both clock trees rebuilt from a plan. The function, the
-register map, the halfband's 27 taps, the clocks, the port budgets, the outlines, pins and
-supply taps, the testbench and the reference model are those of release 2.1. The clock
-insertion inside the block is shorter: clk reaches the top's registers 2.053 ns after the
-pin at the slow corner (2.998 ns in 2.1), and the partitions' registers 1.177 ns after
-their own pins (1.817 ns). An integration of 2.1 takes 2.2 once the chip's clock balance
-is updated, with any added delay ahead of the axil_clk divider (integration notes,
-Clocks). The release is built from commit 00b5672 (run r024); the first sign-off of 2.2
-(run r023, commit 8a5b0cd) had the same RTL and other layouts.
+Release 2.2 is release 2.1 with both clock trees rebuilt from a plan and four defects at
+the ports mended. The register map, the halfband's 27 taps, the clocks, the port budgets,
+the outlines, pins and supply taps, the testbench and the reference model are those of
+release 2.1. The clock insertion inside the block is shorter: clk reaches the top's
+registers 2.009 ns after the pin at the slow corner (2.998 ns in 2.1), and the
+partitions' registers 1.031 ns after their own pins (1.817 ns). An integration of 2.1
+takes 2.2 once the chip's clock balance is updated, with any added delay ahead of the
+axil_clk divider (integration notes, Clocks). The release is built from commit 1cd1b72
+(run r025). The earlier builds of 2.2, runs r023 (commit 8a5b0cd) and r024 (commit
+00b5672), carry the four defects listed under Fixed, and their views are superseded.
 
-At the workload the block draws 204.15 mW at the typical corner, 170.1 mA a rail, against
-217.09 mW for release 2.1: 6.0% less. The top's static drop falls to 0.813% on VDD and
-0.809% on VSS.
+At the workload the block draws 202.66 mW at the typical corner, 168.8 mA a rail,
+against 217.09 mW for release 2.1. The top's static drop is 0.810% on VDD and
+0.806% on VSS.
+
+Fixed
+~~~~~
+
+- A partition's profile readout read zero above bin 0 when served in the last cycles
+  before ``prof_done`` of a run followed back to back by the next (the next run set the
+  half's bin count too early). The merger abandoned its copy at that ``prof_done``, so no
+  profile on the stream was wrong.
+- After a stall, a result that reached the merger while the stream was held off went out
+  behind the next 256-beat profile instead of at the packet boundary, and results that
+  arrived during that profile could be dropped. Each packet is now chosen at the port. A
+  stall keeps 32 results (it kept up to 35), and a result reaches the stream two edges
+  after ``pip_valid`` instead of six.
+- After a core reset shorter than the deskew (possible from release 2.1 on), a receiver's
+  first samples came from the deskew line in another order. The line now keeps
+  *x[t - d]* across any reset.
+- ``MBIST_STATUS`` could read done without passed (0x02), or with busy still set, for
+  one jtag_tck cycle at the end of a test. done now reads 1 only with the other bits
+  final, so a tester polls done and takes the result from that capture.
 
 Design
 ~~~~~~
@@ -24,13 +44,14 @@ Design
 - Both levels' trees have a trunk with a buffer every 1,000 um, routed on Metal4 and
   Metal5 at double width and spacing, and a skew bound of 0.1 ns in the tree builder; the
   partition's leaves aim at 0.18 ns of slew at slow and the top's at 0.15 ns
-  (specification, Clock trees). The partition's tree has 683 cells in 8 levels (2.1: 813
-  in 26) and draws 5.01 mW (6.78); the top's has 1,104 in 13 (2,287 in 37) and draws
-  4.65 mW (6.71).
-- The ECO round mends the tree on the extracted layout: a gate whose registers come out
-  late takes its clock from above the buffers that pad its input, and a partition whose
-  registers come out early gets a delay cell at its clk pin (specification, Skew mend).
-  The registers of the top spread over 0.208 ns, the partition's over 0.140 ns.
+  (specification, Clock trees). The partition's tree has 623 cells (2.1: 813)
+  and draws 4.87 mW (6.78); the top's has 1,040 (2,287) and draws
+  4.34 mW (6.71).
+- The ECO round mends the tree on the extracted layout: a late gate takes its clock from
+  an earlier net, an early partition gets a delay cell at its clk pin and a late one loses
+  the buffer at its pin (specification, Skew mend). The registers of the top spread over
+  0.223 ns, the partition's over 0.149 ns. The round repairs setup to 0.2 ns at
+  both levels.
 - No clock gate is clocked by another. The accumulator's readout gate, the boxcar's result
   gate and the readout buffers' read gates take clk with the product of both enables, and
   each readout buffer has a gate of its own beside its memory.
@@ -44,21 +65,27 @@ Design
 Verification
 ~~~~~~~~~~~~
 
-The four reworked units (accumulator, boxcar, merger with the memory wrapper, timing
-generator) are compared with release 2.1's in unit benches (``make units``, four-state and
-two-state), each failing on a wrong input (``make units-selftest``). The boxcar and the
-timing generator are proved equal to 2.1's by k-induction; for the accumulator and the
-merger, whose memories cannot be compared, the proofs show that the read and readout
-clocks equal 2.1's gate chains at every edge (``make unit-proofs``). The twelve testbench
+The reworked units are checked in unit benches (``make units``, four-state and two-state),
+each failing on a wrong input (``make units-selftest``). The boxcar and the timing
+generator are compared with release 2.1's cycle by cycle and proved equal by
+k-induction. The accumulator's outputs are compared with 2.1's, and its profile data
+with the readout rule. The merger is compared with 2.1's while no result arrives
+(proved by k-induction in that case) and otherwise checked against the stream's rules at
+its ports. The deskew line is compared with release 2.0's shift register in every cycle
+and proved equal from the start across any resets. The TAP with the memory-test
+controller has a bench of its own with a delay on each status wire. Each of the four
+mends has a test that fails on the previous RTL (run record r025). The twelve testbench
 runs and the four-state run pass.
 
 Open
 ~~~~
 
-The partition's tree misses its cell and wire targets (683 cells against 488, which the
-fanout limit of 8 puts below reach; 91.2 against 90.7 mm). Its power target (5.08 mW) and
-the top's skew bound (0.265 ns), missed in run r023, are met in run r024 (run record
-r024).
+The top's spare check fails on five read registers of ``u_buf1`` (152.6 to 190.3 um from
+the nearest spare group, limit 150 um), so the release is not signed off by the project's
+own definition, although sign-off passes at both levels. The partition's tree misses its
+cell target (623 cells against 488, which the fanout limit of 8 puts below reach), and the
+jtag_tck tree draws 0.049 mW against 2.1's 0.046 mW with the eight registers that the
+status mend added (run record r025).
 
 Release 2.1
 -----------
@@ -84,10 +111,8 @@ Design
   clock gates, and the pairs read both banks in sample order. The halfband drops from
   22.41 to 18.42 mW a partition.
 - The deskew line is a circular buffer of 15 rows, one written per edge through its own
-  gate, with the rows shifting during a core reset so that samples taken while the reset
-  is held keep their order. The deskew unit drops from 2.73 to 1.52 mW. After a core reset
-  shorter than the deskew, the samples taken before the reset are not kept (specification,
-  Deskew).
+  gate. The deskew unit drops from 2.73 to 1.52 mW. Its behaviour after a short core
+  reset is listed under release 2.2, Fixed.
 - Seven register banks whose load enable is low on most of the workload's edges are
   clocked through a gate in place of their hold multiplexer: in each partition the NCO's
   run copies, the boxcar's period results and the accumulator's readout register; at the
@@ -104,7 +129,7 @@ Verification
 
 The reworked deskew and halfband units are compared with release 2.0's in unit benches
 (``make units``, four-state and two-state, 240,000 and 110,000 compared cycles) and proved
-equal by k-induction (``make unit-proofs``), the deskew with its reset exception. Each
+equal by k-induction (``make unit-proofs``). Each
 bench fails on a wrong input (``make units-selftest``). The twelve testbench runs and the
 four-state run pass, and the mutant and coverage figures are those of 2.0.
 

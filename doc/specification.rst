@@ -10,10 +10,10 @@ four receivers, the AXI4-Lite register file, the result merger with two readout
 buffers and a 64-bit AXI4-Stream output, memory BIST with a JTAG TAP, and two pipeline
 stages of a neighbouring calibration engine's 144-bit bus.
 
-This page describes release 2.1, the speed grade for converters of 150 MS/s with its power
-recovered. Its function, register map, sizing, ports, outlines and clocks are those of
-release 2.0 (see `Changes in 2.1`_), and release 2.0's are those of release 1.1, which runs
-at 133.33 MHz (see `Changes in 2.0`_).
+This page describes release 2.2, the speed grade for converters of 150 MS/s with its clock
+network rebuilt. Its register map, sizing, ports, outlines and clocks are those of release
+2.1 (see `Changes in 2.2`_ and `Changes in 2.1`_), and release 2.0's are those of release
+1.1, which runs at 133.33 MHz (see `Changes in 2.0`_).
 
 Ports, registers and the order of events at every port are specified in
 :doc:`interface`. Clocking and reset rules for the integrator are in
@@ -151,9 +151,11 @@ bypass ahead of the register, a scan flop would drive the partition's reset, and
 through it would reset the partition in the middle of the shift.
 
 An AXI reset (``axil_rst_n`` low) is synchronised by ``cell_sync`` and applied
-synchronously on axil_clk, two edges after ``axil_rst_n`` falls. It returns the register
-file to its defaults and drops any transfer in progress without a response. The slave
-accepts no transfer from that edge until two axil_clk edges after ``axil_rst_n`` rises.
+synchronously on axil_clk. Counting axil_clk edges from the fall of ``axil_rst_n``, the
+slave raises no ready after the second edge, and the register file returns to its
+defaults and any transfer in progress is dropped without a response at the third.
+Counting from the rise, the slave raises a ready at the third edge at the earliest and
+takes a transfer at the fourth.
 The running core is not disturbed: receivers see settings only through shadow registers
 in the clk domain, which are loaded at the start of each averaging run. Because
 ``CTRL.RUN`` returns to 0, the run in progress completes and no new run starts.
@@ -225,12 +227,15 @@ Skew mend
   odd read gate came out 0.114 ns late on the extracted layout at the 0.18 ns aim, where the
   estimate after the tree had it 0.030 ns late. The ECO round therefore mends the tree on
   the extraction (``flow/scripts/clock_mend.tcl``). A gate whose registers lie more than
-  0.08 ns after the level's mean takes its clock from above the buffers that pad its
-  input, and a partition whose registers lie more than 0.13 ns before the top's mean
-  gets a delay cell at its clk pin (one within 0.02 ns of the band's late edge is
-  reported, not mended). Each candidate is judged by the
-  difference that it makes to the placement estimate, applied to the extracted arrival,
-  and is refused if it moves another register by more than 0.02 ns.
+  0.06 ns after the level's mean takes its clock from above the buffers that pad its
+  input. A gate with no such buffer, whose driver also clocks other loads, may take its
+  clock from the net above that driver, directly or through a new buffer, or have the
+  driver made one or two sizes larger. A partition whose registers lie more than 0.13 ns
+  before the top's mean gets a delay cell at its clk pin, and one within 0.02 ns of the
+  band's late edge, or after it, loses the buffer that drives its pin. Each candidate is
+  judged by the difference that it makes to the placement estimate, applied to the
+  extracted arrival, and is refused if it moves another register more than 0.02 ns
+  further from the mean.
 
 The top balances its own registers to the partitions' registers, with the partitions'
 latency read from the latency file of their routed layout
@@ -264,14 +269,12 @@ uses the run's own deskew.
 
 The delay line is a circular buffer of 15 rows of 16 bits. One row is written at each
 clk edge, through a clock gate of its own, and the output reads the row *d* samples back
-(``sample_in`` itself for *d* = 0). The write pointer rests at row 0 during a core reset,
-and then every row is clocked and the rows shift towards row 0, so the samples taken
-while the reset is held keep their order. A sample taken before the last assertion of
-the partition's reset is not kept: in the first *d* cycles after a reset shorter than *d*
-cycles, *s[t]* is a sample from before the reset in another order. A run can start no
-earlier than four edges after a register write, which the slave accepts only after the
-core reset has been released, so only runs with a deskew above the reset's length plus
-four cycles can see it.
+(``sample_in`` itself for *d* = 0). The write pointer has no reset and steps on at every
+edge, a core reset included, so the rows keep their order and *s[t] = x[t - d]* holds in
+every cycle of a run, across a core reset of any length. The pointer's unused value 15,
+which only power-up can leave, writes row 0 and steps on as row 0 does. The deskew and
+the read pointer are reset, so the line outputs ``sample_in`` while the core reset is
+held.
 
 NCO
 ~~~
@@ -369,7 +372,9 @@ that the run accumulates into. The first repetition (period) of a run writes the
 sign-extended sample, and later repetitions add to it, modulo 2^32, so no clear pass is
 needed. A run has at most 2^14 repetitions, so the 32-bit sums of 18-bit samples cannot
 overflow. Each half records how many bins the first repetition of its run wrote (its
-bin count). Decimated outputs with *k* >= 256 feed the boxcar alone.
+bin count). The count changes at the write stage, with the sums, so a run that starts
+while readout still reads its half (until ``prof_done`` of the run before) does not
+change what that readout returns. Decimated outputs with *k* >= 256 feed the boxcar alone.
 
 Bin *b* of half *h* lies in SRAM *b[0]* (``u_ram_even`` for even bins, ``u_ram_odd``
 for odd) at address *{h, b[7:1]}*, as the word *{Q sum[31:0], I sum[31:0]}*.
@@ -451,8 +456,15 @@ Runs follow each other while ``CTRL.RUN`` is 1, each loading fresh shadow copies
 receiver's ping-pong half alternates over the runs in which that receiver takes part,
 starting at 0 after a core reset, so a run in which a receiver is disabled never hands
 it the half that the merger may still be copying. A run that
-has started always completes all *N* periods. When ``CTRL.RUN`` is cleared, the timer
-stops at the next run boundary; a run waiting for its first trigger is not started.
+has started always completes all *N* periods.
+
+Whether another run follows is decided from ``CTRL.RUN`` as it reads at the second clk
+edge before the first cycle after a run's last period. If it reads 1 there, the next run
+is launched back to back, whatever clears and sets of ``RUN`` the run saw before. A clear
+taken at either of the last two edges therefore lets the next run start, and that run
+completes all *N* periods. If ``RUN`` reads 0 there, the timer stops, and a later set
+starts a first run at *T_0 = E + 4*. With external triggers, a run waiting for its first
+trigger is not started once ``RUN`` reads 0.
 
 Result merger
 -------------
@@ -463,16 +475,25 @@ result is a two-beat packet: I, then Q, each sign-extended to 64 bits. A profile
 the receiver and the packet type, and marks a packet that follows a dropped one.
 
 Results wait in a 32-entry FIFO, which holds every result of a 256-beat packet at the
-shortest period. At each packet boundary a waiting result goes out first; otherwise the
-oldest full readout buffer streams out. When a receiver reports a finished profile, the
+shortest period. At each packet boundary on the stream a waiting result goes out first;
+otherwise the oldest full readout buffer streams out. The choice is made at the output
+register. Profile beats are read ahead from the streaming buffer through the memory and
+its read register into a five-beat queue, which carries profile beats alone. A result's
+two beats go from the FIFO's head straight into the output register whenever the port
+stands at a packet boundary (no beat held, or the held beat ends its packet), ahead of
+any queued profile beat, and the result leaves the FIFO when its second beat is loaded.
+A queued profile therefore waits behind results that arrive during a stall, and the
+queue keeps the stream at one beat per cycle across every boundary. When a receiver reports a finished profile, the
 merger copies it into a free readout buffer (``u_buf0`` or ``u_buf1``) by bin number,
 requesting bins in the order 0, 2, 1, 3, and so on, and streams the buffer once it is
 full. Profiles of several receivers are copied in receiver order.
 
 A profile that has not been copied when its receiver finishes the next run is dropped
 whole and counted in ``PROFILE_DROPS``; a copy in progress is abandoned. A result that
-finds the FIFO full is dropped whole and counted in ``RESULT_DROPS``. The next packet of
-the same type from the same receiver is then marked. Nothing is delivered corrupted.
+finds the FIFO full is dropped whole and counted in ``RESULT_DROPS``. The packet that
+follows the dropped one in the same receiver's own order of that type, the first after
+the gap, is then marked. Older results of that receiver already in the FIFO leave
+unmarked ahead of it. A core reset clears a pending mark. Nothing is delivered corrupted.
 
 With ``m_axis_tready`` held high, one run delivers four profiles in 5 x 256 cycles (the
 first buffer fill and four streams, copies overlapping streams) plus two beats per
@@ -504,6 +525,9 @@ Latencies are counted in clk edges, with cycles numbered as in `Data path of a r
    * - accumulator read of a bin
      - write of its new sum into the same SRAM
      - three cycles
+   * - ``pip_valid`` at a partition's pin, stream idle
+     - the result's first beat on ``m_axis_tdata``
+     - two edges
    * - ``cal_in``
      - ``cal_out``
      - two edges
@@ -520,8 +544,14 @@ Latencies are counted in clk edges, with cycles numbered as in `Data path of a r
      - core reset released in the partitions
      - four clk edges
    * - ``axil_rst_n`` falling
-     - register file reset
-     - two axil_clk edges
+     - no ready raised
+     - from the second axil_clk edge
+   * - ``axil_rst_n`` falling
+     - register file and responses reset
+     - the third axil_clk edge
+   * - ``axil_rst_n`` rising
+     - first transfer taken
+     - the fourth axil_clk edge
 
 The data path's latencies are those of release 1.1. Release 2.0 adds one clk edge to the
 partitions' core reset alone, at assertion and at release.
@@ -675,8 +705,8 @@ Release 2.1 draws 217.09 mW at the workload with the most active partition copy
 the top's static drop falls with the current to 0.862% on VDD and 0.858% on VSS, under
 the 0.9% aim (run r021). Release 2.2 draws 203.57 mW on the same basis, with both clock
 trees rebuilt and the timing generator's settings gated, and its drop is 0.813% and 0.810%
-(run r023); as signed off again in run r024 it draws 204.15 mW, with a drop of 0.813% and
-0.809%.
+(run r023). Built with the four port defects mended (run r025), it draws 202.66 mW, with
+a drop of 0.810% and 0.806%.
 
 Size
 ----
@@ -752,8 +782,9 @@ fell 0.11 ns short of the 6.667 ns period, with ripple carries in the halfband's
 RTL freeze
 ----------
 
-The RTL of release 2.2 is frozen at commit 6e6cdfc with release 2.0's outlines, pins and
-supply taps. The RTL of release 2.1 is frozen at commit d6b34a3 with release 2.0's
+The RTL of release 2.2 is frozen at commit fdb8269 with release 2.0's outlines, pins and
+supply taps. It is the RTL of its first freeze (commit 6e6cdfc) with four defects at the
+ports mended (see `Changes in 2.2`_). The RTL of release 2.1 is frozen at commit d6b34a3 with release 2.0's
 outlines, which the limits of 2.1 and 2.2 hold exactly as die-area goals. The RTL of release 2.0 was frozen with the
 outlines below. Both are fixed in their flow
 configurations (``DIE_AREA`` and ``CORE_AREA``), and the floorplan scripts only report the
@@ -813,6 +844,25 @@ sources at both levels. Release 1.1 stays buildable from its commit
 Changes in 2.2
 --------------
 
+* Four defects at the ports, present in the first builds of 2.2 (runs r023 and r024), are
+  mended in the RTL:
+
+  - the accumulator sets a half's bin count at its write stage, so a request served in
+    the cycles before ``prof_done`` no longer reads zero above bin 0 (see
+    `Profile accumulator`_);
+  - the merger chooses each packet at its output register, so at every packet boundary
+    on the stream a waiting result goes out before the next profile, also after a stall
+    (see `Result merger`_); a stall keeps 32 results, where it kept up to 35, and a result
+    reaches the port two edges after ``pip_valid`` instead of six;
+  - the deskew line's write pointer steps through a core reset, so *s[t] = x[t - d]*
+    holds across a reset of any length (see `Deskew`_); release 2.1 lost the samples
+    taken before a reset shorter than the deskew;
+  - ``MBIST_STATUS`` reads ``done`` only with the other bits final (see
+    :doc:`interface`, JTAG TAP).
+* The clock skew mend of the ECO round (see `Skew mend`_) also takes gates with no
+  buffer of their own above them, and a buffer out of a late partition's clk pin, and the
+  ECO round repairs setup to 0.2 ns at both levels.
+
 * Both clock trees are built to the plan of `Clock trees`_: a trunk on Metal4 and Metal5 at
   double width and spacing with a buffer every 1,000 um, every clock gate at the centre of
   its registers, and a skew bound of 0.1 ns in the tree builder.
@@ -847,8 +897,6 @@ Changes in 2.1
   unchanged.
 * The partition's activity instance for power is ``u_rx3``, the most active copy at the
   workload, in place of ``u_rx0``.
-* After a core reset shorter than the deskew, the first samples of the deskew line are
-  not those taken before the reset (see `Deskew`_).
 * The function, the register map, ``HB_TAPS`` (27), the clocks, the port budgets, the
   outlines, pins and supply taps, the testbench and the reference model are those of 2.0.
   The data path's latencies are unchanged.

@@ -389,3 +389,21 @@ main figures with it.
      - 0
      - 0
      - release 2.2
+   * - :doc:`r025-release-2.2`
+     - chiton_rx
+     - make signoff, SIGNOFF PASS, the port defects mended, tree 4.873 mW, spread 0.149 ns
+     - +0.220
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - release 2.2
+   * - :doc:`r025-release-2.2`
+     - chiton_top
+     - make signoff, SIGNOFF PASS, 202.66 mW, clk insertion 2.009 ns, spread 0.223 ns; spare check missed (190.3 um)
+     - +0.232
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - release 2.2
