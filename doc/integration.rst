@@ -370,6 +370,13 @@ by its layout hash where the bytes differ.
      - ``constraints/LEVEL/MODE.sdc`` for func, mbist, scan_shift and scan_capture
      -
 
+The deskew line's write pointer (``u_deskew.write_row`` in each partition) has no reset,
+so a four-state simulation of either netlist must give it a value from 0 to 15 at time
+zero; otherwise every result and profile of a receiver with a deskew above 0 reads
+unknown. In silicon any power-up value serves (:doc:`specification`, section Deskew), and
+an RTL simulation resolves the pointer through its update, so only a gate-level
+simulation needs the value.
+
 Each timing model is written in a session with only its own corner loaded, from the
 final constraints without the driving cell on the clock port, and with the final
 extraction, whose capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast

@@ -5,15 +5,16 @@ Release 2.2
 -----------
 
 Release 2.2 is release 2.1 with both clock trees rebuilt from a plan and four defects at
-the ports mended. The register map, the halfband's 27 taps, the clocks, the port budgets,
-the outlines, pins and supply taps, the testbench and the reference model are those of
-release 2.1. The clock insertion inside the block is shorter: clk reaches the top's
-registers 2.009 ns after the pin at the slow corner (2.998 ns in 2.1), and the
-partitions' registers 1.031 ns after their own pins (1.817 ns). An integration of 2.1
-takes 2.2 once the chip's clock balance is updated, with any added delay ahead of the
-axil_clk divider (integration notes, Clocks). The release is built from commit 1cd1b72
-(run r025). The earlier builds of 2.2, runs r023 (commit 8a5b0cd) and r024 (commit
-00b5672), carry the four defects listed under Fixed, and their views are superseded.
+the ports mended. The register map, the halfband's 27 taps, the clocks, the port
+budgets, the outlines, pins and supply taps and the reference model are those of release
+2.1, and the testbench is 2.1's with its stall run requiring the 32 results that a stall
+keeps. The clock insertion inside the block is shorter: clk reaches the top's registers
+2.009 ns after the pin at the slow corner (2.998 ns in 2.1), and the partitions'
+registers 1.031 ns after their own pins (1.817 ns). An integration of 2.1 takes 2.2 once
+the chip's clock balance is updated, with any added delay ahead of the axil_clk divider
+(integration notes, Clocks). The release is built from commit 1cd1b72 (run r025). The
+earlier builds of 2.2, runs r023 (commit 8a5b0cd) and r024 (commit 00b5672), carry the
+four defects listed under Fixed, and their views are superseded.
 
 At the workload the block draws 202.66 mW at the typical corner, 168.8 mA a rail,
 against 217.09 mW for release 2.1. The top's static drop is 0.810% on VDD and

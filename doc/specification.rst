@@ -553,8 +553,11 @@ Latencies are counted in clk edges, with cycles numbered as in `Data path of a r
      - first transfer taken
      - the fourth axil_clk edge
 
-The data path's latencies are those of release 1.1. Release 2.0 adds one clk edge to the
-partitions' core reset alone, at assertion and at release.
+The rows from a sample, a trigger, the timing generator's flags, ``CTRL.RUN``, the
+accumulator's read and ``cal_in`` give release 1.1's latencies. The four rows of ``rst_n``
+give them with the one clk edge that release 2.0 added to the partitions' core reset, at
+assertion and at release. The row of ``pip_valid`` is release 2.2's: a result took six
+edges before the merger's mend (see `Changes in 2.2`_).
 
 Memory test
 -----------
@@ -875,9 +878,8 @@ Changes in 2.2
   ``u_settings_gate`` and ``u_shadow_gate`` in place of their hold multiplexers.
 * The clock insertion at the ports is shorter. The integration notes give each clock's
   insertion at both levels.
-* The function, the register map, ``HB_TAPS`` (27), the clocks, the port budgets, the
-  outlines, pins and supply taps, the testbench and the reference model are those of 2.1.
-  The data path's latencies are unchanged.
+* The register map, ``HB_TAPS`` (27), the clocks, the port budgets, the outlines, pins and
+  supply taps and the reference model are those of 2.1.
 
 Changes in 2.1
 --------------
