@@ -4,7 +4,7 @@
 # with every cell on its final site, each flop farther than SPARE_REACH from every group's
 # centre gets a group of its own: the six cells go into the free sites of a row nearest
 # the flop, so that no placed cell moves, and the group's flop joins the scan chain just
-# ahead of the nearest flop of the same clock.
+# ahead of the nearest flop of the same clock, in the netlist and in the chain file.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -189,6 +189,38 @@ proc ::spare_reach_clock {net} {
   return {}
 }
 
+# the chain file that the scan checks follow: the spare flop takes the position of the
+# flop it goes ahead of, and the rest of that chain moves one place on. The file holds
+# names as the database gives them, so its lines are split, never read as Tcl lists.
+proc ::spare_reach_chain_file {next_name spare_name clock} {
+  set path $::env(SCAN_CHAIN_FILE)
+  set file [open $path]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set out [list [lindex $lines 0]]
+  set chain ""
+  set at -1
+  foreach line [lrange $lines 1 end] {
+    set words [split $line " "]
+    if {$chain eq "" && [lindex $words 2] eq $next_name} {
+      set chain [lindex $words 0]
+      set at [lindex $words 1]
+      lappend out [join [list $chain $at $spare_name $clock] " "]
+    }
+    if {$chain ne "" && [lindex $words 0] eq $chain && [lindex $words 1] >= $at} {
+      lset words 1 [expr {[lindex $words 1] + 1}]
+    }
+    lappend out [join $words " "]
+  }
+  if {$chain eq ""} {
+    utl::error FLW 1036 "$next_name is not in $path"
+  }
+  set file [open $path w]
+  puts $file [join $out "\n"]
+  close $file
+  return [list $chain $at]
+}
+
 set added 0
 set group $last_group
 while {[llength $far]} {
@@ -252,9 +284,11 @@ while {[llength $far]} {
   [$spare_flop findITerm Q] connect $output
   [$next findITerm SCD] disconnect
   [$next findITerm SCD] connect $output
+  lassign [::spare_reach_chain_file [$next getName] [$spare_flop getName] $::env(SPARE_CLOCK)] chain position
   incr added
-  utl::info FLW 1034 [format "spare group %d at (%.2f, %.2f) for %s, %.1f um from the nearest group; chained ahead of %s" \
-    $group [expr {double($px) / $micron}] [expr {double($py) / $micron}] [$flop getName] [expr {$distance / $micron}] [$next getName]]
+  utl::info FLW 1034 [format "spare group %d at (%.2f, %.2f) for %s, %.1f um from the nearest group; chain %d at %d, ahead of %s" \
+    $group [expr {double($px) / $micron}] [expr {double($py) / $micron}] [$flop getName] [expr {$distance / $micron}] \
+    $chain $position [$next getName]]
   set far [::spare_reach_far $flops $reach]
 }
 global_connect
