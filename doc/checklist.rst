@@ -2,13 +2,13 @@ Checklist results
 =================
 
 Each target of the specification against its measured figure on the final layouts of
-both levels of release 2.2, from ``make signoff`` of release 2.2 (run r025, commit 1cd1b72:
-SIGNOFF PASS at both levels, every own check passing but the top's spare check), whose
-own checks ran on the same layouts. Slack is the worst over every path of the mode, with 5% on-chip variation, the
+both levels of release 2.2, from ``make signoff`` of release 2.2 (run r027, commit 859edc6:
+SIGNOFF PASS at both levels, every own check passing), whose own checks ran on the same
+layouts. The partition's layout is the same bytes as in run r025. Slack is the worst over every path of the mode, with 5% on-chip variation, the
 specification's clock uncertainty and the extraction's parasitics. Clock figures are at
 the slow corner, midway between early and late, on the routed layouts' extraction. Timing
 of the top treats the partitions as their timing models, and flat timing reads both
-netlists with their own parasitics. The earlier builds of 2.2 (runs r023 and r024) are in their run
+netlists with their own parasitics. The earlier builds of 2.2 (runs r023 to r025) are in their run
 records. Release 2.1's figures follow under `Release 2.1`_,
 release 2.0's under `Release 2.0`_; release 1.1's are in run record r013.
 
@@ -21,52 +21,52 @@ Release 2.2
 
    * - target
      - required
-     - measured (r025)
+     - measured (r027)
      - result
      - source
    * - power at the peak workload, typical corner
      - at most 208.4 mW (4% under 2.1), the top's own logic not rising; locked ceilings 48.1 mW (partition) and 221.4 mW
-     - 202.66 mW (2.1: 217.09 mW), 6.6% less; partition 44.88 mW (``u_rx3``); top's own 23.13 mW (2.1: 28.31 mW)
+     - 202.38 mW (2.1: 217.09 mW), 6.8% less; partition 44.88 mW (``u_rx3``); top's own 22.85 mW (2.1: 28.31 mW)
      - met
      - ``chiton_top`` and ``chiton_rx`` power, goals
    * - partition clk latency, midway, slow
      - at most 1.3 ns
      - 1.031 ns (late 1.082 ns; 2.1: 1.817 and 1.908 ns)
      - met
-     - latency file, r025
+     - latency file, r027
    * - partition clk tree
      - at least 40% fewer cells than 813, less wire than 90.7 mm, power at most 5.08 mW
      - 623 cells (-23%), 7 levels, 89.6 mm, 4.873 mW; the fanout limit of 8 needs 560 cells at least
      - power and wire met; cells missed
-     - ``runs/clocks/r025-rx_tree.txt``, ``runs/power/r025-chiton_rx-u_rx3.txt``
+     - ``runs/clocks/r027-rx_tree.txt``, ``runs/power/r027-chiton_rx-u_rx3.txt``
    * - top clk mean insertion at its registers
      - at most 2.4 ns
-     - 2.009 ns (2.1: 2.998 ns extracted)
+     - 2.058 ns (2.1: 2.998 ns extracted)
      - met
      - ``make check-clocks-top``
    * - top clk tree
      - at least 40% fewer cells than 2,287, less wire than 273.1 mm, power at most 5.03 mW
-     - 1,040 cells (-55%), 11 levels, 268.2 mm, 4.339 mW
+     - 986 cells (-57%), 11 levels, 261.0 mm, 4.071 mW
      - met
-     - ``runs/clocks/r025-top_tree.txt``, ``runs/power/r025-chiton_top.txt``
+     - ``runs/clocks/r027-top_tree.txt``, ``runs/power/r027-chiton_top.txt``
    * - axil_clk and jtag_tck trees
      - no rise over 0.479 and 0.046 mW
-     - 0.419 and 0.049 mW (jtag_tck: 78 registers, 8 of them added by the status mend); axil_clk 0.024 ns after clk's mean (0 to 0.3 ns allowed)
-     - axil_clk met; jtag_tck missed by 0.003 mW
-     - ``runs/power/r025-chiton_top.txt``, ``make check-clocks-top``
+     - 0.355 and 0.038 mW; axil_clk 0.108 ns after clk's mean (0 to 0.3 ns allowed)
+     - met
+     - ``runs/power/r027-chiton_top.txt``, ``make check-clocks-top``
    * - timing generator's settings and shadows
      - gated, about 1.9 mW less
-     - ``u_timing`` 2.833 -> 0.873 mW
+     - ``u_timing`` 2.833 -> 0.869 mW
      - met
-     - ``runs/power/r025-chiton_top.txt``
+     - ``runs/power/r027-chiton_top.txt``
    * - skew at the registers, gated registers included
      - partition 0.15 ns, top 0.265 ns
-     - partition 0.149 ns; top 0.223 ns
+     - partition 0.149 ns; top 0.247 ns
      - met
      - ``make check-clocks-rx``, ``check-clocks-top``
    * - partitions' registers from the top's mean
      - -0.15 to 0 ns
-     - -0.115 to -0.088 ns
+     - -0.132 to -0.020 ns
      - met
      - ``make check-clocks-top``
    * - core clock, every mode, partition
@@ -76,17 +76,17 @@ Release 2.2
      - ``chiton_rx`` slack
    * - core clock, every mode, top
      - as above
-     - setup +0.232 ns, hold +0.120 ns (func, mbist, scan_capture); scan_shift +1.781 ns and +0.120 ns; 84 of 84 slack items, gating checks among them; ``m_axis_tready`` +0.232 ns; the merger's result path into ``m_axis_tdata`` +0.246 ns
+     - setup +0.362 ns (``u_buf1``'s read data into ``read_data[17]``), hold +0.129 ns (func, mbist, scan_capture); scan_shift +1.667 ns and +0.129 ns; 84 of 84 slack items, gating checks among them
      - met
      - ``chiton_top`` slack
    * - flat timing across the hierarchy
      - every mode at slow and fast, at least +0.090 ns
-     - setup +0.220 ns, hold +0.120 ns; scan_shift setup +1.794 ns; no net unannotated
+     - setup +0.220 ns, hold +0.129 ns; scan_shift setup +1.683 ns; no net unannotated
      - met
      - ``make flat-timing``
    * - port registers against the mean clock
      - within 300 ps
-     - partition +0.090 ns, top -0.115 ns
+     - partition +0.090 ns, top -0.132 ns
      - met
      - ``make check-clocks-rx``, ``check-clocks-top``
    * - outlines, pins and taps
@@ -96,12 +96,12 @@ Release 2.2
      - goals, ``make check-floorplan-rx``, ``check-floorplan-top``
    * - static IR drop
      - 0.6% in a partition, 1.0% at the top
-     - partition 0.075% (VDD), 0.052% (VSS); top 0.810% and 0.806%
+     - partition 0.075% (VDD), 0.052% (VSS); top 0.808% and 0.805%
      - met
      - ``chiton_rx`` and ``chiton_top`` ir
    * - supply current at each tap
      - recorded
-     - 168.8 mA a rail; VDD south 51.1%, VSS south 56.1%; each tap in the integration notes
+     - 168.6 mA a rail; VDD south 51.2%, VSS south 56.0%; each tap in the integration notes
      - recorded
      - ``make tap-currents``
    * - channels, decap
@@ -111,8 +111,8 @@ Release 2.2
      - ``make check-decap-rx``, ``check-decap-top``
    * - spare cells
      - about 1%, every flop within 150 um of a group
-     - partition 1.19%, 111.1 um; top 1.59%, 190.3 um (five read registers of ``u_buf1`` at 152.6 to 190.3 um)
-     - partition met; top missed
+     - partition 1.19%, 111.1 um; top 1.65%, 126.7 um
+     - met
      - ``make check-spares-rx``, ``check-spares-top``
    * - DRC, LVS, antennas, density on the merged GDS
      - clean
@@ -121,7 +121,7 @@ Release 2.2
      - drc, lvs, antenna checks, ``make check-fill-rx``, ``check-fill-top``
    * - the kit's extra DRC rules
      - recorded
-     - top GDS of r025: 272 rules, no violation (9,498 s on 4 threads beside other runs); partition GDS of r025: 272 rules, no violation (3,346 s on 3 threads beside other runs)
+     - top GDS of r027 (run on r026's, the same bytes): 272 rules, no violation (8,073 s on 4 threads beside other runs); partition GDS of r025, the same bytes as r027's: 272 rules, no violation (3,346 s on 3 threads)
      - met
      - ``make drc-extra-rx``, ``drc-extra-top``
    * - scan
@@ -141,7 +141,7 @@ Release 2.2
      - ``chiton_top`` faults
    * - mutants
      - 85% and 70% at each level
-     - partition 26 of 30 and 16 of 20, top 27 of 30 and 16 of 20
+     - partition 26 of 30 and 16 of 20, top 27 of 30 and 17 of 20
      - met
      - mutants checks
    * - coverage
@@ -164,9 +164,9 @@ The four port defects of the earlier builds (readout before ``prof_done``, the r
 order after a stall, the deskew line after a short core reset, ``MBIST_STATUS`` at the end
 of a test) are mended, each with a test that fails on the previous RTL: ``make unit-accum``,
 ``unit-merge``, ``unit-deskew`` with ``unit-proof-deskew``, and ``unit-tap``. Open items of
-2.2: the top's spare check, the partition's tree against its cell target (below the
-fanout limit's bound), the jtag_tck tree's power, the locked bench's gaps and mutant
-survivors, and timing models without on-chip variation (README, Open).
+2.2: the partition's tree against its cell target (below the fanout limit's bound), the
+locked bench's gaps and mutant survivors, and timing models without on-chip variation
+(README, Open).
 
 Release 2.1
 -----------

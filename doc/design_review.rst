@@ -496,3 +496,11 @@ partition's read gates that fed them alone, the clock skew mend had no candidate
 partition's spread was 0.169 ns; the mend now also takes such gates. A partition with one
 delay cell too many at its clk pin lay 0.008 ns after the top's mean; the mend now takes
 that cell out. Both are covered by the clock checks of both levels (run record r025).
+
+The layout of the mended RTL (run r025) brought one more finding. The spare groups were
+laid after the first global placement, by the flops' positions then, and five read
+registers of the south-east readout buffer settled along their capture band later, 152.6
+to 190.3 um from the nearest group (limit 150 um). Each level now gives, after detailed
+placement, every flop beyond 140 um a group of its own in free sites nearby, so that no
+placed cell moves and the clock tree is built over the new flop; covered by the spare and
+scan checks of both levels (run record r027).

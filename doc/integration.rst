@@ -59,13 +59,13 @@ late, on the routed layouts' extraction).
 
    * - clock, where
      - 2.1 (r021)
-     - 2.2 (r025)
+     - 2.2 (r027)
    * - clk, top's registers, mean
      - 2.998 ns (3.031 ns on placement estimates)
-     - 2.009 ns
+     - 2.058 ns
    * - clk, partitions' clk pins
      - 1.007 to 1.160 ns
-     - 0.864 to 0.890 ns
+     - 0.896 to 1.008 ns
    * - clk, partition's registers behind its pin (latency file, late / midway)
      - 1.908 / 1.817 ns
      - 1.082 / 1.031 ns
@@ -74,16 +74,17 @@ late, on the routed layouts' extraction).
      - 0.585 / 1.120 ns
    * - axil_clk, top's registers, mean
      - 2.967 ns
-     - 2.034 ns
+     - 2.167 ns
    * - jtag_tck, top's registers, mean
      - 0.627 ns
-     - 0.620 ns
+     - 0.473 ns
 
 The top balances each partition's clk pin so that the partition's registers arrive from
-0.15 ns before the top's mean to the mean itself (0.088 to 0.115 ns before it in 2.2,
-run r025; the ECO round adds a delay cell at a partition's clk pin where the extracted
-layout puts its registers more than 0.13 ns early, and takes one out where they lie
-within 0.02 ns of the mean or after it, as it did for ``u_rx2``).
+0.15 ns before the top's mean to the mean itself (0.020 to 0.132 ns before it in 2.2,
+run r027; the ECO round adds a buffer at a partition's clk pin where the extracted layout
+puts its registers more than 0.13 ns early, as it did for ``u_rx0`` and ``u_rx2``, and
+takes the cell at a late partition's pin out where that brings its registers nearer the
+middle of the band).
 The shortest clock tree path of the timing models is a memory's, since the memories are
 clocked ahead of the registers. Port registers lie within 300 ps of the mean arrival of
 their clock, from which the port budgets count.
@@ -222,19 +223,19 @@ The static drop limit is 2% per rail at 1.25 times the peak workload, which is 1
 the workload's power, shared as 0.6% inside a partition and 1.0% in the top's grid.
 TopMetal2 carries power only.
 
-At the peak workload release 2.2 draws 202.7 mW at the typical corner (1.20 V), 168.8 mA
+At the peak workload release 2.2 draws 202.4 mW at the typical corner (1.20 V), 168.6 mA
 per rail, with 44.9 mW in the most active partition (``u_rx3``) counted for each of the
 four, and the rest in the top's own cells and readout buffers. At 1.25 times that
 workload, as the limit states, it is 211 mA. Release 2.1 drew
 217.1 mW, 180.9 mA per rail, and release 2.0 247.2 mW, 206.0 mA, on the same basis.
-Sign-off's static analysis, fed at the twelve tap points, gives a drop of 0.810% on VDD
-and 0.806% on VSS in the top's grid and 0.075% (VDD), 0.052% (VSS) inside a partition
-(run r025).
+Sign-off's static analysis, fed at the twelve tap points, gives a drop of 0.808% on VDD
+and 0.805% on VSS in the top's grid and 0.075% (VDD), 0.052% (VSS) inside a partition
+(run r027).
 
 Sign-off's IR analysis writes the current in each resistor of the grid but no current for
 each source point. ``make tap-currents`` sums, for each tap, the current in the resistors
 that leave its feed box (20 x 20 um on TopMetal2, on the strap or down a via), and the six
-taps of a rail add up to the rail's current. The table gives the currents of run r025.
+taps of a rail add up to the rail's current. The table gives the currents of run r027.
 
 .. list-table::
    :header-rows: 1
@@ -250,13 +251,13 @@ taps of a rail add up to the rail's current. The table gives the currents of run
      - 29.6
      - 1716.16
      - 35.7
-     - 27.3
+     - 27.2
    * - 1932.16
      - 27.5
-     - 26.5
+     - 26.4
      - 1956.16
      - 29.3
-     - 23.9
+     - 23.8
    * - 2124.16
      - 27.7
      - 26.4
@@ -264,11 +265,11 @@ taps of a rail add up to the rail's current. The table gives the currents of run
      - 29.6
      - 23.1
    * - edge
-     - 86.3 (51.1%)
-     - 82.5 (48.9%)
+     - 86.2 (51.2%)
+     - 82.4 (48.8%)
      - edge
-     - 94.6 (56.1%)
-     - 74.3 (43.9%)
+     - 94.5 (56.0%)
+     - 74.1 (44.0%)
 
 Passing bus
 -----------
@@ -285,7 +286,7 @@ Test access
 
 Scan has eight chains at each level. At the top, chain *i* runs from ``scan_in[i]``
 through the top's segment *i* and then through chain *i* of ``u_rx0`` to ``u_rx3`` to
-``scan_out[i]``, 2,544 to 2,552 flops long (run r025), with lockup latches where a chain crosses a
+``scan_out[i]``, 2,544 to 2,552 flops long (run r027), with lockup latches where a chain crosses a
 level or a clock domain. The tester holds ``test_mode`` at 1 in both scan modes, drives
 ``clk``, ``axil_clk`` and ``jtag_tck`` in phase at the scan rate (25 MHz for shift), holds
 the three resets high, and raises ``scan_en`` only for shift. ``scan_out`` reads 0 while
@@ -318,8 +319,9 @@ written, compares with a rebuild by its layout hash (``scripts/gds_layout_hash.p
 Every view of release 2.2 is new at both levels, and drops into an integration of release
 2.1 once the chip's clock balance is updated (see `Clocks`_): the outlines, pins, supply
 taps and port budgets are 2.1's, and the timing models carry the shorter clock tree paths.
-The views of run r025 replace those of runs r023 and r024, whose RTL carried four defects
-at the ports (release notes, Fixed). Release 2.1's views are rebuilt from its commit by ``make release-2.1`` and compared with
+The views of run r027 replace those of runs r023 and r024, whose RTL carried four defects
+at the ports (release notes, Fixed), and of run r025, whose top left five registers
+beyond the spare groups' reach. Release 2.1's views are rebuilt from its commit by ``make release-2.1`` and compared with
 its manifest (``runs/handoff/r021-MANIFEST.txt``) by ``make release-2.1-compare``; in run
 r023 all 26 were the same bytes, and again in r024 as a new user would build it, in a
 clean clone with an empty HOME.

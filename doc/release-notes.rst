@@ -9,16 +9,17 @@ the ports mended. The register map, the halfband's 27 taps, the clocks, the port
 budgets, the outlines, pins and supply taps and the reference model are those of release
 2.1, and the testbench is 2.1's with its stall run requiring the 32 results that a stall
 keeps. The clock insertion inside the block is shorter: clk reaches the top's registers
-2.009 ns after the pin at the slow corner (2.998 ns in 2.1), and the partitions'
+2.058 ns after the pin at the slow corner (2.998 ns in 2.1), and the partitions'
 registers 1.031 ns after their own pins (1.817 ns). An integration of 2.1 takes 2.2 once
 the chip's clock balance is updated, with any added delay ahead of the axil_clk divider
-(integration notes, Clocks). The release is built from commit 1cd1b72 (run r025). The
+(integration notes, Clocks). The release is built from commit 859edc6 (run r027). The
 earlier builds of 2.2, runs r023 (commit 8a5b0cd) and r024 (commit 00b5672), carry the
-four defects listed under Fixed, and their views are superseded.
+four defects listed under Fixed, and run r025 (commit 1cd1b72) left five registers of the
+top beyond the spare groups' reach; their views are superseded.
 
-At the workload the block draws 202.66 mW at the typical corner, 168.8 mA a rail,
-against 217.09 mW for release 2.1. The top's static drop is 0.810% on VDD and
-0.806% on VSS.
+At the workload the block draws 202.38 mW at the typical corner, 168.6 mA a rail,
+against 217.09 mW for release 2.1. The top's static drop is 0.808% on VDD and
+0.805% on VSS.
 
 Fixed
 ~~~~~
@@ -46,12 +47,12 @@ Design
   Metal5 at double width and spacing, and a skew bound of 0.1 ns in the tree builder; the
   partition's leaves aim at 0.18 ns of slew at slow and the top's at 0.15 ns
   (specification, Clock trees). The partition's tree has 623 cells (2.1: 813)
-  and draws 4.87 mW (6.78); the top's has 1,040 (2,287) and draws
-  4.34 mW (6.71).
+  and draws 4.87 mW (6.78); the top's has 986 (2,287) and draws
+  4.07 mW (6.71).
 - The ECO round mends the tree on the extracted layout: a late gate takes its clock from
   an earlier net, an early partition gets a delay cell at its clk pin and a late one loses
   the buffer at its pin (specification, Skew mend). The registers of the top spread over
-  0.223 ns, the partition's over 0.149 ns. The round repairs setup to 0.2 ns at
+  0.247 ns, the partition's over 0.149 ns. The round repairs setup to 0.2 ns at
   both levels.
 - No clock gate is clocked by another. The accumulator's readout gate, the boxcar's result
   gate and the readout buffers' read gates take clk with the product of both enables, and
@@ -60,6 +61,9 @@ Design
   hold multiplexers; the timing generator drops from 2.83 to 0.87 mW.
 - Each gate is placed at the centre of its registers, or beside the memory that it clocks,
   and held there while the tree is built.
+- After detailed placement, each level gives every flop that lies beyond the spare
+  groups' reach a group of its own in free sites nearby, chained into the scan chain
+  beside it; every flop of the top lies within 126.7 um of a group.
 - A clean ``make final-top`` synthesizes the top against the partition's timing view, as
   ``make signoff`` does; before, it synthesized the top first, against no view.
 
@@ -81,12 +85,8 @@ runs and the four-state run pass.
 Open
 ~~~~
 
-The top's spare check fails on five read registers of ``u_buf1`` (152.6 to 190.3 um from
-the nearest spare group, limit 150 um), so the release is not signed off by the project's
-own definition, although sign-off passes at both levels. The partition's tree misses its
-cell target (623 cells against 488, which the fanout limit of 8 puts below reach), and the
-jtag_tck tree draws 0.049 mW against 2.1's 0.046 mW with the eight registers that the
-status mend added (run record r025).
+The partition's tree misses its cell target: 623 cells against 488, which the fanout
+limit of 8 puts below reach (run record r027).
 
 Release 2.1
 -----------

@@ -708,8 +708,8 @@ Release 2.1 draws 217.09 mW at the workload with the most active partition copy
 the top's static drop falls with the current to 0.862% on VDD and 0.858% on VSS, under
 the 0.9% aim (run r021). Release 2.2 draws 203.57 mW on the same basis, with both clock
 trees rebuilt and the timing generator's settings gated, and its drop is 0.813% and 0.810%
-(run r023). Built with the four port defects mended (run r025), it draws 202.66 mW, with
-a drop of 0.810% and 0.806%.
+(run r023). Built with the four port defects mended and every flop within reach of a
+spare group (run r027), it draws 202.38 mW, with a drop of 0.808% and 0.805%.
 
 Size
 ----
@@ -865,6 +865,10 @@ Changes in 2.2
 * The clock skew mend of the ECO round (see `Skew mend`_) also takes gates with no
   buffer of their own above them, and a buffer out of a late partition's clk pin, and the
   ECO round repairs setup to 0.2 ns at both levels.
+* After detailed placement each level gives every flop farther than 140 um from a spare
+  group a group of its own, in free sites beside it, its flop chained ahead of the nearest
+  scan flop of the same clock; the groups laid after the first global placement no longer
+  decide alone where the spares stand.
 
 * Both clock trees are built to the plan of `Clock trees`_: a trunk on Metal4 and Metal5 at
   double width and spacing with a buffer every 1,000 um, every clock gate at the centre of

@@ -407,3 +407,30 @@ main figures with it.
      - 0
      - 0
      - release 2.2
+   * - :doc:`r027-release-2.2`
+     - chiton_top
+     - r026: make signoff of df58241, SIGNOFF PASS at both levels, spare check met (126.7 um), the top's scan check failed (spare flop missing from the chain file)
+     - +0.362
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - release 2.2
+   * - :doc:`r027-release-2.2`
+     - chiton_rx
+     - make signoff, SIGNOFF PASS, layout the same bytes as r025's
+     - +0.220
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - release 2.2
+   * - :doc:`r027-release-2.2`
+     - chiton_top
+     - make signoff, SIGNOFF PASS, every own check passing; spares 126.7 um, 202.38 mW, clk insertion 2.058 ns, spread 0.247 ns
+     - +0.362
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - release 2.2

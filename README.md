@@ -14,7 +14,7 @@ of a passing 144-bit calibration bus.
 ![routed top level](doc/images/chiton_top_routed.png)
 ![cells of the top level](doc/images/chiton_top_cells.png)
 
-The pictures show the routed top level of release 2.2 (run r025, drawn by
+The pictures show the routed top level of release 2.2 (run r027, drawn by
 `make layout-pictures`): on the left the four partitions in the west column with the
 TopMetal2 supply straps across them and the TopMetal1 bridges in the channels between
 them, the top's own column on the east with its TopMetal1 straps and the supply taps at
@@ -31,72 +31,65 @@ its clock arrival from blue (earliest) to red (latest). The static drop of the t
 ([VDD](doc/images/chiton_top_ir_vdd.png), [VSS](doc/images/chiton_top_ir_vss.png), full
 colour at 1.0%) and of the partition ([VDD](doc/images/chiton_rx_ir_vdd.png),
 [VSS](doc/images/chiton_rx_ir_vss.png), full colour at 0.6%) is drawn from sign-off's IR
-output of r025 by `make ir-pictures`.
+output of r027 by `make ir-pictures`.
 
 ## Status
 
-**Release 2.2 is built again with four defects at its ports mended, and gives SIGNOFF PASS
-at both levels. One own check fails: the top's spare-cell check, on five read registers
-of the south-east readout buffer that stand 152.6 to 190.3 um from the nearest spare
-group (limit 150 um). By the project's definition the release is therefore not signed
-off.** One `make signoff JOBS=10 SIGNOFF_FLAGS=--record` in a clean clone of commit
-1cd1b72 with an empty build (run r025) built both levels from the sources and gave
-SIGNOFF PASS at `chiton_rx` (29 checks) and at `chiton_top` (31 checks) in 5,254 s, with
-every own check passing but `check-spares-top`. Sign-off's release bars in the same clone:
-SIGNOFF PASS at `chiton_rx` (30 checks, record 15 of 15) and at `chiton_top` (32 checks,
-record 16 of 16). No sign-off item is
-pending. The [checklist](doc/checklist.rst) gives every target with its figure, and the
-[release notes](doc/release-notes.rst) what changed.
+**Release 2.2 is signed off.** One `make signoff JOBS=10 SIGNOFF_FLAGS=--record` in a
+clean clone of commit 859edc6 with an empty build (run r027) built both levels from the
+sources and gave SIGNOFF PASS at `chiton_rx` (29 checks) and at `chiton_top` (31 checks)
+in 4,853 s, with every own check passing. Sign-off's release bars in the same clone:
+SIGNOFF PASS at `chiton_rx` (30 checks, record 15 of 15, 1,987 s) and at `chiton_top` (32 checks, record 16 of 16, 3,443 s). No sign-off item is pending. The [checklist](doc/checklist.rst) gives every
+target with its figure, and the [release notes](doc/release-notes.rst) what changed.
 
-The four defects, each mended at its cause in the RTL with a test that fails on the
-previous RTL: a partition's profile readout read zero above bin 0 in the cycles before
-`prof_done` when runs followed back to back; after a stall a waiting result went out
-behind the next profile instead of at the packet boundary; the deskew line lost its order
-after a core reset shorter than the deskew; and `MBIST_STATUS` could read done without
-passed for one jtag_tck cycle. The RTL of release 2.2 is now frozen at commit fdb8269
-(see [the specification](doc/specification.rst), section RTL freeze). The new layouts
-also took three changes to the flow (run record r025): the clock skew mend takes gates
-with no padding of their own and a buffer out of a late partition's clk pin, and the ECO
-round repairs setup to 0.2 ns at both levels. A fourth, spare groups beside the top's
-capture bands, cleared the spare check but spread the top's clk registers over 0.303 ns;
-it was reverted (commit 3a57cc6, reverted in 5b0bd2a, so `make signoff` builds r025's
-layouts). Commits after 5b0bd2a add records and documents. Runs are recorded in
-[runs/](runs/runs.rst) and excerpted in [runs/signoff/](runs/signoff/). Figures below are
-of run r025 against release 2.1's (r021, and r022 for its clock trees); those of r023 and
-r024, the earlier builds of 2.2 with the four defects, are in their run records.
+Release 2.2 mends four defects at the ports of its first builds, each at its cause in the
+RTL with a test that fails on the previous RTL: a partition's profile readout read zero
+above bin 0 in the cycles before `prof_done` when runs followed back to back; after a
+stall a waiting result went out behind the next profile instead of at the packet
+boundary; the deskew line lost its order after a core reset shorter than the deskew; and
+`MBIST_STATUS` could read done without passed for one jtag_tck cycle. The RTL of release
+2.2 is frozen at commit fdb8269 (see [the specification](doc/specification.rst), section
+RTL freeze). The flow's clock skew mend takes gates with no padding of their own and a
+buffer out of a late partition's clk pin, the ECO round repairs setup to 0.2 ns at both
+levels, and after detailed placement each level gives any flop beyond the spare groups'
+reach a group of its own (run records r025 and r027). Commits after 859edc6 add records
+and documents. Runs are recorded in [runs/](runs/runs.rst) and excerpted in
+[runs/signoff/](runs/signoff/). Figures below are of run r027 against release 2.1's (r021,
+and r022 for its clock trees); those of the earlier builds of 2.2 are in their run records.
 
-| target | specification | 2.2 (r025) | 2.1 (r021, r022) | source |
+| target | specification | 2.2 (r027) | 2.1 (r021, r022) | source |
 |---|---|---|---|---|
 | core clock | 150 MHz | 6.667 ns | 6.667 ns | design.json, constraints |
-| power at the peak workload | at most 208.4 mW (4% under 2.1), the top's own logic not rising; locked ceilings 48.1 mW a partition, 221.4 mW | **202.66 mW**, 168.8 mA a rail; 44.88 mW a partition (`u_rx3`); top's own 23.13 mW | 217.09 mW, 180.9 mA; 47.20 mW; 28.31 mW | `chiton_top` power, r025 |
+| power at the peak workload | at most 208.4 mW (4% under 2.1), the top's own logic not rising; locked ceilings 48.1 mW a partition, 221.4 mW | **202.38 mW**, 168.6 mA a rail; 44.88 mW a partition (`u_rx3`); top's own 22.85 mW | 217.09 mW, 180.9 mA; 47.20 mW; 28.31 mW | `chiton_top` power, r027 |
 | partition clk latency, midway, slow | at most 1.3 ns | **1.031 ns** (1.082 ns late) | 1.817 ns (1.908 ns) | latency file |
 | partition clk tree | at least 40% fewer cells, less wire, power at most 5.08 mW | 623 cells (-23%), 7 levels, **89.6 mm**, **4.873 mW**; cells **missed** (the fanout limit allows 560 cells at least) | 813, 26, 90.7 mm, 6.776 mW | `runs/clocks/`, `runs/power/` |
-| top clk insertion at its registers | at most 2.4 ns | **2.009 ns**; axil_clk 2.034 ns (+0.024 ns), jtag_tck 0.620 ns | 2.998 ns extracted (3.031 ns on estimates) | `make check-clocks-top` |
-| top clk tree | at least 40% fewer cells, less wire, power at most 5.03 mW | 1,040 cells (-55%), 11 levels, 268.2 mm, 4.339 mW | 2,287, 37, 273.1 mm, 6.711 mW | `runs/clocks/`, `runs/power/` |
-| axil_clk and jtag_tck trees | no rise | 0.419 mW; jtag_tck 0.049 mW, **missed** by 0.003 mW (78 registers, 8 of them added by the status mend) | 0.479 and 0.046 mW | `runs/power/` |
-| skew at the registers, gated ones included | partition 0.15 ns, top 0.265 ns | partition **0.149 ns**, top **0.223 ns** | 0.210 ns, 0.306 ns (extracted) | `make check-clocks-rx`, `check-clocks-top` |
-| partitions' registers from the top's mean | -0.15 to 0 ns | -0.115 to -0.088 ns | -0.141 to -0.030 ns | `make check-clocks-top` |
+| top clk insertion at its registers | at most 2.4 ns | **2.058 ns**; axil_clk 2.167 ns (+0.108 ns), jtag_tck 0.473 ns | 2.998 ns extracted (3.031 ns on estimates) | `make check-clocks-top` |
+| top clk tree | at least 40% fewer cells, less wire, power at most 5.03 mW | 986 cells (-57%), 11 levels, 261.0 mm, 4.071 mW | 2,287, 37, 273.1 mm, 6.711 mW | `runs/clocks/`, `runs/power/` |
+| axil_clk and jtag_tck trees | no rise | 0.355 mW; jtag_tck 0.038 mW | 0.479 and 0.046 mW | `runs/power/` |
+| skew at the registers, gated ones included | partition 0.15 ns, top 0.265 ns | partition **0.149 ns**, top **0.247 ns** | 0.210 ns, 0.306 ns (extracted) | `make check-clocks-rx`, `check-clocks-top` |
+| partitions' registers from the top's mean | -0.15 to 0 ns | -0.132 to -0.020 ns | -0.141 to -0.030 ns | `make check-clocks-top` |
 | timing, partition | setup at slow, hold at fast, all four modes, +0.090 ns margin | setup +0.220 ns, hold +0.137 ns; 84 of 84 slack items | +0.152 ns, +0.125 ns | `chiton_rx` |
-| timing, top | as above | setup +0.232 ns, hold +0.120 ns; `m_axis_tready` +0.232 ns; the result path into `m_axis_tdata` +0.246 ns; 84 of 84 | +0.241 ns, +0.106 ns | `chiton_top` |
-| flat timing across the hierarchy | every mode at both corners | setup +0.220 ns, hold +0.120 ns; scan_shift +1.794 ns; no net unannotated | +0.152 ns, +0.106 ns | `make flat-timing` |
-| port registers against the mean clock | within 300 ps | partition +0.090 ns, top -0.115 ns | +0.063 ns, +0.184 ns | `make check-clocks-rx`, `check-clocks-top` |
-| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.075% (VDD), 0.052% (VSS); top 0.810% and 0.806% | 0.068%, 0.862% | ir checks |
-| supply taps | 2.1's positions; currents recorded | 2.1's; VDD 51.1% and VSS 56.1% through the south taps | 51.7%, 56.5% | `make tap-currents` |
+| timing, top | as above | setup +0.362 ns (`u_buf1`'s read data), hold +0.129 ns; 84 of 84 | +0.241 ns, +0.106 ns | `chiton_top` |
+| flat timing across the hierarchy | every mode at both corners | setup +0.220 ns, hold +0.129 ns; scan_shift +1.683 ns; no net unannotated | +0.152 ns, +0.106 ns | `make flat-timing` |
+| port registers against the mean clock | within 300 ps | partition +0.090 ns, top -0.132 ns | +0.063 ns, +0.184 ns | `make check-clocks-rx`, `check-clocks-top` |
+| static IR drop | 0.6% in a partition, 1.0% at the top | partition 0.075% (VDD), 0.052% (VSS); top 0.808% and 0.805% | 0.068%, 0.862% | ir checks |
+| supply taps | 2.1's positions; currents recorded | 2.1's; VDD 51.2% and VSS 56.0% through the south taps | 51.7%, 56.5% | `make tap-currents` |
 | outlines | 2.1's, as die-area goals | 1614.72 x 661.50 um and 2335.20 x 2782.08 um; channels 30.00 um | the same | goals, `make check-decap-top` |
 | logic cells | | 14,575 a partition, 12,198 in the top, 70,498 in all | 14,825, 12,848, 72,148 | size checks |
 | throughput | four 150 MS/s streams (598 input samples per us) | 599.9 | 599.9 | bench `workload` |
-| DRC, LVS, antennas, density, decap | clean on the merged GDS; every gap | clean at both levels; no gap; the kit's extra rules on r025's top GDS: 272 rules, no violation (on the partition's GDS: 272 rules, no violation) | clean; extra rules clean | drc, lvs checks, `make drc-extra-rx` |
-| spare cells | about 1%, every flop within 150 um | partition 1.19%, 111.1 um; top 1.59%, **190.3 um: missed** | 1.16%, 1.34% | `make check-spares-rx`, `check-spares-top` |
+| DRC, LVS, antennas, density, decap | clean on the merged GDS; every gap | clean at both levels; no gap; the kit's extra rules on r027's top GDS: 272 rules, no violation (on the partition's GDS, r025's bytes: 272 rules, no violation) | clean; extra rules clean | drc, lvs checks, `make drc-extra-rx` |
+| spare cells | about 1%, every flop within 150 um | partition 1.19%, 111.1 um; top 1.65%, 126.7 um | 1.16%, 1.34% | `make check-spares-rx`, `check-spares-top` |
 | MBIST, scan | all ten SRAMs from the TAP; eight chains a level | pass on both final netlists, status 0x06 | pass | `make check-mbist-*`, `check-scan-*` |
-| mutants, faults | 85% and 70%; the faults of `DROPPED` | partition 26 of 30 and 16 of 20, top 27 of 30 and 16 of 20; faults 6 of 6 | 26/30 16/20, 26/30 18/20 | mutants, faults checks |
+| mutants, faults | 85% and 70%; the faults of `DROPPED` | partition 26 of 30 and 16 of 20, top 27 of 30 and 17 of 20; faults 6 of 6 | 26/30 16/20, 26/30 18/20 | mutants, faults checks |
 | coverage | 90% of lines and branches | partition 98.5% and 98.9%, top 98.6% and 96.6% | 98.7/99.1%, 98.8/97.0% | coverage checks |
 
 Closed in 2.2: 2.1's trees measured before the rebuild (r022); the trunk on Metal4 and
 Metal5 at double width and spacing; no gate clocked by another; the timing generator's
 settings and shadows behind their gates; the partition's tree power and wire, the top's
-register spread, the partitions' band and both setup margins, each met on r025's layouts
-with the mend and ECO settings above; the integration notes with the new insertion of
-each clock; release 2.1 rebuilt from its commit and equal to r021's views (r023, and as a
+register spread, the partitions' band and both setup margins, each met on r027's layouts
+with the mend and ECO settings above; spare groups within 150 um of every flop at both
+levels, and the jtag_tck tree under 2.1's power; the integration notes with the new
+insertion of each clock; release 2.1 rebuilt from its commit and equal to r021's views (r023, and as a
 new user in r024). The four port defects are mended (release notes, Fixed), and the
 interface and specification now state the stall's kept results, readout before the first
 `prof_done`, the AXI reset's edges, the packet that a drop marks, `MBIST_STATUS` after a
@@ -106,21 +99,13 @@ timer, the stream at a core reset, marks across a core reset, and `jtag_tdo` out
 shift states.
 
 Open:
-- the top's spare check: five read registers of `u_buf1` lie 152.6 to 190.3 um from the
-  nearest spare group (limit 150 um). The groups are placed after the first global
-  placement, and the read registers settle along their memory's capture band later.
-  Groups beside the bands cleared it (126.3 um) but the layout built from them spread the
-  top's clk registers over 0.303 ns and put axil_clk 0.023 ns ahead of clk, and no time
-  was left for another layout (run record r025);
 - the partition's clk tree has 623 cells against the target of 488 (the kit's fanout
   limit of 8 on clock nets needs 560 at least);
-- the jtag_tck tree draws 0.049 mW against 2.1's 0.046 mW: the status mend added eight
-  registers to its 70;
 - the bench is locked: `PROFILE_DROPS` is not driven to saturation, the rise of `DROPPED`
-  is checked only to within 8 to 16 cycles, the twelve runs take 41 to 73 s in sign-off,
-  over the 40 s at which it notes that gate-level and mutant checks grow slow, and its
-  stall run's comments still give the merger's old figures of kept results;
-- the mutant survivors remain (partition 4 of 30 and 4 of 20, top 3 of 30 and 4 of 20),
+  is checked only to within 8 to 16 cycles, and the runs take 51 s (partition) and 74 s
+  (top) in sign-off, over the 40 s at which it notes that gate-level and mutant checks
+  grow slow;
+- the mutant survivors remain (partition 4 of 30 and 4 of 20, top 3 of 30 and 3 of 20),
   among them the partition's bin count left without reset, whose effect lies only in
   readout before the first `prof_done`, which has no defined value; the bench is locked,
   so no test was added;
@@ -130,35 +115,36 @@ Open:
   reset after time zero; the locked bench passes);
 - the timing models carry no on-chip variation (see the [integration notes](doc/integration.rst)).
 
-Each of these is in the [checklist](doc/checklist.rst) and the run record r025.
+Each of these is in the [checklist](doc/checklist.rst) and the run records r025 and r027.
 
 ## Release 2.2
 
-Release 2.2 is built from commit 1cd1b72 (run r025); its earlier builds, r023 (commit
-8a5b0cd) and r024 (commit 00b5672), carry the four port defects and are superseded. It
+Release 2.2 is built from commit 859edc6 (run r027); its earlier builds, r023 (commit
+8a5b0cd) and r024 (commit 00b5672), carry the four port defects, and r025 (commit
+1cd1b72) misses the spare-cell target at the top; all three are superseded. It
 drops into an integration of 2.1 once the chip's clock balance is updated:
 
 - **Outlines, pins, taps, port budgets:** those of 2.1.
-- **Clock insertion (slow corner):** clk reaches the top's registers 2.009 ns after the
-  pin (2.1: 2.998 ns extracted), the partitions' pins at 0.864 to 0.890 ns, and the
-  partitions' registers 1.031 ns behind their pins (2.1: 1.817 ns); axil_clk 2.034 ns
-  (2.1: 2.967 ns), jtag_tck 0.620 ns (0.627 ns). Any delay that the chip adds to match
+- **Clock insertion (slow corner):** clk reaches the top's registers 2.058 ns after the
+  pin (2.1: 2.998 ns extracted), the partitions' pins at 0.896 to 1.008 ns, and the
+  partitions' registers 1.031 ns behind their pins (2.1: 1.817 ns); axil_clk 2.167 ns
+  (2.1: 2.967 ns), jtag_tck 0.473 ns (0.627 ns). Any delay that the chip adds to match
   2.1's balance must go ahead of the axil_clk divider, because the constraints time
   axil_clk lagging clk by 0 to 0.3 ns and never leading it (see the
   [integration notes](doc/integration.rst)).
-- **Power:** 202.7 mW at the workload, 168.8 mA a rail (2.1: 217.1 mW and 180.9 mA),
-  51.1% (VDD) and 56.1% (VSS) through the south taps. The top's static drop is 0.810%.
+- **Power:** 202.4 mW at the workload, 168.6 mA a rail (2.1: 217.1 mW and 180.9 mA),
+  51.2% (VDD) and 56.0% (VSS) through the south taps. The top's static drop is 0.808%.
 - **Function:** the ports and registers of 2.1. The order of events changes where the
   four defects were mended (release notes, Fixed): a stall keeps 32 results, a result
   reaches the stream two edges after its `pip_valid`, and `MBIST_STATUS` reads done only
   with the other bits final.
 - **Views:** `make handoff` writes every view of both levels into `build/handoff/` with
-  `MANIFEST.txt` and `check_report.txt`; those of r025 are in [runs/handoff/](runs/handoff/).
+  `MANIFEST.txt` and `check_report.txt`; those of r027 are in [runs/handoff/](runs/handoff/).
 - **Release 2.1:** `make release-2.1` rebuilds it from commit d6b34a3 in
   `build/release-2.1/`, and `make release-2.1-compare` compares its views with r021's
   manifest (all 26 the same bytes, in r023 and as a new user in r024).
-- **To build:** link `build/` to a large disk (about 10 GB), then `make signoff` (88
-  minutes for r025 on 15 cores with `JOBS=10`, beside other runs; r024 took 46).
+- **To build:** link `build/` to a large disk (about 10 GB), then `make signoff` (81
+  minutes for r027 on 15 cores with `JOBS=10`, beside the kit's extra DRC rules).
 
 ## Release 2.1
 
